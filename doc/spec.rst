@@ -1134,6 +1134,12 @@ is kept as the freeze figure. The core outline stays, and the placed
 utilization rises from 52.6% to 53.6%, within the floorplan check's 3 points
 of the 53% target.
 
+The sign-off limits set 64,000 cells, twice the requirements' estimate, on
+purpose: synthesis settings alone move a count by half, so that figure bounds
+the netlist rather than plans it. The planned size above is the one that the
+measured count is read against. The die area is limited to 8,506,000 um2,
+the frozen outline.
+
 RTL freeze
 ----------
 

@@ -94,3 +94,7 @@ max = 12
 figure = "read_to_pin_spread_cycles"
 value = "bench_max_read_to_pin_cycles - bench_min_read_to_pin_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 8506000
