@@ -35,6 +35,13 @@ poppy sim --timescale 1ns/1ps --seed 1 $(1) --top $(2) > $(3) 2>&1 || { tail -20
 @tail -5 $(3) | grep -q "BENCH PASS" || { tail -20 $(3); exit 1; }
 endef
 
+# $(call simulate_rejected,ARGS,TOP,LOG) runs a bench on an input that it must reject; it passes only when
+# the bench ends with BENCH FAIL.
+define simulate_rejected
+@mkdir -p $(dir $(3))
+poppy sim --timescale 1ns/1ps --seed 1 $(1) --top $(2) > $(3) 2>&1; tail -5 $(3) | grep -q "BENCH FAIL" || { tail -20 $(3); exit 1; }
+endef
+
 # placement and routing
 # Each stage runs flow/STAGE.tcl in the router from the project's root and leaves its database and DEF
 # in build/STAGE/.
@@ -101,6 +108,12 @@ define simulate_bad_input
 @mkdir -p $(dir $(3))
 ! poppy sim --timescale 1ns/1ps -nospecify --seed 1 $(1) --top $(2) > $(3) 2>&1
 @tail -5 $(3) | grep -q "$(4)" || { tail -20 $(3); exit 1; }
+endef
+
+# $(call simulate_gates_rejected,ARGS,TOP,LOG) is simulate_rejected on a netlist, as simulate_gates runs it.
+define simulate_gates_rejected
+@mkdir -p $(dir $(3))
+poppy sim --timescale 1ns/1ps -nospecify --seed 1 $(1) --top $(2) > $(3) 2>&1; tail -5 $(3) | grep -q "BENCH FAIL" || { tail -20 $(3); exit 1; }
 endef
 
 # $(call simulate_activity,ARGS,TOP,LOG,WORD,ACTIVITY,FROM_NS) is simulate_gates that also writes the
