@@ -101,8 +101,8 @@ KIT_MODELS := -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_u
               -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 UNIT := build/unit
 
-.PHONY: unit unit-input unit-output unit-receiver unit-infra
-unit: unit-input unit-output unit-receiver unit-infra
+.PHONY: unit unit-input unit-output unit-receiver unit-infra unit-macro-fault
+unit: unit-input unit-output unit-receiver unit-infra unit-macro-fault
 
 unit-input:
 	for std in 525 625; do \
@@ -165,6 +165,15 @@ unit-infra:
 	$(call simulate,-f tests/unit/infra/reset_state.f,reset_state_tb,$(UNIT)/infra/reset_state.log)
 	$(call simulate,-f tests/unit/infra/reset_state.f +ring_in_reset,reset_state_tb,$(UNIT)/infra/reset_state_ring.log)
 	$(call simulate,-f tests/unit/infra/reset_state.f +bist,reset_state_tb,$(UNIT)/infra/reset_state_bist.log)
+
+# the top bench's BIST run with a bit of macro 7 stuck at 1, planted by tb/tbc_macro_fault_tb.sv; the same
+# fault must fail the run that expects fault-free memories
+FAULT_BENCH := -f tests/xcheck/rtl.f $(RTL) tb/tbc_tb.sv tb/tbc_macro_fault_tb.sv +test=bist
+unit-macro-fault:
+	$(call simulate,$(FAULT_BENCH) +fault_macro=7,tbc_macro_fault_tb,$(UNIT)/macro_fault/expected.log)
+	$(call simulate_rejected,$(FAULT_BENCH),tbc_macro_fault_tb,$(UNIT)/macro_fault/unexpected.log)
+	grep -q "bist_fail is high with fault-free memories" $(UNIT)/macro_fault/unexpected.log
+	@echo "unit-macro-fault: the BIST reports macro 7; the run that expects no fault fails"
 
 # equivalence of the synthesized netlist with the RTL (EQUIV_NETLIST=... for another netlist)
 equiv: equiv-run

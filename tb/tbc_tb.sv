@@ -966,6 +966,10 @@ module tbc_tb;
   logic sel_error_expected;
   logic [3:0] must_resume = 4'h0;
 
+  // +fault_macro=N: the BIST must find macro N faulty, as planted by the bench around this one
+  int fault_macro = -1;
+  logic [11:0] failing_macros = '0;
+
   task automatic scenario();
     logic [39:0] status;
     case (test_name)
@@ -1038,12 +1042,15 @@ module tbc_tb;
             fail("bist_done did not rise within 200 us");
           else
             $display("%t BIST done after %0.1f us", $realtime, ($realtime - start) / 1000.0);
-          if (bist_fail !== 1'b0)
+          if (fault_macro < 0 && bist_fail !== 1'b0)
             fail("bist_fail is high with fault-free memories");
+          if (fault_macro >= 0 && bist_fail !== 1'b1)
+            fail($sformatf("bist_fail is low with a fault in macro %0d", fault_macro));
         end
         fresh_status(status);
-        if (status[26] !== 1'b1 || status[27] !== 1'b0 || status[39:28] !== '0)
-          fail($sformatf("ring status after BIST: done %b fail %b macros %h", status[26], status[27], status[39:28]));
+        if (status[26] !== 1'b1 || status[27] !== (fault_macro >= 0) || status[39:28] !== failing_macros)
+          fail($sformatf("ring status after BIST: done %b fail %b macros %h, macros %h expected", status[26],
+                         status[27], status[39:28], failing_macros));
         cfg_core_reset = 1'b1;
         ring_access(status);
         #(1000.0);
@@ -1479,6 +1486,8 @@ module tbc_tb;
     end
     load_case();
     run_lines = lines_of(test_name) > 0 ? lines_of(test_name) : reference_lines;
+    if ($value$plusargs("fault_macro=%d", fault_macro))
+      failing_macros[fault_macro] = 1'b1;
     sync_lost_expected = header[17][3:0];
     sel_error_expected = header[27][0];
     core_read_start = cfg_read_start;
