@@ -200,9 +200,14 @@ module tbc_tb;
     #0.1 rst_n = 1'b0;
 
   // clocks
+  // +scan_first holds the functional clocks low until the tester has left test mode
+  logic functional_clocks = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.474;
+    if ($test$plusargs("scan_first"))
+      wait (functional_clocks);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -210,6 +215,8 @@ module tbc_tb;
 
   initial begin
     #3.1;
+    if ($test$plusargs("scan_first"))
+      wait (functional_clocks);
     forever #(adc_half) adc_clk = ~adc_clk;
   end
 
@@ -1342,6 +1349,90 @@ module tbc_tb;
     adc_from_test = 1'b0;
   endtask
 
+  // scan test ahead of the run (+scan_first)
+  // A load, a capture pulse and an unload with the interface manual's pin sequences, then the exit
+  // from test mode through a chip reset; the run that follows must pass as from power-up. The shift
+  // is longer than any chain. +keep_test_mode leaves test_mode high at the exit, which must fail.
+  localparam int SCAN_CYCLES = 512;
+  int scan_unknown = 0;
+
+  task automatic scan_drive(input int group);
+    for (int chain = 4 * group; chain < 4 * group + 4; chain++)
+      if (chain < 10)
+        adc_a_data[chain] = 1'($urandom);
+      else
+        adc_b_data[chain - 10] = 1'($urandom);
+  endtask
+
+  // shift cycles: scan clocks 0 to 3 rise at 0, 5, 10 and 15 ns, and each group's pins change 8 ns
+  // after its edge; test_clk stops low after the edge of scan clock 3
+  task automatic scan_shift(input int cycles);
+    for (int group = 0; group < 4; group++)
+      scan_drive(group);
+    for (int i = 0; i < cycles; i++) begin
+      test_clk = 1'b1;
+      #(3.0);
+      if (i > 0)
+        scan_drive(3);
+      #(2.0);
+      test_clk = 1'b0;
+      #(3.0);
+      scan_drive(0);
+      #(2.0);
+      test_clk = 1'b1;
+      #(3.0);
+      scan_drive(1);
+      #(2.0);
+      test_clk = 1'b0;
+      #(3.0);
+      scan_drive(2);
+      #(2.0);
+      if ($isunknown({yc_c[5:0], yc_y}))
+        scan_unknown++;
+    end
+    #(3.0);
+    scan_drive(3);
+  endtask
+
+  task automatic scan_test();
+    // enter, with every clock stopped and rst_n low since 0.1 ns
+    #(20.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(20.0);
+    rst_n = 1'b1;
+    #(20.0);
+    scan_shift(SCAN_CYCLES);
+
+    // capture: two drain periods, the pulse at the third rise, lowered at the fourth
+    #(20.0);
+    scan_en = 1'b0;
+    #(20.0);
+    repeat (4) test_clk_pulse();
+
+    // unload after two drain periods, counting unknown bits at the scan outputs
+    #(20.0);
+    scan_en = 1'b1;
+    #(20.0);
+    repeat (2) test_clk_pulse();
+    scan_unknown = 0;
+    scan_shift(SCAN_CYCLES);
+    $display("%t scan test: %0d shift cycles in load and unload, one capture pulse, %0d unload cycles with an unknown scan output",
+             $realtime, SCAN_CYCLES, scan_unknown);
+
+    // leave through a chip reset, with test_clk stopped and the functional clocks still low
+    #(20.0);
+    rst_n = 1'b0;
+    #(10.0);
+    if (!$test$plusargs("keep_test_mode"))
+      test_mode = 1'b0;
+    scan_en = 1'b0;
+    adc_a_data = 10'd256;
+    adc_b_data = 10'd256;
+    #(10.0);
+    functional_clocks = 1'b1;
+  endtask
+
   // two clears, each followed by an event that the next capture must hold; the case's video
   // runs on meanwhile, so every channel keeps its lock
   task automatic clear_and_events();
@@ -1497,6 +1588,9 @@ module tbc_tb;
     fork
       watchdog((run_lines + 8) * 72000.0);
     join_none
+
+    if ($test$plusargs("scan_first"))
+      scan_test();
 
     // chip reset, then the ring's two idle edges and the configuration under a core domain reset
     #(203.0);
