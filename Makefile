@@ -6,7 +6,7 @@ SIGNOFF := signoff run -j 4 signoff/$(TOP).toml
 # physical stages, in order; each is flow/STAGE.tcl
 STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco finish
 # scripts that only measure or check a layout are no input of its stages
-MEASURING := flow/scan_clocks.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py scripts/scan_report.py
+MEASURING := flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py scripts/scan_report.py
 # timing reports and extraction, shared by the stages from the clock tree on
 BACK_END := flow/timing.tcl
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(MEASURING) $(BACK_END),$(wildcard flow/*.tcl) $(wildcard scripts/*.py)) \
@@ -227,8 +227,8 @@ OWN := build/owncheck
 BOND_MODEL := -v tests/models/bondpad_70x70.v
 XCHECK_BAD_RTL = $(patsubst rtl/memory_bist.sv,$(OWN)/xcheck/bad/memory_bist.sv,$(RTL))
 
-.PHONY: own-checks shift-sim scan-modes xcheck bist-sim targets-check ir-shift
-own-checks: shift-sim scan-modes xcheck bist-sim targets-check ir-shift
+.PHONY: own-checks shift-sim scan-modes scan-exit xcheck bist-sim targets-check shift-duty ir-shift
+own-checks: shift-sim scan-modes scan-exit xcheck bist-sim targets-check shift-duty ir-shift
 
 # every chain shifted with the staggered tester timing and scan_en high throughout; a chain cut must show
 shift-sim: $(CHECK_LAYOUT)
@@ -248,6 +248,15 @@ scan-modes: $(CHECK_LAYOUT)
 	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(OWN)/modes_bypass --bypass-mode
 	$(call simulate_bad_input,-f $(OWN)/modes_bypass/modes.f $(BOND_MODEL) +stop=low,scan_modes_tb,$(OWN)/modes_bypass/log.txt,MODES FAIL)
 	@echo "scan-modes: both stops pass on $(CHECK_NETLIST); the copy without the mode register fails"
+
+# a scan load, capture and unload, the exit from test mode through a chip reset, and the bench's workload run
+# after it on the netlist; the same run with test_mode left high at the exit must fail
+EXIT_BENCH = -f tests/xcheck/netlist.f $(CHECK_NETLIST) tb/tbc_tb.sv +test=workload +scan_first
+scan-exit: $(CHECK_LAYOUT)
+	$(call simulate_gates,$(EXIT_BENCH),tbc_tb,$(OWN)/exit/pass.log,BENCH PASS)
+	$(call simulate_gates_rejected,$(EXIT_BENCH) +keep_test_mode,tbc_tb,$(OWN)/exit/test_mode_high.log)
+	grep -q "no Y/C pair seen" $(OWN)/exit/test_mode_high.log
+	@echo "scan-exit: $(CHECK_NETLIST) passes the workload run after scan test; with test_mode left high it fails"
 
 # no control output unknown after the reset, on the RTL and the netlist; a register without its reset must show
 xcheck: $(CHECK_LAYOUT)
@@ -286,6 +295,20 @@ targets-check: $(CHECK_LAYOUT)
 	  --placed $(CHECK_BUILD)/place/$(TOP).def --plan $(CHECK_BUILD)/floorplan/floorplan.json --chains $(CHAINS) \
 	  --arrivals $(CHECK_BUILD)/scan_clocks --trees $(CHECK_DIR) > $(OWN)/targets/renamed.txt
 	grep -q "FAIL  hold buffers" $(OWN)/targets/renamed.txt
+
+# setup, hold and group clock spacing in shift with test_clk at both ends of its duty tolerance, at the slow
+# and fast corners; a duty of 30% must fail
+DUTY_ENDS := 45 55
+shift-duty: $(CHECK_LAYOUT)
+	rm -rf $(OWN)/duty
+	$(call check_layout,flow/shift_duty.tcl,BUILD_DIR=$(CHECK_BUILD) DUTY_STAGE=$(CHECK_STAGE) DUTY_OUT=$(OWN)/duty DUTY_PERCENT=$(word 1,$(DUTY_ENDS)) DUTY_CORNER=slow,$(OWN)/duty/low_slow.log)
+	$(call check_layout,flow/shift_duty.tcl,BUILD_DIR=$(CHECK_BUILD) DUTY_STAGE=$(CHECK_STAGE) DUTY_OUT=$(OWN)/duty DUTY_PERCENT=$(word 1,$(DUTY_ENDS)) DUTY_CORNER=fast,$(OWN)/duty/low_fast.log)
+	$(call check_layout,flow/shift_duty.tcl,BUILD_DIR=$(CHECK_BUILD) DUTY_STAGE=$(CHECK_STAGE) DUTY_OUT=$(OWN)/duty DUTY_PERCENT=$(word 2,$(DUTY_ENDS)) DUTY_CORNER=slow,$(OWN)/duty/high_slow.log)
+	$(call check_layout,flow/shift_duty.tcl,BUILD_DIR=$(CHECK_BUILD) DUTY_STAGE=$(CHECK_STAGE) DUTY_OUT=$(OWN)/duty DUTY_PERCENT=$(word 2,$(DUTY_ENDS)) DUTY_CORNER=fast,$(OWN)/duty/high_fast.log)
+	! THREADS=4 BUILD_DIR=$(CHECK_BUILD) DUTY_STAGE=$(CHECK_STAGE) DUTY_OUT=$(OWN)/duty DUTY_PERCENT=30 DUTY_CORNER=slow \
+	  $(ROUTER) -exit flow/shift_duty.tcl > $(OWN)/duty/bad_slow.log 2>&1
+	grep -q "^FAIL group" $(OWN)/duty/duty30_slow.txt
+	@cat $(OWN)/duty/duty*_*.txt
 
 # static drop in shift at 1.25 times the power of a shift simulation of the netlist, fed at the supply pads;
 # the activity starts with the bench's first shift edge at 100 ns
