@@ -28,6 +28,11 @@ that it must reject, and fails if that input passes. The outputs are kept in
        on the netlist, with test_clk stopped low in one run and high in the
        other
      - the netlist with the scan clock muxes selecting on scan_en itself
+   * - ``scan-exit``
+     - a scan load, capture and unload, the exit from test mode through a
+       chip reset, and the top-level testbench's workload run after it, on
+       the netlist
+     - the same run with test_mode left high at the exit
    * - ``xcheck``
      - the reset bench ``tests/xcheck`` on the RTL and on the netlist
      - the RTL with the reset of ``bist_done`` removed
@@ -39,6 +44,10 @@ that it must reject, and fails if that input passes. The outputs are kept in
      - hold buffer area, utilization, chain report, group clock spacing at
        three corners and the clock trees at two
      - the layout with every synthesized cell renamed as a hold buffer
+   * - ``shift-duty``
+     - setup, hold and group clock spacing in shift with test_clk high for
+       45% and for 55% of its period, at the slow and fast corners
+     - a duty of 30%
    * - ``ir-shift``
      - the shift bench with activity, power and static drop of both rails at
        three corners
@@ -76,6 +85,46 @@ gives a second chip reset with
 bist_mode high and lets the BIST finish. It fails if no Y/C pair was output,
 if ring_dout never changed, or if the BIST did not end with bist_done high and
 bist_fail low.
+
+Leaving test mode
+-----------------
+
+``scan-exit`` runs the top-level testbench (*Hollow-TBC verification*) on the
+netlist with ``+test=workload +scan_first``. Before the run's own chip reset
+the bench enters test mode as the interface manual gives it (*Hollow-TBC
+interface*, Scan test), with clk, adc_clk and ring_clk held low. It loads 512
+shift cycles of random bits, more than the longest chain, gives one capture
+pulse after two drain periods, and unloads 512 more cycles after two drain
+periods. Each shift cycle raises the four group clocks at 0, 5, 10 and 15 ns,
+and each group's scan inputs change 8 ns after its edge. It then leaves test
+mode: with test_clk stopped it lowers rst_n, then test_mode and scan_en,
+starts the functional clocks and holds rst_n low for 203 ns (24 clk cycles).
+From there the workload run goes on as from power-up, with all of its
+checks: every line of the four channels against the model, the status reads,
+no unknown bit on the Y/C bus after the reset, and the throughput.
+
+The registers keep the unloaded chain data wherever the reset does not reach
+them, and the SRAMs hold what the capture pulse left, so the run also shows
+that no such state leaks into the lines after the exit. With
+``+keep_test_mode`` the bench leaves test_mode high. The group clock muxes then
+stay on the stopped scan clocks, no Y/C pair is output, and the run must end
+in ``BENCH FAIL``.
+
+Shift at the duty limits
+------------------------
+
+``shift-duty`` runs ``flow/shift_duty.tcl`` on the final layout, once for each
+end of the duty tolerance of test_clk (*Hollow-TBC interface*, Scan test) at
+the slow and at the fast corner. The script writes a copy of the shift
+constraints into ``build/owncheck/duty`` in which test_clk is high for the
+given share of its 10 ns period, and times the layout with it and the
+stage's parasitics. The four group clocks follow test_clk's edges through
+their generated clocks. It reports the worst setup and hold slack and the
+mean arrival of each group clock at its registers, placed at the ideal edge
+of its group (0, ``H``, 10 ns and 10 ns + ``H`` for a high time ``H``). It
+fails on a negative slack or on a spacing of consecutive groups outside 5.0 ns
++/- 1.3 ns, and writes the worst setup and hold paths beside its summary. A
+duty of 30% spaces groups 0 and 1 by about 2.5 ns and must fail.
 
 BIST on the netlist
 -------------------
@@ -146,7 +195,10 @@ Not checked
 
 The simulations have no delays, so lockup latches between domains, the group
 clock spacing and the scan port timing are left to the chain report, the
-spacing measurement and sign-off timing. Capture is not simulated. The
+spacing measurement and sign-off timing. Capture is simulated as one pulse of
+random patterns in ``scan-modes`` and ``scan-exit``, with no test patterns.
+The duty limits are timed at two corners only, and the tester's own edge
+placement accuracy is not part of them. The
 four-state run covers one reset of each kind and one BIST, on one case. The
 IR check is static only, and judges no current density. ``ir-shift`` has no built-in bad input. Run on the
 placed layout, where the group clock multiplexers drive their registers

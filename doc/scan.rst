@@ -285,6 +285,10 @@ Coverage of the checks
      - group clock spacing step
    * - setup and hold of scan paths, lockup latches and scan ports
      - sign-off timing in shift mode
+   * - setup, hold and group spacing at 45% and 55% test_clk duty
+     - duty limit timing
+   * - exit from test mode into functional traffic
+     - top-level testbench after a scan load, capture and unload
 
 The shift simulation has no delays, and every domain of a group runs on the
 same scan clock in it, so it would pass without a lockup latch between two
@@ -293,6 +297,7 @@ sign-off. The latch ahead of a falling-edge flip-flop is different, because
 without it that flip-flop captures the launcher's new bit, and the simulation
 fails. The tolerance on the group spacing is not simulated. Capture is
 simulated as one pulse of random patterns, and no test patterns or fault
-coverage are produced. Neither simulation leaves test mode, so the exit
-through a chip reset is not simulated, and neither varies the duty cycle of
-test_clk.
+coverage are produced. The exit from test mode through a chip reset is
+simulated by ``make scan-exit``, and the duty cycle of test_clk is timed at
+the ends of its tolerance by ``make shift-duty`` (*Hollow-TBC layout and
+netlist checks*).
