@@ -6,7 +6,8 @@ SIGNOFF := signoff run -j 4 signoff/$(TOP).toml
 # physical stages, in order; each is flow/STAGE.tcl
 STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco finish
 # scripts that only measure or check a layout are no input of its stages
-MEASURING := flow/scan_clocks.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py scripts/scan_report.py
+MEASURING := flow/scan_clocks.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py scripts/scan_report.py \
+  flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
 # timing reports and extraction, shared by the stages from the clock tree on
 BACK_END := flow/timing.tcl
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(MEASURING) $(BACK_END),$(wildcard flow/*.tcl) $(wildcard scripts/*.py)) \
@@ -83,18 +84,43 @@ build/finish/$(TOP).gds: build/finish/gds.sha256
 	  || { tail -5 build/finish/gds.log; exit 1; }
 	mv $@.new $@
 
-# hand-off views of the finished layout: abstract, timing models at three corners, netlist, SDC,
-# parasitics and GDS
-VIEW_CORNERS := slow typ fast
+# hand-off views of the finished layout: GDS, abstract, timing models at three corners, netlists, SDC of
+# every mode, parasitics at the sign-off's three RC corners, pad map and scan description
+# The maximum and minimum parasitics scale the nominal extraction's capacitance by 1.12 and 0.88, as the
+# sign-off does.
+VIEWS := build/views
+
 .PHONY: views
-views: build/finish/$(TOP).odb gds
-	@mkdir -p build/views
-	grep -v "^set_driving_cell" constraints/func.sdc > build/views/func_no_drivers.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  BUILD_DIR=build VIEW_CORNER=$$corner VIEW_SDC=build/views/func_no_drivers.sdc \
-	    $(ROUTER) -exit flow/views.tcl > build/views/$$corner.log 2>&1 || { tail -20 build/views/$$corner.log; exit 1; }; \
+views: gds scan-description padmap
+	@mkdir -p $(VIEWS)
+	cp build/finish/$(TOP).spef $(VIEWS)/$(TOP)_nom.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' build/finish/$(TOP).spef > $(VIEWS)/$(TOP)_max.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' build/finish/$(TOP).spef > $(VIEWS)/$(TOP)_min.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(VIEWS)/$(TOP)_max.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(VIEWS)/$(TOP)_min.spef
+	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/func_no_drivers.sdc
+	$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STEP=slow VIEW_SDC=$(VIEWS)/func_no_drivers.sdc,$(VIEWS)/slow.log)
+	$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STEP=typ VIEW_SDC=$(VIEWS)/func_no_drivers.sdc,$(VIEWS)/typ.log)
+	$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STEP=fast VIEW_SDC=$(VIEWS)/func_no_drivers.sdc,$(VIEWS)/fast.log)
+	$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STEP=design,$(VIEWS)/design.log)
+	for mode in func bist shift capture; do \
+	  { cat constraints/$$mode.sdc; printf '\n# the netlist carries its clock trees\nset_propagated_clock [all_clocks]\n'; } \
+	    > $(VIEWS)/$(TOP)_$$mode.sdc; \
 	done
-	cp build/finish/$(TOP).spef build/finish/$(TOP).gds build/views/
+	cp build/finish/$(TOP).gds $(VIEWS)/
+	cp doc/padmap.csv $(VIEWS)/$(TOP)_padmap.csv
+	@ls $(VIEWS)
+
+# pad map of the finished layout in bonding order, checked against the interface manual's pad tables; a
+# manual with two pads of the west edge swapped must fail
+.PHONY: padmap
+padmap: finish
+	@mkdir -p $(OWN)/padmap
+	python3 scripts/pad_map.py --def build/finish/$(TOP).def --manual doc/interface.rst --out doc/padmap.csv
+	sed 's/``adc_sel``, VSS, ``adc_clk``/``adc_sel``, ``adc_clk``, VSS/' doc/interface.rst > $(OWN)/padmap/interface.rst
+	! python3 scripts/pad_map.py --def build/finish/$(TOP).def --manual $(OWN)/padmap/interface.rst \
+	  --out $(OWN)/padmap/padmap.csv > $(OWN)/padmap/log.txt
+	grep -q "FAIL  west  position 12" $(OWN)/padmap/log.txt
 
 # unit benches, each against its own model or expected data
 KIT_MODELS := -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -285,6 +311,40 @@ ir-shift: $(CHECK_LAYOUT)
 	$(call simulate_activity,-f $(OWN)/ir/shift.f $(BOND_MODEL),scan_shift_tb,$(OWN)/ir/shift.log,SHIFT PASS,$(OWN)/ir/shift.saif,100)
 	$(call check_layout,tests/ir/ir_shift.tcl,BUILD_DIR=$(CHECK_BUILD) IR_STAGE=$(CHECK_STAGE) IR_OUT=$(OWN)/ir IR_SAIF=$(OWN)/ir/shift.saif,$(OWN)/ir/ir.log)
 	@cat $(OWN)/ir/ir_shift.txt
+
+# scan chains of the final netlist for the tester, in shift order, checked against the stitch's chain report;
+# a netlist with chain 9 cut must fail
+.PHONY: scan-description
+scan-description: $(CHECK_LAYOUT)
+	@mkdir -p $(VIEWS)
+	python3 scripts/scan_description.py --netlist $(CHECK_NETLIST) --chains $(CHAINS) --shift-sdc constraints/shift.sdc \
+	  --out $(VIEWS)/$(TOP)_scan.txt --order $(VIEWS)/$(TOP)_scan_order.csv
+	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(OWN)/scan_cut --break-chain 9
+	! python3 scripts/scan_description.py --netlist $(OWN)/scan_cut/broken_$(TOP).v --chains $(CHAINS) \
+	  --shift-sdc constraints/shift.sdc --out $(OWN)/scan_cut/scan.txt --order $(OWN)/scan_cut/order.csv > /dev/null
+	grep -q "FAIL chain 9 forks" $(OWN)/scan_cut/scan.txt
+
+# static drop of both modes per rail, with a drop map of each (doc/ir_func.png, doc/ir_shift.png): the sign-off's
+# power and ir checks at the workload's power, and the shift analysis of ir-shift; a functional VDD file with
+# one pin 40 mV low must fail
+IR_FUNC := build/signoff/ir_func
+IR_SHIFT_CASES := --case slow,VDD,1.08,$(OWN)/ir/vdd_slow.voltage.csv --case slow,VSS,1.08,$(OWN)/ir/vss_slow.voltage.csv \
+  --case typ,VDD,1.2,$(OWN)/ir/vdd_typ.voltage.csv --case typ,VSS,1.2,$(OWN)/ir/vss_typ.voltage.csv \
+  --case fast,VDD,1.32,$(OWN)/ir/vdd_fast.voltage.csv --case fast,VSS,1.32,$(OWN)/ir/vss_fast.voltage.csv
+
+.PHONY: ir-func ir-report
+ir-func: $(CHECK_LAYOUT)
+	$(SIGNOFF) -D build=$(CHECK_BUILD) --only power,ir --out $(IR_FUNC)
+
+ir-report: ir-func ir-shift
+	python3 scripts/ir_map.py --case typ,VDD,1.2,$(IR_FUNC)/ir/VDD.voltage.csv --case typ,VSS,1.2,$(IR_FUNC)/ir/VSS.voltage.csv \
+	  --floorplan $(CHECK_BUILD)/floorplan/floorplan.json --png doc/ir_func.png --report $(OWN)/ir/func_map.txt
+	python3 scripts/ir_map.py $(IR_SHIFT_CASES) \
+	  --floorplan $(CHECK_BUILD)/floorplan/floorplan.json --png doc/ir_shift.png --report $(OWN)/ir/shift_map.txt
+	awk -F, 'BEGIN { OFS = "," } NR == 2 { $$NF = $$NF - 0.04 } { print }' $(IR_FUNC)/ir/VDD.voltage.csv > $(OWN)/ir/low_pin.csv
+	! python3 scripts/ir_map.py --case typ,VDD,1.2,$(OWN)/ir/low_pin.csv --case typ,VSS,1.2,$(IR_FUNC)/ir/VSS.voltage.csv \
+	  --floorplan $(CHECK_BUILD)/floorplan/floorplan.json --png $(OWN)/ir/low_pin.png --report $(OWN)/ir/low_pin.txt > /dev/null
+	grep -q "FAIL typ VDD" $(OWN)/ir/low_pin.txt
 
 # full sign-off from a clean build
 # the whole sign-off of the finished layout, then the project's own checks of it; RECORD=--record

@@ -43,6 +43,18 @@ that it must reject, and fails if that input passes. The outputs are kept in
      - the shift bench with activity, power and static drop of both rails at
        three corners
      - none built in; see below
+   * - ``ir-report``
+     - the sign-off's power and ir checks and ``ir-shift``, then the worst
+       drop of each rail at 1.25 times power and a drop map of each mode
+     - the functional VDD voltages with one pin 40 mV low
+   * - ``scan-description``
+     - the chains traced in the final netlist from each scan-in pad to its
+       scan-out multiplexer, against the order of the chain report
+     - the netlist with chain 9 cut ahead of its middle flip-flop
+   * - ``padmap``
+     - the pad map of the finished DEF against the interface manual's pad
+       tables
+     - the manual with VSS and adc_clk of the west edge swapped
 
 Every simulation runs in four states from unknown registers and without the
 cells' timing. Netlists run on the kit's cell, pad and SRAM models, and the
