@@ -49,13 +49,13 @@ def pad_core_net(cells, loads, port, pin):
 
 
 def next_elements(cells, loads, net):
-    # every chain element and scan-out mux input reached from net through buffers and inverters
+    # every chain element and scan-out mux input reached from net through buffers and inverters, with
+    # the cells on the way to it
     found = []
-    between = []
-    frontier = [(net, False)]
+    frontier = [(net, False, ())]
     seen = set()
     while frontier:
-        net, inverted = frontier.pop()
+        net, inverted, path = frontier.pop()
         if net in seen:
             continue
         seen.add(net)
@@ -63,15 +63,14 @@ def next_elements(cells, loads, net):
             master, pins = cells[name]
             through = passing(master)
             if through and pin == through[0]:
-                between.append(name)
-                frontier.append((pins.get(through[1]), inverted != through[2]))
+                frontier.append((pins.get(through[1]), inverted != through[2], path + (name,)))
             elif pin == "SCD" and master.startswith("sg13g2_sdf"):
-                found.append((name, "flop", inverted))
+                found.append((name, "flop", inverted, path))
             elif pin == "D" and name.startswith("scan_lockup_"):
-                found.append((name, "lockup", inverted))
+                found.append((name, "lockup", inverted, path))
             elif pin == "A1" and name.startswith("g_scan_out_"):
-                found.append((name, "out", inverted))
-    return found, between
+                found.append((name, "out", inverted, path))
+    return found
 
 
 def buffered(cells, loads, net):
@@ -95,15 +94,15 @@ def trace(cells, loads, chain):
     passed = 0
     inversions = 0
     while True:
-        found, between = next_elements(cells, loads, net)
-        passed += len(between)
+        found = next_elements(cells, loads, net)
         steps = [entry for entry in found if entry[1] in ("flop", "lockup")]
         ends = [entry for entry in found if entry[1] == "out"]
         if len(steps) > 1:
             return None, f"forks at {elements[-1]['name'] if elements else pad} into " + \
                 ", ".join(entry[0] for entry in steps)
         if steps:
-            name, kind, inverted = steps[0]
+            name, kind, inverted, path = steps[0]
+            passed += len(path)
             if any(element["name"] == name for element in elements):
                 return None, f"loops back to {name}"
             inversions += inverted
@@ -114,6 +113,7 @@ def trace(cells, loads, chain):
             continue
         if len(ends) == 1 and out_net in buffered(cells, loads, cells[ends[0][0]][1].get("X")):
             inversions += ends[0][2]
+            passed += len(ends[0][3])
             return {"pad_in": pad, "pad_out": out_pad, "mux": ends[0][0], "elements": elements,
                     "passing_cells": passed, "inversions": inversions}, None
         last = elements[-1]["name"] if elements else pad
