@@ -183,6 +183,56 @@ Times count from the group 0 edge at its registers, that is a rising edge of
 test_clk plus the insertion delay of ``scan_clk0``, which the layout's timing
 report gives for each corner.
 
+Scan description
+----------------
+
+``make scan-description`` writes the chains of the final netlist for the
+tester into ``build/views/tbc_chip_scan.txt``, with the cell order of every
+chain in ``build/views/tbc_chip_scan_order.csv``. ``scripts/scan_description.py``
+traces each chain from the core side of its scan-in pad along the scan inputs
+of the flip-flops and the lockup latches to the scan input of its output
+multiplexer, passing through the buffers, delay cells and inverters that
+repair put on the way. It fails on a fork, a break, a chain that ends
+elsewhere, an odd number of inverters, or an order that differs from the
+chain report. The netlist with chain 9 cut (as for the shift simulation) must
+fail. The group clock edges are read from the shift constraints, and the pin
+sequences are those of the interface manual.
+
+Position 1 of a chain is the flip-flop fed by its scan-in pad. After a load
+of L shift cycles the bit applied first stands at position L, and an unload
+presents the last position first. A lockup latch has no position of its own
+and is listed after the flip-flop that launches into it. The description of
+the final layout of commit a705263 begins as follows (the first and last
+flip-flop of each chain are left out here):
+
+.. code-block:: text
+
+   group  rises (ns)  falls (ns)  test_clk edge
+       0         0.0        10.0  rising
+       1         5.0        15.0  falling
+       2        10.0        20.0  rising
+       3        15.0        25.0  falling
+
+   chain  group  scan in        scan out   length  lockups  buffers
+       0      0  adc_a_data[0]  yc_y[0]       404        0       11
+       3      0  adc_a_data[3]  yc_y[3]       405        1       22
+       4      1  adc_a_data[4]  yc_y[4]       383        0       26
+      11      2  adc_b_data[1]  yc_c[1]       391        0      179
+      12      3  adc_b_data[2]  yc_c[2]       376        2       25
+      15      3  adc_b_data[5]  yc_c[5]       376        0       10
+   scan flops 6224 in 16 chains
+
+   chain  latch              after position  from (domain, edge)  to (domain, edge)
+       3  scan_lockup_3_0               186  clk rise             adc_clk rise
+      12  scan_lockup_12_1              158  clk rise             clk fall
+      12  scan_lockup_12_2              160  clk rise             ring_clk rise
+
+The buffers column counts the buffers, inverters and delay cells on the scan
+path of a chain, 831 in all, of which 465 are hold repair cells (``holdN``)
+and the rest come from timing repair. The chains of group 2, which run among
+the SRAM read registers, hold 567 of them. None changes the order or the
+polarity of the data.
+
 Shift simulation
 ----------------
 
