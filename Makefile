@@ -333,8 +333,10 @@ IR_SHIFT_CASES := --case slow,VDD,1.08,$(OWN)/ir/vdd_slow.voltage.csv --case slo
   --case fast,VDD,1.32,$(OWN)/ir/vdd_fast.voltage.csv --case fast,VSS,1.32,$(OWN)/ir/vss_fast.voltage.csv
 
 .PHONY: ir-func ir-report
-ir-func: $(CHECK_LAYOUT)
-	$(SIGNOFF) -D build=$(CHECK_BUILD) --only power,ir --out $(IR_FUNC)
+ir-func: $(CHECK_LAYOUT) $(IR_FUNC)/report.json
+
+$(IR_FUNC)/report.json: $(CHECK_BUILD)/finish/$(TOP).def
+	$(SIGNOFF) $(if $(filter build,$(CHECK_BUILD)),,-D build=$(CHECK_BUILD)) --only power,ir --out $(IR_FUNC)
 
 ir-report: ir-func ir-shift
 	python3 scripts/ir_map.py --case typ,VDD,1.2,$(IR_FUNC)/ir/VDD.voltage.csv --case typ,VSS,1.2,$(IR_FUNC)/ir/VSS.voltage.csv \

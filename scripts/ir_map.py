@@ -30,9 +30,12 @@ def place_of(x, y, plan):
         x0, y0, x1, y1 = area["box"]
         if x0 <= x <= x1 and y0 <= y <= y1:
             return f"in {area['name']}"
+    # the 1 um gaps between the regions and the halos belong to no area: name the nearest
+    distance, name = min((max(area["box"][0] - x, x - area["box"][2], area["box"][1] - y, y - area["box"][3]),
+                          area["name"]) for area in plan["density_areas"])
     x0, y0, x1, y1 = plan["core"]
     if x0 <= x <= x1 and y0 <= y <= y1:
-        return "in the core beside the macros"
+        return f"{distance:.1f} um beside {name}"
     return "outside the core"
 
 
