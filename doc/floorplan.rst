@@ -246,6 +246,117 @@ VDD and one VSS strap inside the column gap, because the rails there have no
 other way up. Signals route on Metal2 to Metal5, and only Metal5 crosses the
 macros.
 
+Static IR drop
+--------------
+
+The requirement allows a static drop of 2% of the supply on each rail at 1.25
+times the peak power of each mode. The drop of a resistive grid is linear in
+its currents, so each analysis runs at the mode's power and its drop is
+multiplied by 1.25. ``make ir-report`` runs both analyses on the finished
+layout, writes the worst point of each rail and draws the maps below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - analysis
+     - activity
+     - power
+     - fed at
+   * - functional
+     - the sign-off's ``power`` and ``ir`` checks, typical corner (1.2 V)
+     - the bench's workload run on the final netlist: four channels of
+       full-scale noise video
+     - 69.4 mW, of which 24.2 mW in the pads and 1.3 mW in the SRAMs
+     - the bond pads of the four VDD and four VSS pads, on TopMetal2
+   * - shift
+     - ``make ir-shift``, slow, typical and fast corners
+     - the shift simulation of the final netlist, all 16 chains
+     - 35.9, 44.1 and 56.3 mW, pads left out
+     - the core ring opposite each supply pad
+
+.. list-table:: Worst drop of each rail (estimates, see below)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - rail
+     - drop
+     - at 1.25 times power
+     - worst point (um)
+     - place
+   * - functional
+     - typical
+     - VDD
+     - 2.58 mV (0.215%)
+     - 0.268%
+     - 831.6, 498.5
+     - south_west, a buffer of the group 1 clk tree
+   * - functional
+     - typical
+     - VSS
+     - 2.03 mV (0.169%)
+     - 0.211%
+     - 540.0, 1,394.8
+     - east edge of the west band, beside the gap between the column 0
+       macros of rows 1 and 2
+   * - shift
+     - fast
+     - VDD
+     - 3.08 mV (0.233%)
+     - 0.292%
+     - 1,975.2, 1,406.6
+     - east band, a buffer of the group 2 clk tree
+   * - shift
+     - fast
+     - VSS
+     - 2.52 mV (0.191%)
+     - 0.239%
+     - 538.7, 1,863.2
+     - west band, a repair buffer
+
+The slow and typical corners of shift give 0.281% and 0.283% on VDD and
+0.234% on VSS. Every figure is below a sixth of the limit. The lines of the
+reports behind them:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 696 s
+           note: the pads' own current is left out
+           note: static, with ideal supplies: VDD over its 4 pin shapes on TopMetal2, at pads
+   figures: power_mw=69.381, ir_drop_pct=0.2147, ir_drop_mv=2.576
+
+   corner rail power  drop at shift power  at 1.25 times shift power (limit 2.0%)
+   fast VDD   56.30 mW  drop   3.08 mV  0.233%  at 1.25 times: 0.292%  worst at clkbuf_6_23__f__00953_/VDD
+   fast VSS   56.30 mW  drop   2.52 mV  0.191%  at 1.25 times: 0.239%  worst at rebuffer3755/VSS
+
+Each map shows VDD on the left and VSS on the right, 10 um a pixel, with
+the worst drop of the pins in each pixel from blue (none) to red (the worst
+of that rail) and the SRAMs outlined. Functional mode:
+
+.. image:: ir_func.png
+   :width: 400
+
+Shift mode, fast corner:
+
+.. image:: ir_shift.png
+   :width: 400
+
+In functional mode the drop is highest in the south-west corner of the core,
+farthest from the west and south supply pads, where the sync separator, line
+timing and burst loop stand. In shift every flip-flop toggles, so the drop follows the
+flip-flop density and the clock tree buffers, and its peaks are single cells.
+
+The figures are static: they leave out the switching current within a cycle,
+the decoupling that the cells and wells give, and any dynamic drop. The pads'
+own current, which flows in the pad ring, is left out, and so are the
+package, the bond wires and, in shift, the pad ring between a supply pad and
+the core ring. Current density is not judged, although the sign-off writes
+the current of every segment (``build/signoff/ir_func/ir/VDD.current.csv``).
+The SRAMs are represented by their abstract: their Liberty power enters at
+their Metal4 supply pins and the drop inside them is not analysed, so every
+figure above that includes their current is an estimate.
+
 Checks
 ------
 
