@@ -1,53 +1,149 @@
-Integration notes
-=================
+Hollow-TBC integration notes
+============================
 
-These notes are for the board and test teams that take ``tbc_chip`` from this
-repository. The pins, pad map, port timing, register ring and reset behaviour
-are given in *Hollow-TBC interface*; the function and the floorplan in
-*Hollow-TBC specification*.
+``tbc_chip`` is delivered as a finished die: 72 pads of the kit's I/O library
+around a core of about 38,700 cells and twelve SRAMs, with bond pads, seal
+ring and fill, on a die of 2,512 x 3,386 um. These notes are for the package,
+board and test teams. The pins, pad map, port timing, register ring and reset
+behaviour are given in *Hollow-TBC interface*, and the function and floorplan
+in *Hollow-TBC specification*.
 
 Hand-off views
 --------------
 
-``make views`` writes them into ``build/views/`` from the finished layout.
+``make views`` builds every view from the finished layout into
+``build/views/``. Each timing model is written in a router session of its own
+with that corner's libraries and parasitics, because with several corners
+loaded every model would take the slow corner's clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 28 50
 
    * - view
      - file
-     - notes
+     - how it is made and what it is for
    * - GDS
      - ``tbc_chip.gds``
-     - cells, pads, bond pads and SRAMs merged, with seal ring and metal fill
+     - the finished DEF merged with the layouts of the cells, pads, bond pads
+       and SRAMs, with the kit's seal ring and metal fill; for the mask shop
+       and for the package drawing
    * - LEF
      - ``tbc_chip.lef``
-     - abstract of the die with its bond pads as pins
+     - abstract of the whole die, written by the router, with each signal and
+       supply port on its bond pad (Metal5 for signals, TopMetal2 for
+       supplies); for a package or multi-die tool
    * - Liberty
      - ``tbc_chip_slow.lib``, ``tbc_chip_typ.lib``, ``tbc_chip_fast.lib``
-     - timing models at the three corners, each written in a session of its
-       own, from the functional constraints without the board drivers
+     - timing models of the functional mode at the slow (1.08 V, 125 C),
+       typical and fast (1.32 V, -40 C) corners, from the functional
+       constraints without the board drivers and the parasitics of the
+       matching RC corner; for board timing
    * - netlist
-     - ``tbc_chip.v``
-     - the finished, scan-stitched netlist
+     - ``tbc_chip.v``, ``tbc_chip_power.v``
+     - the final scan-stitched netlist, without and with supply connections;
+       for gate-level simulation and LVS
    * - SPEF
-     - ``tbc_chip.spef``
-     - parasitics of the routed wires, nominal extraction
+     - ``tbc_chip_max.spef``, ``tbc_chip_nom.spef``, ``tbc_chip_min.spef``
+     - the routed wires extracted at the end of the flow (nominal), and the
+       maximum and minimum RC corners of the sign-off, which scale every
+       capacitance by 1.12 and 0.88 through the file's ``*C_UNIT``; the slow
+       corner is timed with the maximum, the fast corner with the minimum
    * - SDC
-     - ``tbc_chip.sdc``
-     - the functional constraints as the layout was timed with them
+     - ``tbc_chip_func.sdc``, ``tbc_chip_bist.sdc``, ``tbc_chip_shift.sdc``,
+       ``tbc_chip_capture.sdc``
+     - the constraints of each mode as the sign-off timed them, with the
+       clocks propagated through the built trees
+   * - pad map
+     - ``tbc_chip_padmap.csv``
+     - all 72 pads in bonding order, the copy of ``doc/padmap.csv``
+   * - scan description
+     - ``tbc_chip_scan.txt``, ``tbc_chip_scan_order.csv``
+     - chains, ports, lengths, lockup latches, group clock edges and the cell
+       order of every chain, traced in the final netlist
+       (*Hollow-TBC scan*, Scan description)
 
-The mode constraints themselves are ``constraints/func.sdc``, ``bist.sdc``,
-``shift.sdc`` and ``capture.sdc``.
+Each model session also times the die with the constraints it was written
+from, and its worst slack shows that the corner's libraries and parasitics
+were read. These sessions leave out the board drivers and take the
+extraction of the flow, whose capacitance is 3% above the sign-off's, so
+their slack lies a little below the sign-off's.
 
-Supplies and board
-------------------
+.. list-table:: Worst slack in the model sessions (ns)
+   :header-rows: 1
 
-The core runs at 1.2 V (1.08 V to 1.32 V) on VDD and VSS, four pads each, one
-pair an edge. The pad ring runs at 3.3 V on IOVDD and IOVSS, with a pair on
-the north and the east edges. Every output was timed into 7 pF, and yc_clk into
-15 pF; inputs were timed from a driver like ``sg13g2_buf_4``. A board with
-heavier loads must check the output delays again with the Liberty views.
+   * - corner
+     - RC
+     - clk setup
+     - clk hold
+     - Y/C outputs setup
+     - Y/C outputs hold
+   * - slow
+     - maximum
+     - +0.43
+     - +0.21
+     - +5.28
+     - +1.08
+   * - typical
+     - nominal
+     - +2.25
+     - +0.13
+     - +5.20
+     - +2.04
+   * - fast
+     - minimum
+     - +2.89
+     - +0.08
+     - +5.08
+     - +2.63
+
+What a user must check again
+----------------------------
+
+* Output timing with the real board. The layout was timed with the board
+  loads of the interface manual (7 pF on every output, 15 pF on yc_clk) and
+  with every input driven like ``sg13g2_buf_4``. A heavier load or a weaker
+  driver must be timed again with the Liberty models, whose output tables
+  reach 10 pF for the 4 mA pads and 15 pF for the 16 mA pads.
+* Test modes at the board. The Liberty models hold the functional mode only.
+  Shift, capture and BIST timing at the tester is given by the SDC files with
+  the netlist and SPEF, or by the tester timing of *Hollow-TBC scan*.
+* Path exceptions. The timing models leave out the exceptions that name
+  ``-through`` or ``-to`` points inside the die, so they can be tighter than
+  the die. The SDC files carry them all.
+* Port nets. The 60 nets between a pad pin and its bond pad have no wire
+  in the SPEF, because the bond pad sits on the pad pin.
+* Supplies. The static drop figures below stop at the core ring, so the
+  package, the bond wires and the pad ring must be added to them. The 24
+  outputs of the Y/C bus share two IOVDD and two IOVSS pads, and their
+  simultaneous switching has not been analysed.
+
+Supplies and pad ring
+---------------------
+
+The core runs at 1.2 V (1.08 V to 1.32 V) from four VDD and four VSS pads,
+one pair on each edge, each pair beside the clock pad of its edge. The pad
+ring runs at 3.3 V (3.0 V to 3.6 V) from IOVDD and IOVSS, one pair on the
+north edge and one on the east edge. All supply pads of a net must be bonded,
+since the grid was analysed with current entering at all four pads of each
+rail. The pad cells, positions and bond-pad centres are listed in
+``doc/padmap.csv``, which ``make padmap`` writes from the finished layout and
+checks against the pad map of the interface manual.
+
+The functional power at the typical corner, in the bench's workload of four
+channels of full-scale noise video, is 69.4 mW, of which 24.2 mW is drawn by
+the pad cells and 1.3 mW by the SRAMs. The static drop of both
+modes is given in *Hollow-TBC floorplan*, Static IR drop.
+
+Board loads and I/O timing
+--------------------------
+
+The port budgets are those of the interface manual (*Hollow-TBC interface*,
+Port timing), counted from the clock at its pad. All four modes meet them at
+the slow and fast corners with the loads and drivers above. Each output
+pad drives more than its Liberty limit (0.66 pF for the 4 mA pads, 2.1 pF for
+the 16 mA pads) and stays within its characterized tables, as the sign-off
+allows for these pins.
 
 Bring-up
 --------
@@ -64,10 +160,13 @@ Bring-up
 Memory BIST
 -----------
 
-Hold bist_mode high through a reset. The test of all twelve macros takes about
-6,160 clk cycles after the reset ends; bist_done then rises, and bist_fail
-shows whether any macro failed. The failing macros can be read in the ring.
-Return to functional mode with bist_mode low through another reset. No output
+The tester holds bist_mode high through a chip reset of at least three clk
+cycles with clk running, and releases rst_n. The test of all twelve macros
+ends 6,154 to 6,162 clk cycles after rst_n rises (about 52 us at 118 MHz).
+bist_done then rises, and bist_fail shows whether any macro failed. Both hold
+until the next reset. The failing macros are read in the ring
+(``bist_macro_fail``, *Hollow-TBC interface*, Register ring). The chip returns
+to functional mode through another chip reset with bist_mode low. No output
 is given during BIST.
 
 Scan test
@@ -75,9 +174,46 @@ Scan test
 
 The chip makes four scan clocks at 50 MHz, a quarter period apart, from
 test_clk at 100 MHz. Scan inputs 0 to 15 are adc_a_data[9:0] and
-adc_b_data[5:0]; scan outputs 0 to 15 are yc_y[9:0] and yc_c[5:0]. The order
-of the test pins at entry and exit, the two idle test_clk periods after each
-change of scan_en, and the tester's timing are given once, in the interface
-manual (*Hollow-TBC interface*, Scan test). The chains, their lengths and the
-lockup latches are listed by ``build/scan_stitch/chains.json`` and described
-in *Hollow-TBC scan*.
+adc_b_data[5:0]; scan outputs 0 to 15 are yc_y[9:0] and yc_c[5:0]. The pin
+sequences for entering and leaving test mode, load, capture, unload and every
+change of scan_en are given once, in the interface manual (*Hollow-TBC
+interface*, Scan test), and the tester's drive and strobe times of each group
+in *Hollow-TBC scan*, Tester timing. ``make scan-description`` writes the
+chains of the final netlist for the tester (*Hollow-TBC scan*, Scan
+description).
+
+Metal-only changes
+------------------
+
+The layout carries spare cells for a later change of the metal layers
+alone: NAND, NOR, inverter, multiplexer and scan flip-flop cells, a few
+hundred in all, spread over every band. Their instance names start with
+``spare_``, their inputs are tied and their outputs are free. A change that
+moves or adds no cell leaves the base layers (active, poly, implants and
+contacts) as they are, so only the metal and via masks are remade.
+
+An ECO is made on a copy of the released database, never by rerunning the
+flow, and the frozen design's RTL and scripts stay as they are:
+
+1. Make the logic change as a patch in ``eco/`` to a copy of the RTL, and
+   prove that the patched RTL does what the change asks with the bench.
+2. Write the change as a script on the finished database. For each gate that
+   the change needs, the script takes the nearest spare cell of that function
+   (found by the name ``spare_*`` and the cell's master, among those whose
+   outputs are still free), disconnects its inputs from their tie cells and
+   connects its pins to the nets of the change. A spare scan flip-flop keeps
+   its scan input and enable tied, so it stays out of the chains, and it takes
+   its clock from the nearest leaf net of the domain it joins.
+3. Reroute only the touched nets: remove their wires, run global routing
+   incrementally and then detailed routing. No cell is moved, resized or
+   added, so placement, fill and the clock tree stay.
+4. Sign the result off with the ECO's own sign-off configuration, which
+   keeps the limits of this one and adds a ``[frozen]`` table: the released
+   DEF as the start, ``placement``, ``base_layers``, ``pins`` and ``outline``
+   kept, and the metal and via layers that the change may touch. The
+   equivalence and rtl checks compare the final netlist with the patched RTL.
+5. Run ``make views`` and the project's own checks on the ECO's layout, and
+   regenerate the scan description, which must show the chains unchanged.
+
+A change that needs more gates of one kind than lie near its nets, or a
+timing fix that needs a larger cell, is not a metal-only change.
