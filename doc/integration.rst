@@ -113,10 +113,12 @@ What a user must check again
   the die. The SDC files carry them all.
 * Port nets. The 60 nets between a pad pin and its bond pad have no wire
   in the SPEF, because the bond pad sits on the pad pin.
-* Supplies. The static drop figures below stop at the core ring, so the
-  package, the bond wires and the pad ring must be added to them. The 24
-  outputs of the Y/C bus share two IOVDD and two IOVSS pads, and their
-  simultaneous switching has not been analysed.
+* Supplies. The static drop of the die is fed at the bond pads in functional
+  mode and at the core ring in shift (*Hollow-TBC floorplan*, Static IR
+  drop), so the drop in the package and the bond wires, and in shift that of
+  the pad ring, must be added to it. The 24 outputs of the Y/C bus share two
+  IOVDD and two IOVSS pads, and their simultaneous switching has not been
+  analysed.
 
 Supplies and pad ring
 ---------------------
@@ -203,15 +205,17 @@ flow, and the frozen design's RTL and scripts stay as they are:
    outputs are still free), disconnects its inputs from their tie cells and
    connects its pins to the nets of the change. A spare scan flip-flop keeps
    its scan input and enable tied, so it stays out of the chains, and it takes
-   its clock from the nearest leaf net of the domain it joins.
+   its clock from the nearest leaf net of the domain it joins. Its state in a
+   scan capture is then unknown to the tester, which must mask what it feeds.
 3. Reroute only the touched nets: remove their wires, run global routing
    incrementally and then detailed routing. No cell is moved, resized or
    added, so placement, fill and the clock tree stay.
 4. Sign the result off with the ECO's own sign-off configuration, which
    keeps the limits of this one and adds a ``[frozen]`` table: the released
-   DEF as the start, ``placement``, ``base_layers``, ``pins`` and ``outline``
-   kept, and the metal and via layers that the change may touch. The
-   equivalence and rtl checks compare the final netlist with the patched RTL.
+   DEF as the start, ``ports``, ``placement``, ``base_layers``, ``pins``,
+   ``pin_order`` and ``outline`` kept, and the metal and via layers that the
+   change may touch. The equivalence and rtl checks compare the final netlist
+   with the patched RTL.
 5. Run ``make views`` and the project's own checks on the ECO's layout, and
    regenerate the scan description, which must show the chains unchanged.
 
