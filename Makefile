@@ -318,10 +318,10 @@ ir-shift: $(CHECK_LAYOUT)
 scan-description: $(CHECK_LAYOUT)
 	@mkdir -p $(VIEWS)
 	python3 scripts/scan_description.py --netlist $(CHECK_NETLIST) --chains $(CHAINS) --shift-sdc constraints/shift.sdc \
-	  --out $(VIEWS)/$(TOP)_scan.txt --order $(VIEWS)/$(TOP)_scan_order.csv
+	  --padmap doc/padmap.csv --out $(VIEWS)/$(TOP)_scan.txt --order $(VIEWS)/$(TOP)_scan_order.csv
 	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(OWN)/scan_cut --break-chain 9
 	! python3 scripts/scan_description.py --netlist $(OWN)/scan_cut/broken_$(TOP).v --chains $(CHAINS) \
-	  --shift-sdc constraints/shift.sdc --out $(OWN)/scan_cut/scan.txt --order $(OWN)/scan_cut/order.csv > /dev/null
+	  --shift-sdc constraints/shift.sdc --padmap doc/padmap.csv --out $(OWN)/scan_cut/scan.txt --order $(OWN)/scan_cut/order.csv > /dev/null
 	grep -q "FAIL chain 9 forks" $(OWN)/scan_cut/scan.txt
 
 # static drop of both modes per rail, with a drop map of each (doc/ir_func.png, doc/ir_shift.png): the sign-off's

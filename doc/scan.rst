@@ -201,7 +201,8 @@ sequences are those of the interface manual.
 Position 1 of a chain is the flip-flop fed by its scan-in pad. After a load
 of L shift cycles the bit applied first stands at position L, and an unload
 presents the last position first. A lockup latch has no position of its own
-and is listed after the flip-flop that launches into it. The description of
+and is listed after the flip-flop that launches into it. The bond number of
+each scan pin follows its port. The description of
 the final layout of commit a705263 begins as follows (the first and last
 flip-flop of each chain are left out here):
 
@@ -213,13 +214,13 @@ flip-flop of each chain are left out here):
        2        10.0        20.0  rising
        3        15.0        25.0  falling
 
-   chain  group  scan in        scan out   length  lockups  buffers
-       0      0  adc_a_data[0]  yc_y[0]       404        0       11
-       3      0  adc_a_data[3]  yc_y[3]       405        1       22
-       4      1  adc_a_data[4]  yc_y[4]       383        0       26
-      11      2  adc_b_data[1]  yc_c[1]       391        0      179
-      12      3  adc_b_data[2]  yc_c[2]       376        2       25
-      15      3  adc_b_data[5]  yc_c[5]       376        0       10
+   chain  group  scan in             scan out        length  lockups  buffers
+       0      0  adc_a_data[0] (15)  yc_y[0] (46)       404        0       11
+       3      0  adc_a_data[3] (18)  yc_y[3] (43)       405        1       22
+       4      1  adc_a_data[4] (19)  yc_y[4] (42)       383        0       26
+      11      2  adc_b_data[1] (2)   yc_c[1] (63)       391        0      179
+      12      3  adc_b_data[2] (3)   yc_c[2] (62)       376        2       25
+      15      3  adc_b_data[5] (6)   yc_c[5] (59)       376        0       10
    scan flops 6224 in 16 chains
 
    chain  latch              after position  from (domain, edge)  to (domain, edge)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import re
 import sys
@@ -136,6 +137,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--chains", required=True, help="chains.json written by the stitching step")
     parser.add_argument("--shift-sdc", required=True, help="shift mode constraints, for the group clock edges")
+    parser.add_argument("--padmap", required=True, help="pad map, for the bond numbers of the scan pins")
     parser.add_argument("--out", required=True, help="description to write (text)")
     parser.add_argument("--order", required=True, help="cell order to write (CSV)")
     arguments = parser.parse_args()
@@ -143,6 +145,8 @@ def main():
     with open(arguments.chains) as handle:
         report = json.load(handle)
     stitched = {plain(element["name"]): element for chain in report["chains"] for element in chain["elements"]}
+    with open(arguments.padmap) as handle:
+        bonds = {row["port"]: row["bond"] for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
     cells, loads = read_netlist(arguments.netlist)
     period, edges = group_clock_edges(arguments.shift_sdc)
 
@@ -183,13 +187,17 @@ def main():
     lines.append("Position 1 is the flop fed by the scan-in pad. After a load of L shifts the bit applied first "
                  "stands at position L, and an unload presents the last position first.")
     lines.append("")
-    lines.append("chain  group  scan in        scan out   length  lockups  buffers  first flop / last flop")
+    lines.append("Bond numbers of the scan pins follow the port, as in the pad map.")
+    lines.append("")
+    lines.append("chain  group  scan in             scan out        length  lockups  buffers  first flop / last flop")
     total = 0
     latches = []
     for chain, result in traced:
         flops = [element for element in result["elements"] if element["kind"] == "flop"]
         total += len(flops)
-        lines.append(f"{chain['index']:5}  {chain['group']:5}  {chain['scan_in']:13}  {chain['scan_out']:9}  "
+        scan_in = f"{chain['scan_in']} ({bonds.get(chain['scan_in'], '?')})"
+        scan_out = f"{chain['scan_out']} ({bonds.get(chain['scan_out'], '?')})"
+        lines.append(f"{chain['index']:5}  {chain['group']:5}  {scan_in:18}  {scan_out:14}  "
                      f"{len(flops):6}  {len(result['elements']) - len(flops):7}  {result['passing_cells']:7}  "
                      f"{flops[0]['name']} / {flops[-1]['name']}")
         position = 0
