@@ -1,0 +1,74 @@
+Hand-off views and analyses for release 1.0
+===========================================
+
+The hand-off targets ran on a build of commit 0d9e938, whose layout is that
+of a705263. Taking ``flow/views.tcl`` out of the stage inputs reran every
+stage from the floorplan, and the finished DEF came out byte for byte equal
+to the one before, so the GDS was not rebuilt and every figure of the
+sign-off run of a705263 stands for this layout.
+
+Timing models
+-------------
+
+The earlier view script read the functional constraints without propagating
+the clocks, and gave every corner the nominal parasitics. Its models
+therefore left out the clock trees: from clk to yc_y[0] the slow model gave
+4.88 ns at no load, where the trees make it 6.94 ns. Board timing with those
+models would have been about 2 ns too optimistic on the Y/C bus. The models
+now propagate the clocks and read the parasitics of the corner's RC corner
+(slow with maximum, fast with minimum).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow model, clk to yc_y[0] rising, no load
+     - before
+     - after
+   * - clock trees
+     - ideal
+     - propagated
+   * - parasitics
+     - nominal
+     - maximum (capacitance times 1.12)
+   * - delay
+     - 4.88 ns
+     - 6.94 ns
+
+The maximum and minimum SPEF files scale the capacitance through
+``*C_UNIT``, as the sign-off's own files do. The router's reader honours
+it: one net read 0.14 pF of wire from the nominal file and 0.16 pF from the
+maximum one.
+
+Other results
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``padmap``
+     - 72 pads, the same order as the interface manual on all four edges;
+       the manual with two west pads swapped fails at position 12
+   * - ``scan-description``
+     - 16 chains traced from pad to pad, 6,224 flip-flops and 3 lockup latches
+       in the stitch's order, 831 buffers, inverters and delay cells on the
+       scan paths and no inversion; the netlist with chain 9 cut fails with
+       a fork at the adc_a_data[9] pad
+   * - ``ir-report``
+     - functional 0.268% (VDD) and 0.211% (VSS), shift 0.292% and 0.239% at
+       the fast corner, at 1.25 times power against 2%; the functional file
+       with one pin 40 mV low fails
+   * - ``views``
+     - GDS, LEF, three timing models, two netlists, three SPEF files, four
+       SDC files, pad map and scan description
+
+The sign-off's ``power`` and ``ir`` checks took 6 and 12 minutes on 4 cores.
+
+Not checked
+-----------
+
+The timing models were not read back into a session of their own to compare
+their port paths with the flat timing of the die. The integration of the
+spare cells is not in this layout, so the ECO procedure of the integration
+notes has not been tried.
