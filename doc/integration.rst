@@ -108,6 +108,11 @@ What a user must check again
 * Test modes at the board. The Liberty models hold the functional mode only.
   Shift, capture and BIST timing at the tester is given by the SDC files with
   the netlist and SPEF, or by the tester timing of *Hollow-TBC scan*.
+* On-chip variation. The timing models hold delays without the derates of
+  the constraints, so the user applies 5% (late 1.05, early 0.95) as the
+  sign-off does. With it the slow model gives 8.87 ns late and 7.91 ns early
+  from clk to yc_y[0] at 7 pF, against 8.86 ns and 7.91 ns in the flat
+  timing of the die.
 * Path exceptions. The timing models leave out the exceptions that name
   ``-through`` or ``-to`` points inside the die, so they can be tighter than
   the die. The SDC files carry them all.

@@ -69,6 +69,9 @@ Not checked
 -----------
 
 The timing models were not read back into a session of their own to compare
-their port paths with the flat timing of the die. The integration of the
+all their port paths with the flat timing of the die. One arc was compared by
+hand: the slow model gives 8.44 ns (late) and 8.32 ns (early) from clk to
+yc_y[0] at 7 pF without derates, and with the constraints' 5% these are 8.87
+and 7.91 ns, where the flat timing of the die gives 8.86 and 7.91 ns. The integration of the
 spare cells is not in this layout, so the ECO procedure of the integration
 notes has not been tried.
