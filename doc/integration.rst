@@ -26,29 +26,29 @@ loaded every model would take the slow corner's clock-to-output delays.
    * - GDS
      - ``tbc_chip.gds``
      - the finished DEF merged with the layouts of the cells, pads, bond pads
-       and SRAMs, with the kit's seal ring and metal fill; for the mask shop
-       and for the package drawing
+       and SRAMs, with the kit's seal ring and metal fill, for the mask shop
+       and the package drawing
    * - LEF
      - ``tbc_chip.lef``
      - abstract of the whole die, written by the router, with each signal and
        supply port on its bond pad (Metal5 for signals, TopMetal2 for
-       supplies); for a package or multi-die tool
+       supplies), for a package or multi-die tool
    * - Liberty
      - ``tbc_chip_slow.lib``, ``tbc_chip_typ.lib``, ``tbc_chip_fast.lib``
      - timing models of the functional mode at the slow (1.08 V, 125 C),
        typical and fast (1.32 V, -40 C) corners, from the functional
        constraints without the board drivers and the parasitics of the
-       matching RC corner; for board timing
+       matching RC corner, for board timing
    * - netlist
      - ``tbc_chip.v``, ``tbc_chip_power.v``
-     - the final scan-stitched netlist, without and with supply connections;
+     - the final scan-stitched netlist, without and with supply connections,
        for gate-level simulation and LVS
    * - SPEF
      - ``tbc_chip_max.spef``, ``tbc_chip_nom.spef``, ``tbc_chip_min.spef``
      - the routed wires extracted at the end of the flow (nominal), and the
        maximum and minimum RC corners of the sign-off, which scale every
-       capacitance by 1.12 and 0.88 through the file's ``*C_UNIT``; the slow
-       corner is timed with the maximum, the fast corner with the minimum
+       capacitance by 1.12 and 0.88 through the file's ``*C_UNIT``. The slow
+       corner is timed with the maximum and the fast corner with the minimum.
    * - SDC
      - ``tbc_chip_func.sdc``, ``tbc_chip_bist.sdc``, ``tbc_chip_shift.sdc``,
        ``tbc_chip_capture.sdc``
@@ -159,8 +159,8 @@ Bring-up
    least three clk cycles, so that the BIST enable loads bist_mode.
 2. Release rst_n and give ring_clk two edges before the first ring access.
 3. Write the configuration over the ring. A change of ``std`` takes effect only
-   from an update that also sets ``core_reset``; clear ``core_reset`` with the
-   next update.
+   from an update that also sets ``core_reset``, and ``core_reset`` is cleared
+   with the next update.
 4. Start the reference syncs. Each channel locks within a few lines of its
    own sync and is output once five (625) or four (525) lines are stored.
 
@@ -181,7 +181,7 @@ Scan test
 
 The chip makes four scan clocks at 50 MHz, a quarter period apart, from
 test_clk at 100 MHz. Scan inputs 0 to 15 are adc_a_data[9:0] and
-adc_b_data[5:0]; scan outputs 0 to 15 are yc_y[9:0] and yc_c[5:0]. The pin
+adc_b_data[5:0], and scan outputs 0 to 15 are yc_y[9:0] and yc_c[5:0]. The pin
 sequences for entering and leaving test mode, load, capture, unload and every
 change of scan_en are given once, in the interface manual (*Hollow-TBC
 interface*, Scan test), and the tester's drive and strobe times of each group

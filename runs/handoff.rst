@@ -48,17 +48,17 @@ Other results
    * - target
      - result
    * - ``padmap``
-     - 72 pads, the same order as the interface manual on all four edges;
-       the manual with two west pads swapped fails at position 12
+     - 72 pads, the same order as the interface manual on all four edges.
+       The manual with two west pads swapped fails at position 12.
    * - ``scan-description``
      - 16 chains traced from pad to pad, 6,224 flip-flops and 3 lockup latches
        in the stitch's order, 831 buffers, inverters and delay cells on the
-       scan paths and no inversion; the netlist with chain 9 cut fails with
-       a fork at the adc_a_data[9] pad
+       scan paths and no inversion. The netlist with chain 9 cut fails with
+       a fork at the adc_a_data[9] pad.
    * - ``ir-report``
      - functional 0.268% (VDD) and 0.211% (VSS), shift 0.292% and 0.239% at
-       the fast corner, at 1.25 times power against 2%; the functional file
-       with one pin 40 mV low fails
+       the fast corner, at 1.25 times power against 2%. The functional file
+       with one pin 40 mV low fails.
    * - ``views``
      - GDS, LEF, three timing models, two netlists, three SPEF files, four
        SDC files, pad map and scan description
