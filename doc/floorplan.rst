@@ -316,7 +316,10 @@ layout, writes the worst point of each rail and draws the maps below.
      - west band, a repair buffer
 
 The slow and typical corners of shift give 0.281% and 0.283% on VDD and
-0.234% on VSS. Every figure is below a sixth of the limit. The lines of the
+0.234% on VSS. The functional analysis runs at the typical corner only, as
+the sign-off's does. In shift the fast corner drops 3% more than the typical
+one, so the functional VDD figure at the fast corner would be about 0.28%
+(an estimate, not run). Every figure is below a sixth of the limit. The lines of the
 reports behind them:
 
 .. code-block:: text
