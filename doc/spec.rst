@@ -284,8 +284,10 @@ and the resampler step in Q.16 input samples an output sample (18 bits)
 
 ``step = (T_filt * R) >> 20``, with ``R`` = 1251449 (525) or 1242758 (625).
 
-The step of a line serves all of that line's stored samples. It is ready
-before the line's first stored sample.
+The step of a line serves all of that line's stored samples. Line timing
+holds the step of an edge until the line's start (``start_valid``) and only
+then gives it to the resampler, because the line before it runs on past the
+edge with its own step (Resampler). The step is ready long before the start.
 
 Burst loop
 ----------
@@ -497,9 +499,14 @@ generator, as a package of the RTL. TAPS is the sizing parameter, allowed
 from 6 to 10, and is 10: each tap costs about 430 cells, and the first
 synthesis came out below the plan at every allowed value.
 
-A line whose samples have not all been made when the next edge is accepted,
-or when the channel unlocks, is ended there; its missing samples keep what the
-memory held before.
+A line runs on past the next accepted edge until its 726th sample is made.
+At that edge its position is moved to the new ``cnt``: ``P`` less ``c <<
+16``, where ``c`` is the count that the edge's sample ``i0`` has in the old
+line. The position can then lie just below zero, and ``ip`` and ``ph`` are
+taken from its two's complement value as above. A line ends early only when
+its channel unlocks or when the next line's start arrives, and its missing
+samples keep what the memory held before. Within the accepted timing error
+neither happens to a line of a locked channel (Input timing error).
 
 Line memories and ring addressing
 ---------------------------------
@@ -640,6 +647,75 @@ than the margins above, the window ensures that every word read holds its
 line and that a read address never equals the write address of the same macro
 in the same cycle. Should it, by a fault outside this policy, the read data of
 that cycle is not defined, and an assertion in the macro wrapper reports it.
+
+Input timing error
+------------------
+
+A deck's timing error is the displacement of its sync edges from a grid of
+nominal lines, taken against the reference. Its change from one line to the
+next is the line period less the nominal one. The chip accepts the following
+error in both standards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 525
+     - 625
+     - limited by
+   * - change of the error from one line to the next
+     - at most 107 samples (3.97 us)
+     - at most 108 samples (4.00 us)
+     - the sync separator's period range
+   * - swing of the error, peak to peak, that gives at most one repeat or skip
+     - 163.1 us
+     - 36.0 us
+     - the window's hysteresis
+   * - total error, or a steady drift
+     - not limited
+     - not limited
+     - repeats and skips
+
+A locked channel accepts an edge only when its period lies within ``4N``
+(Q.6), that is ``N/16`` samples, of the nominal period (Sync separator). An
+edge outside that range is ignored, and the channel unlocks when ``c`` passes
+``5N/4`` and sets ``sync_lost``. A deck's steady speed error takes its share
+of the range, since it lengthens or shortens every line alike. Within that range every stored line holds its 726
+samples, whatever the period does from line to line. ``T_filt`` is a mean of
+accepted periods and lies in the same range, so the largest step is 2.125
+samples. With the smallest ``tau`` and the largest ``f6`` the last sample of
+a line is then due at ``cnt`` 1806 (625) or 1787 (525) of its own line. The
+shortest accepted line ends at ``c`` = 1620 (625) or 1608 (525), so the last
+samples run at most 186 (625) or 179 (525) samples into the next line. The
+next line's start comes 30 cycles or more after that line's sample at
+``cnt`` 193 (Burst loop), and so only after every sample of the line before
+it has been made. At the nominal period the last sample is due at ``cnt``
+1712 (625) or 1692 (525), before the line's own end.
+
+The filter decides what stays in the picture. A stored line spans ``725 *
+step``, which follows ``T_filt`` and not the line's own period. A line whose
+period differs from ``T_filt`` by ``D`` samples is therefore stored stretched
+by ``D / T``, and its last active sample lies about ``0.84 D`` input samples
+from its place on the tape, while its start is placed by its own edge and the
+burst loop. The filter follows a constant rate of change without error and a
+change of rate with a time constant of eight lines. A sinusoidal error of 7
+us and 16 lines gives ``D`` of up to about 75 samples, so the end of the line
+moves by up to 2.3 us against its start. The chip does not correct this.
+
+Within a frame the lead over the newest comb line moves with the writer's
+pace against the reads. The writer's pace follows ``step``, which lies within
+6.25% of nominal, so during the 53.8 us of a frame's reads the lead moves by
+at most 3.4 us. The window leaves 13.6 us for a late deck and 13.3 us (525) or
+13.8 us (625) for an early one (Read timing and window policy).
+
+Between frames the lead at ``P`` follows the total error. A repeat or a skip
+leaves the lead a window width less one line from the opposite limit, 646
+words (525) or 162 words (625). Because the writer pauses at every line
+boundary that a span crosses, those leads take at least 163.1 us and 36.0 us
+of error. A swing smaller than that gives at most one repeat or skip, and a
+larger swing or a steady drift (a deck off speed) gives further repeats or
+skips, each at least that far apart in error. The size of the total error is
+therefore not limited.
 
 Output slot schedule
 --------------------

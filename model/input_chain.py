@@ -153,7 +153,7 @@ def run(samples, std=625, burst_gain=1, taps=None):
 
     samples: the channel's 10-bit samples at 27 MHz, oldest first.
     Returns a Result: lines (stored lines in order, each 726 samples unless
-    ended early by the next accepted edge), records (one LineRecord per
+    ended early by a loss of lock or the end of the input), records (one LineRecord per
     accepted edge), events (sample index, "lock" | "unlock" | "field", value)
     and field (the final field status).
     """
@@ -199,8 +199,10 @@ def run(samples, std=625, burst_gain=1, taps=None):
     history = [0] * taps
     active = False
     position = 0
+    line_step = 0
     made = 0
     line = None
+    line_record = None
     record = None
 
     for index, x in enumerate(samples):
@@ -262,9 +264,8 @@ def run(samples, std=625, burst_gain=1, taps=None):
             line_f6 = f6
             record.acc = acc
 
-            # resampler: the line in progress ends here
-            active = False
-            line = None
+            # resampler: the line in progress runs on, counted from this edge
+            position -= raw << 16
             count = 0
             f6_previous = f6
             tip = x
@@ -359,6 +360,8 @@ def run(samples, std=625, burst_gain=1, taps=None):
                 record.start = s.start * 64 - record.tau - 64 + line_f6
                 record.stored = len(result.lines)
                 position = record.start << 10
+                line_step = step
+                line_record = record
                 made = 0
                 active = True
                 line = []
@@ -371,8 +374,8 @@ def run(samples, std=625, burst_gain=1, taps=None):
             total = sum(c * h for c, h in zip(coefficients[phase], history))
             line.append(clip((total + 512) >> 10, 0, 1023))
             made += 1
-            record.made = made
-            position += step
+            line_record.made = made
+            position += line_step
             if made == LINE_SAMPLES:
                 active = False
 
