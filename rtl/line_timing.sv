@@ -9,6 +9,9 @@ module line_timing (
   input  logic             sep_lock,
   input  logic [16:0]      sep_period,
 
+  input  logic             start_valid,
+  input  logic [1:0]       start_chan,
+
   output logic [3:0][17:0] line_step
 );
 
@@ -26,6 +29,9 @@ module line_timing (
   assign filtered_next = filtered[sep_chan] + 17'($signed(difference) >>> 3);
 
   // serial multiply by the ratio, one period bit a cycle from the lsb
+  // The product waits in next_step for the line's start, because the line before it still runs on past
+  // the edge with its own step.
+  logic [3:0][17:0] next_step;
   logic        busy;
   logic [1:0]  channel;
   logic [4:0]  bits_left;
@@ -57,6 +63,7 @@ module line_timing (
       bits_left <= '0;
       multiplier <= '0;
       product <= '0;
+      next_step <= '0;
       line_step <= '0;
     end else begin
       if (busy) begin
@@ -65,7 +72,7 @@ module line_timing (
         bits_left <= bits_left - 5'd1;
         if (bits_left == 5'd1) begin
           busy <= 1'b0;
-          line_step[channel] <= 18'(partial >> 4);
+          next_step[channel] <= 18'(partial >> 4);
         end
       end else if (pending != 4'd0) begin
         busy <= 1'b1;
@@ -79,6 +86,10 @@ module line_timing (
       if (sep_valid & sep_edge) begin
         filtered[sep_chan] <= sep_lock ? sep_period : filtered_next;
         pending[sep_chan] <= 1'b1;
+      end
+
+      if (start_valid) begin
+        line_step[start_chan] <= next_step[start_chan];
       end
     end
   end

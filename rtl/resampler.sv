@@ -11,6 +11,7 @@ module resampler
   input  logic [1:0]       sep_chan,
   input  logic [9:0]       sep_data,
   input  logic [11:0]      sep_count,
+  input  logic [10:0]      sep_length,
   input  logic             sep_locked,
   input  logic             sep_edge,
 
@@ -33,6 +34,7 @@ module resampler
   logic [1:0]  in_chan;
   logic [9:0]  in_data;
   logic [11:0] in_count;
+  logic [10:0] in_length;
   logic        in_locked;
   logic        in_edge;
 
@@ -42,6 +44,7 @@ module resampler
       in_chan <= '0;
       in_data <= '0;
       in_count <= '0;
+      in_length <= '0;
       in_locked <= 1'b0;
       in_edge <= 1'b0;
     end else begin
@@ -49,6 +52,7 @@ module resampler
       in_chan <= sep_chan;
       in_data <= sep_data;
       in_count <= sep_count;
+      in_length <= sep_length;
       in_locked <= sep_locked;
       in_edge <= sep_edge;
     end
@@ -80,18 +84,25 @@ module resampler
   end
 
   // output positions
+  // A line runs on past the next accepted edge, where its position moves back by the length of the line
+  // that the edge ends. The integer part is taken modulo 2048, so a position just behind the edge wraps
+  // and its due count still matches.
   logic [3:0][26:0] position;
   logic [3:0][9:0]  made;
   logic [3:0]       active;
   logic [26:0]      current;
-  logic [11:0]      due;
+  logic [10:0]      due;
+  logic [10:0]      moved;
+  logic             due_now;
   logic             fire;
   logic             ended;
 
   assign current = position[in_chan];
-  assign due = {1'b0, current[26:16]} + 12'(TAPS / 2);
-  assign fire = in_valid & active[in_chan] & (in_count == due);
-  assign ended = in_valid & (in_edge | ~in_locked);
+  assign due = current[26:16] + 11'(TAPS / 2);
+  assign moved = in_edge ? in_length : 11'd0;
+  assign due_now = in_edge ? (due == in_length) : (in_count == {1'b0, due});
+  assign fire = in_valid & active[in_chan] & due_now;
+  assign ended = in_valid & ~in_locked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,8 +110,10 @@ module resampler
       made <= '0;
       active <= '0;
     end else begin
+      if (fire | (in_valid & in_edge)) begin
+        position[in_chan] <= current - {moved, 16'd0} + (fire ? {9'd0, line_step[in_chan]} : 27'd0);
+      end
       if (fire) begin
-        position[in_chan] <= current + {9'd0, line_step[in_chan]};
         made[in_chan] <= made[in_chan] + 10'd1;
         if (made[in_chan] == LAST_SAMPLE) begin
           active[in_chan] <= 1'b0;

@@ -11,6 +11,7 @@ module sync_separator (
   output logic [1:0]  sep_chan,
   output logic [9:0]  sep_data,
   output logic [11:0] sep_count,
+  output logic [10:0] sep_length,
   output logic        sep_locked,
   output logic        sep_edge,
   output logic        sep_lock,
@@ -332,6 +333,7 @@ module sync_separator (
       sep_chan <= '0;
       sep_data <= '0;
       sep_count <= '0;
+      sep_length <= '0;
       sep_locked <= 1'b0;
       sep_edge <= 1'b0;
       sep_lock <= 1'b0;
@@ -345,6 +347,7 @@ module sync_separator (
       sep_chan <= s3_chan;
       sep_data <= s3_data;
       sep_count <= count_after;
+      sep_length <= s3_raw[10:0];
       sep_locked <= s3_valid & locked_after;
       sep_edge <= accept & locked_after;
       sep_lock <= lock_now;

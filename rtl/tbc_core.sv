@@ -65,6 +65,7 @@ module tbc_core (
   logic [1:0]       sep_chan;
   logic [9:0]       sep_data;
   logic [11:0]      sep_count;
+  logic [10:0]      sep_length;
   logic             sep_locked;
   logic             sep_edge;
   logic             sep_lock;
@@ -183,6 +184,7 @@ module tbc_core (
     .sep_chan       (sep_chan),
     .sep_data       (sep_data),
     .sep_count      (sep_count),
+    .sep_length     (sep_length),
     .sep_locked     (sep_locked),
     .sep_edge       (sep_edge),
     .line_step      (line_step),
@@ -230,6 +232,7 @@ module tbc_core (
     .sep_chan     (sep_chan),
     .sep_data     (sep_data),
     .sep_count    (sep_count),
+    .sep_length   (sep_length),
     .sep_locked   (sep_locked),
     .sep_edge     (sep_edge),
     .sep_lock     (sep_lock),
@@ -243,15 +246,17 @@ module tbc_core (
   );
 
   line_timing u_line_timing (
-    .clk        (clk_g1),
-    .rst_n      (input_rst_n),
-    .cfg_std    (cfg_std),
-    .sep_valid  (sep_valid),
-    .sep_chan   (sep_chan),
-    .sep_edge   (sep_edge),
-    .sep_lock   (sep_lock),
-    .sep_period (sep_period),
-    .line_step  (line_step)
+    .clk         (clk_g1),
+    .rst_n       (input_rst_n),
+    .cfg_std     (cfg_std),
+    .sep_valid   (sep_valid),
+    .sep_chan    (sep_chan),
+    .sep_edge    (sep_edge),
+    .sep_lock    (sep_lock),
+    .sep_period  (sep_period),
+    .start_valid (start_valid),
+    .start_chan  (start_chan),
+    .line_step   (line_step)
   );
 
   burst_loop u_burst_loop (
