@@ -104,6 +104,10 @@ UNIT := build/unit
 .PHONY: unit unit-input unit-output unit-receiver unit-infra
 unit: unit-input unit-output unit-receiver unit-infra
 
+# deck timing ramps in samples a line, inside the accepted range of 107 (525) and 108 (625) and outside it
+RAMP_EDGE := 104
+RAMP_OUTSIDE := 112
+
 unit-input:
 	for std in 525 625; do \
 	  python3 tests/unit/input_chain/make_stimulus.py --std $$std --gain 1 --seed 1 --out $(UNIT)/input_chain/$$std || exit 1; \
@@ -112,6 +116,14 @@ unit-input:
 	$(call simulate,$(KIT_MODELS) -f tests/unit/input_chain/files.f +data=$(UNIT)/input_chain/625 +std=625 +gain=1,input_chain_tb,$(UNIT)/input_chain/625.log)
 	python3 tests/unit/input_chain/make_stimulus.py --std 625 --gain 3 --seed 2 --aligned --out $(UNIT)/input_chain/625aligned
 	$(call simulate,$(KIT_MODELS) -f tests/unit/input_chain/files.f +data=$(UNIT)/input_chain/625aligned +std=625 +gain=3,input_chain_tb,$(UNIT)/input_chain/625aligned.log)
+	for std in 525 625; do \
+	  python3 tests/unit/input_chain/make_stimulus.py --std $$std --gain 1 --seed 3 --ramp $(RAMP_EDGE) --out $(UNIT)/input_chain/$${std}ramp || exit 1; \
+	done
+	$(call simulate,$(KIT_MODELS) -f tests/unit/input_chain/files.f +data=$(UNIT)/input_chain/525ramp +std=525 +gain=1 +full_lines,input_chain_tb,$(UNIT)/input_chain/525ramp.log)
+	$(call simulate,$(KIT_MODELS) -f tests/unit/input_chain/files.f +data=$(UNIT)/input_chain/625ramp +std=625 +gain=1 +full_lines,input_chain_tb,$(UNIT)/input_chain/625ramp.log)
+	python3 tests/unit/input_chain/make_stimulus.py --std 625 --gain 1 --seed 3 --ramp $(RAMP_OUTSIDE) --out $(UNIT)/input_chain/625outside
+	$(call simulate_bad_input,$(KIT_MODELS) -f tests/unit/input_chain/files.f +data=$(UNIT)/input_chain/625outside +std=625 +gain=1 +full_lines,input_chain_tb,$(UNIT)/input_chain/625outside.log,BENCH FAIL)
+	grep -q "sync lost" $(UNIT)/input_chain/625outside.log
 	python3 tests/model/check_phase_step.py
 	@mkdir -p $(UNIT)/phase_step
 	! python3 tests/model/check_phase_step.py --step 0xc000 > $(UNIT)/phase_step/step_270.txt

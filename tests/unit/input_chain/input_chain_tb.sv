@@ -19,6 +19,7 @@ module input_chain_tb;
   logic [1:0]       sep_chan;
   logic [9:0]       sep_data;
   logic [11:0]      sep_count;
+  logic [10:0]      sep_length;
   logic             sep_locked;
   logic             sep_edge;
   logic             sep_lock;
@@ -52,6 +53,7 @@ module input_chain_tb;
     .sep_chan     (sep_chan),
     .sep_data     (sep_data),
     .sep_count    (sep_count),
+    .sep_length   (sep_length),
     .sep_locked   (sep_locked),
     .sep_edge     (sep_edge),
     .sep_lock     (sep_lock),
@@ -65,15 +67,17 @@ module input_chain_tb;
   );
 
   line_timing u_line_timing (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .cfg_std    (cfg_std),
-    .sep_valid  (sep_valid),
-    .sep_chan   (sep_chan),
-    .sep_edge   (sep_edge),
-    .sep_lock   (sep_lock),
-    .sep_period (sep_period),
-    .line_step  (line_step)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_std     (cfg_std),
+    .sep_valid   (sep_valid),
+    .sep_chan    (sep_chan),
+    .sep_edge    (sep_edge),
+    .sep_lock    (sep_lock),
+    .sep_period  (sep_period),
+    .start_valid (start_valid),
+    .start_chan  (start_chan),
+    .line_step   (line_step)
   );
 
   burst_loop u_burst_loop (
@@ -106,6 +110,7 @@ module input_chain_tb;
     .sep_chan       (sep_chan),
     .sep_data       (sep_data),
     .sep_count      (sep_count),
+    .sep_length     (sep_length),
     .sep_locked     (sep_locked),
     .sep_edge       (sep_edge),
     .line_step      (line_step),
@@ -135,6 +140,9 @@ module input_chain_tb;
   int errors;
   int checked;
   string data;
+  bit full_lines;
+  int line_samples [4];
+  int full_checked;
 
   // stored samples against the model
   always @(posedge clk) begin
@@ -159,6 +167,27 @@ module input_chain_tb;
       for (int c = 0; c < 4; c++) begin
         losses[c] += ev_sync_lost[c] ? 1 : 0;
       end
+    end
+  end
+
+  // with +full_lines every line that a later line follows holds all its samples, and no channel unlocks
+  always @(posedge clk) begin
+    if (rst_n && full_lines && rs_valid) begin
+      if (rs_first && line_samples[rs_chan] > 0) begin
+        if (line_samples[rs_chan] != tbc_pkg::LINE_SAMPLES) begin
+          if (errors < 10) begin
+            $display("channel %0d: a stored line of %0d samples, expected %0d", rs_chan, line_samples[rs_chan],
+                     tbc_pkg::LINE_SAMPLES);
+          end
+          errors++;
+        end
+        full_checked++;
+      end
+      line_samples[rs_chan] = rs_first ? 1 : line_samples[rs_chan] + 1;
+    end
+    if (rst_n && full_lines && ev_sync_lost != 4'd0) begin
+      $display("channel mask %b: sync lost", ev_sync_lost);
+      errors++;
     end
   end
 
@@ -214,6 +243,7 @@ module input_chain_tb;
     if (!$value$plusargs("std=%d", standard)) begin
       standard = 625;
     end
+    full_lines = $test$plusargs("full_lines");
     cfg_std = standard == 625;
     cfg_burst_gain = gain[1:0];
     $readmemh({data, "/cycles.hex"}, cycles);
@@ -227,7 +257,9 @@ module input_chain_tb;
       last_word[c] = summary[1 + 5 * c] + summary[2 + 5 * c];
       losses[c] = 0;
       starts[c] = 0;
+      line_samples[c] = 0;
     end
+    full_checked = 0;
     errors = 0;
     checked = 0;
     scan_en = 1'b0;
@@ -277,11 +309,18 @@ module input_chain_tb;
       $display("line start later than %0d cycles", START_LATENCY);
       errors++;
     end
+    if (full_lines) begin
+      $display("%0d stored lines checked for all %0d samples", full_checked, tbc_pkg::LINE_SAMPLES);
+      if (full_checked == 0) begin
+        errors++;
+      end
+    end
     $display("%0d stored samples checked, %0d errors", checked, errors);
     if (errors == 0 && checked > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $error("input chain bench failed");
     end
     $finish;
   end

@@ -28,11 +28,30 @@ import video  # noqa: E402
 PHASE_BLOCK = 256
 
 
-def channel_signals(std, lines, seed, aligned=False):
+RAMP_AFTER = 4
+
+
+def ramp_periods(std, lines, change, run):
+    """Deck line lengths whose timing error ramps by change samples a line, turning every run lines.
+
+    The first lines are nominal, so that a channel can lock before the ramp
+    starts. The runs start with long lines, so that the filtered period has
+    risen when the first short line comes.
+    """
+    nominal = video.FORMATS[std]["samples"]
+    periods = [nominal] * RAMP_AFTER
+    for n in range(lines + 2 - RAMP_AFTER):
+        periods.append(nominal + (change if (n // run) % 2 == 0 else -change))
+    return periods
+
+
+def channel_signals(std, lines, seed, aligned=False, ramp=None):
     """Four channels that differ in content, time-base error and start line.
 
     With aligned set, all four share channel 0's time base, so that their
-    lines start together and the shared serial engines are busiest.
+    lines start together and the shared serial engines are busiest. With ramp
+    set, each deck's timing error ramps by that many samples a line, up and
+    down in runs of its own length, and no channel loses its signal.
     """
     vertical = 522 if std == 525 else 619
     settings = [
@@ -47,8 +66,13 @@ def channel_signals(std, lines, seed, aligned=False):
         if aligned:
             timing = {key: settings[0][key] for key in ("wobble", "wobble_hz", "jitter", "first_line")}
             setting = dict(setting, **timing)
+        if ramp is not None:
+            run = (3, 5, 8, 12)[channel]
+            setting = dict(setting, wobble=0.0, jitter=0.0, periods=ramp_periods(std, lines, ramp, run))
         samples = video.generate(std, lines, noise=1.0, seed=seed if aligned else seed + channel, **setting)
         signals.append(samples)
+    if ramp is not None:
+        return signals
     # channel 2 loses its signal for three lines and must lock again
     period = video.FORMATS[std]["samples"]
     dropout = random.Random(seed).randrange(12, 16) * period
@@ -85,10 +109,11 @@ def main():
     parser.add_argument("--lines", type=int, default=30)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--aligned", action="store_true", help="one time base for all channels")
+    parser.add_argument("--ramp", type=float, help="timing error ramp of every deck, samples a line")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
-    signals = channel_signals(args.std, args.lines, args.seed, args.aligned)
+    signals = channel_signals(args.std, args.lines, args.seed, args.aligned, args.ramp)
     cycles = interleave(signals, args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
     with open(args.out / "cycles.hex", "w") as handle:
@@ -115,7 +140,8 @@ def main():
             raise SystemExit(f"channel {channel}: {len(stored)} stored lines, a phase block holds {PHASE_BLOCK - 1}")
         block = [len(stored)] + [(record.vswitch << 10) | record.phase for record in stored]
         phases += block + [0] * (PHASE_BLOCK - len(block))
-        print(f"channel {channel}: {len(result.lines)} stored lines, {len(words)} samples, "
+        short = sum(1 for line in result.lines[:-1] if len(line) < input_chain.LINE_SAMPLES)
+        print(f"channel {channel}: {len(result.lines)} stored lines, {short} of them short, {len(words)} samples, "
               f"events {[event[:2] for event in result.events]}")
     with open(args.out / "expected.hex", "w") as handle:
         handle.writelines(f"{word:03x}\n" for word in expected)

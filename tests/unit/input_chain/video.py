@@ -4,6 +4,7 @@ The signal is built in continuous time and sampled at 27 MHz through a
 time-base error, so sync, burst and picture move together as on a tape deck.
 """
 
+import bisect
 import math
 import random
 
@@ -88,7 +89,7 @@ class Picture:
 
 def generate(std, lines, first_line=1, picture="bars", wobble=0.0, wobble_hz=30.0,
              jitter=0.0, chroma_jitter=0.0, noise=0.0, burst_amplitude=110, seed=1,
-             swinging_burst=True, vswitch_break=None):
+             swinging_burst=True, vswitch_break=None, periods=None):
     """Return the 10-bit samples of `lines` lines of standard std, starting at line first_line.
 
     wobble is the amplitude of a sinusoidal time-base error in samples, jitter
@@ -99,7 +100,9 @@ def generate(std, lines, first_line=1, picture="bars", wobble=0.0, wobble_hz=30.
     lies at 135 degrees from +U on lines that carry V with its own sign and at
     225 degrees on lines that carry it inverted. The V-switch alternates from
     line to line across fields, and with vswitch_break set it repeats once at
-    that line of the run, as at a tape edit.
+    that line of the run, as at a tape edit. With periods given, the deck's
+    lines take those lengths in samples, one after the other, and each line's
+    content is stretched to its length.
     """
     form = FORMATS[std]
     rng = random.Random(seed)
@@ -114,8 +117,18 @@ def generate(std, lines, first_line=1, picture="bars", wobble=0.0, wobble_hz=30.
     start_offset = rng.uniform(0, period)
     samples = []
     count = int(lines * form["samples"])
+    edges = None
+    if periods is not None:
+        edges = [0.0]
+        for length in periods:
+            edges.append(edges[-1] + length)
     for n in range(count):
         t = n / SAMPLE_RATE * 1e6 + start_offset
+        if edges is not None:
+            moved = n + start_offset * SAMPLE_RATE * 1e-6
+            line = bisect.bisect_right(edges, moved) - 1
+            fraction = (moved - edges[line]) / (edges[line + 1] - edges[line])
+            t = (line + fraction) * period
         position = t / period
         k = int(position)
         fraction = position - k
