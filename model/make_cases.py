@@ -362,11 +362,19 @@ def reference_starts(case):
     return [s * CLK_NS for s in starts]
 
 
-def write_times(p, starts):
-    """Times at which each stored word of each line is written, by the line's own edge and step."""
+def write_times(p, starts, lock_line):
+    """Times at which each stored word of each line is written, by the line's own edge and step.
+
+    The step follows the line timing's filtered period from the lock on.
+    """
     out = []
+    filtered = float(p["line"])
     for n in range(len(starts) - 1):
-        scale = (starts[n + 1] - starts[n]) / p["line"]
+        if n == lock_line and n > 0:
+            filtered = starts[n] - starts[n - 1]
+        elif n > lock_line:
+            filtered += (starts[n] - starts[n - 1] - filtered) / 8.0
+        scale = filtered / p["line"]
         first = starts[n] + p["a0"] + 4.0
         out.append([(first + 2.0 * (3 * w + 2) * scale) * SAMPLE_NS for w in range(WORDS)])
     return out
@@ -384,7 +392,7 @@ def simulate_window(case, starts, lock_line=2, shift_ns=0.0):
     s = p["spacing"]
     top = (6 - 2 * s) * WORDS - 16
     bottom = WINDOW_BOTTOM
-    times = write_times(p, starts)
+    times = write_times(p, starts, lock_line)
     delay = (SYNC_EDGES + max(1, case.config["read_start"])) * CLK_NS
     events = []
     m = None
@@ -586,87 +594,103 @@ def make_noise625():
     return case
 
 
-def tape_reference(case, amplitude_ns, from_line=0):
-    """Reference line periods that carry the tape's timing error and the placing move, in clk cycles.
-
-    The error has its full amplitude before from_line and amplitude_ns from there on.
-    """
+def tape_reference(case):
+    """Reference line periods in clk cycles, with the placing move and the long line at the end."""
     nominal = case.p["ref_period"]
     first, last = TAPE_MOVE_LINES
     edges = []
     for n in range(case.ref_lines + 1):
-        amplitude = TAPE_ERROR_NS if n < from_line else amplitude_ns
-        shift = -amplitude * math.cos(2 * math.pi * (n - TAPE_TROUGH) / TAPE_PERIOD)
-        shift -= TAPE_MOVE_NS * min(max(n - first, 0), last - first) / (last - first)
+        shift = -TAPE_MOVE_NS * min(max(n - first, 0), last - first) / (last - first)
         extra = 2 * nominal if n > LONG_REFERENCE_LINE else 0
         edges.append(round(n * nominal + shift / CLK_NS) + extra)
     return [int(b - a) for a, b in zip(edges, edges[1:])]
 
 
-def tape_events(case, starts, amplitude_ns, shift_ns=0.0, from_line=0):
-    """Window events up to the long reference line, for a tape error of the given amplitude from from_line on."""
-    case.ref_periods = tape_reference(case, amplitude_ns, from_line)
+def tape_starts(case, first_edge, periods, amplitude_ns, from_line=0):
+    """Line starts of a deck, in samples, with the tape's timing error added to its own line lengths.
+
+    The error is a sinusoid of TAPE_ERROR_NS and TAPE_PERIOD reference lines
+    in time, and a positive error makes the deck's edges late. From reference
+    line from_line on, its change since that line is scaled by amplitude_ns /
+    TAPE_ERROR_NS, so that the edges do not jump there.
+    """
+    own = first_edge + np.concatenate(([0.0], np.cumsum(periods)))
+    line = (own * SAMPLE_NS / CLK_NS - case.ref_offset) / case.p["ref_period"]
+    full = TAPE_ERROR_NS * np.cos(2 * math.pi * (line - TAPE_TROUGH) / TAPE_PERIOD)
+    held = TAPE_ERROR_NS * math.cos(2 * math.pi * (from_line - TAPE_TROUGH) / TAPE_PERIOD)
+    error = np.where(line < from_line, full, held + (full - held) * amplitude_ns / TAPE_ERROR_NS)
+    return own + error / SAMPLE_NS
+
+
+def tape_events(case, starts, shift_ns=0.0):
+    """Window events up to the long reference line."""
     events = simulate_window(case, starts, shift_ns=shift_ns)
-    case.ref_periods = tape_reference(case, TAPE_ERROR_NS)
     return [e for e in events if e[0] <= LONG_REFERENCE_LINE]
 
 
 def make_window625():
     """A tape timing error of 7 us swings the leads across the window's limits once.
 
-    The error is a sinusoid of 16 lines on the reference edges, so that the
-    decks' own lines keep their length, and the decks' line lengths wobble by
-    a few samples besides. Channels 2 and 3 start first, and the reference
-    then moves ahead of them until their leads lie a few microseconds above
-    the bottom of the window. Channels 0 and 1 start after the move, a few
-    microseconds below the top. Each channel must repeat or skip once on the
-    first swing and read on through two more swings. Channel 3 starts late
-    enough in its line that its first read takes line W itself. After the
-    long reference line every channel's lead lies more than a line above the
-    window, so each one skips, stops and starts again.
+    The error is a sinusoid of 16 lines on the decks' own edges, on top of a
+    wobble of a few samples in their line lengths, so that a deck's line
+    period moves by up to 78 samples from one line to the next. The
+    reference runs at its nominal rate apart from one move. Channels 2 and 3
+    start first, and the reference then moves ahead of them until their
+    leads lie a few microseconds above the bottom of the window. Channels 0
+    and 1 start after the move, a few microseconds below the top. Each
+    channel must repeat or skip once on the first swing and read on through
+    two more swings. Channel 3 starts late enough in its line that its first
+    read takes line W itself. After the long reference line every channel's
+    lead lies more than a line above the window, so each one skips, stops
+    and starts again.
     """
     case = Case("window625", 625, LONG_REFERENCE_LINE + 4, picture="ramp", seed=2,
                 config=dict(burst_gain=2, comb_thr=8, comb_gain=12, read_start=150))
-    case.ref_periods = tape_reference(case, TAPE_ERROR_NS)
+    case.ref_periods = tape_reference(case)
     if case.config["read_start"] > min(case.ref_periods) - READ_FRAME_CYCLES:
         raise SystemExit("window625: a reference line is too short for its read frame")
     case.stop_expected = True
     case.repeat_expected = 0xC
     case.skip_expected = 0x3
     rng = np.random.default_rng(20)
+    own_periods = []
     for c in range(4):
         wobble = 4.0 * np.sin(2 * math.pi * (np.arange(COLUMNS) + 2.5 * c) / 10.0)
         jitter = rng.uniform(-0.4, 0.4, COLUMNS)
-        case.periods[c] = list(1728.0 + wobble + jitter)
+        own_periods.append(1728.0 + wobble + jitter)
         case.variants[c] = [3, 4]
 
     # a lead that holds 2.5 us of error after the start but not 5 us lies a few microseconds from its limit
     for c in range(4):
         kind = "repeat" if case.repeat_expected >> c & 1 else "skip"
         late = 0 if kind == "repeat" else TAPE_LATE_LINES * case.p["line"]
-        periods = np.asarray(case.periods[c])
         found = []
         for delay in np.arange(0.0, case.p["line"], 12.0):
             first_edge = PREAMBLE + 0.37 + 23.0 * c + late + delay
-            starts = first_edge + np.concatenate(([0.0], np.cumsum(periods)))
-            events = tape_events(case, starts, TAPE_ERROR_NS)
+            starts = tape_starts(case, first_edge, own_periods[c], TAPE_ERROR_NS)
+            events = tape_events(case, starts)
             if [e[1] for e in events] != ["start", kind] or events[1][0] + 2 * TAPE_PERIOD > LONG_REFERENCE_LINE:
                 continue
             if c == 3 and not 230 <= events[0][3] <= 238:
                 continue
             after = events[0][0] + 1
-            if [e[1] for e in tape_events(case, starts, 2500.0, from_line=after)] != ["start"]:
+            smaller = tape_starts(case, first_edge, own_periods[c], 2500.0, from_line=after)
+            if [e[1] for e in tape_events(case, smaller)] != ["start"]:
                 continue
-            if [e[1] for e in tape_events(case, starts, 5000.0, from_line=after)] != ["start", kind]:
+            larger = tape_starts(case, first_edge, own_periods[c], 5000.0, from_line=after)
+            if [e[1] for e in tape_events(case, larger)] != ["start", kind]:
                 continue
-            shifted = [[e[1] for e in tape_events(case, starts, TAPE_ERROR_NS, shift)]
-                       for shift in (-START_MARGIN_NS, START_MARGIN_NS)]
+            shifted = [[e[1] for e in tape_events(case, starts, shift)] for shift in (-START_MARGIN_NS, START_MARGIN_NS)]
             if any(kinds != ["start", kind] for kinds in shifted) or first_start(case, starts) is None:
                 continue
-            found.append(first_edge)
+            found.append(starts)
         if not found:
             raise SystemExit(f"window625: no placement of channel {c} gives one {kind}")
-        case.first_edge[c] = found[len(found) // 2]
+        starts = found[len(found) // 2]
+        case.first_edge[c] = starts[0]
+        case.periods[c] = list(np.diff(starts))
+    largest = max(abs(period - case.p["line"]) for periods in case.periods for period in periods)
+    print(f"  window625: the decks' line periods lie within {largest:.1f} samples of nominal")
     return case
 
 
