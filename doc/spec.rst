@@ -680,17 +680,17 @@ A locked channel accepts an edge only when its period lies within ``4N``
 (Q.6), that is ``N/16`` samples, of the nominal period (Sync separator). An
 edge outside that range is ignored, and the channel unlocks when ``c`` passes
 ``5N/4`` and sets ``sync_lost``. A deck's steady speed error takes its share
-of the range, since it lengthens or shortens every line alike. Within that range every stored line holds its 726
-samples, whatever the period does from line to line. ``T_filt`` is a mean of
-accepted periods and lies in the same range, so the largest step is 2.125
-samples. With the smallest ``tau`` and the largest ``f6`` the last sample of
-a line is then due at ``cnt`` 1806 (625) or 1787 (525) of its own line. The
-shortest accepted line ends at ``c`` = 1620 (625) or 1608 (525), so the last
-samples run at most 186 (625) or 179 (525) samples into the next line. The
-next line's start comes 30 cycles or more after that line's sample at
-``cnt`` 193 (Burst loop), and so only after every sample of the line before
-it has been made. At the nominal period the last sample is due at ``cnt``
-1712 (625) or 1692 (525), before the line's own end.
+of the range, since it lengthens or shortens every line alike. Within that
+range every stored line holds its 726 samples, whatever the period does from
+line to line. ``T_filt`` is a mean of accepted periods and lies in the same
+range, so the largest step is 2.125 samples. With the smallest ``tau`` and the
+largest ``f6`` the last sample of a line is then due at ``cnt`` 1806 (625) or
+1787 (525) of its own line. The shortest accepted line ends at ``c`` = 1620
+(625) or 1608 (525), so the last samples run at most 186 (625) or 179 (525)
+samples into the next line. The next line's start comes 30 cycles or more
+after that line's sample at ``cnt`` 193 (Burst loop), and so only after every
+sample of the line before it has been made. At the nominal period the last
+sample is due at ``cnt`` 1712 (625) or 1692 (525), before the line's own end.
 
 The filter decides what stays in the picture. A stored line spans ``725 *
 step``, which follows ``T_filt`` and not the line's own period. A line whose
@@ -1208,7 +1208,10 @@ added the line header table and the burst loop's swing handling, about 2,600
 cells, and synthesis now gives about 28,700 cells. The planned size of 26,100
 is kept as the freeze figure. The core outline stays, and the placed
 utilization rises from 52.6% to 53.6%, within the floorplan check's 3 points
-of the 53% target.
+of the 53% target. The line ends of review item C9 then added 94 registers
+(the held steps of line timing, the line length of the sync separator and
+its copy in the resampler), and synthesis gives 29,276 cells, 0.26% more
+cell area.
 
 The sign-off limits set 64,000 cells, twice the requirements' estimate, on
 purpose: synthesis settings alone move a count by half, so that figure bounds
