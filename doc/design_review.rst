@@ -322,8 +322,19 @@ specification and the interface manual alone, by reading without the RTL.
        726, since a line has about 15 samples of room beyond the filtered
        period.
      - moderate
-     - Open, in line timing and the resampler.
-     - None; the window run carries its error on the reference.
+     - A stored line runs on past the next accepted edge, with its position
+       moved to the new ``cnt``, until its 726th sample, and line timing
+       holds each edge's step until that line's start. The specification
+       states the accepted input timing error: a line period within ``N/16``
+       of nominal (107 or 108 samples, about 4 us a line), at most one
+       repeat or skip for a swing below the window's hysteresis, and any
+       total error through repeats and skips.
+     - ``make unit-input``: deck timing ramps of 104 samples a line in 525
+       and 625, where every stored line must hold 726 samples and no channel
+       may unlock, and a ramp of 112 that must lose lock. Bench run
+       ``window``: the 7 us sinusoid of 16 lines on the decks' own edges.
+       Before the fix the ramps gave 49 and 51 short lines and the window
+       run 170 errors.
    * - C10
      - Found while testing C2: the loop can settle 180 degrees from the mean
        phase with the V-switch inverted, for example after a first line
@@ -337,3 +348,44 @@ specification and the interface manual alone, by reading without the RTL.
        degrees or more would have to count as a miss and invert the
        prediction, with a longer re-align rule to keep noise out.
      - None.
+
+Review of the input timing range
+--------------------------------
+
+The specification's section on the input timing error and the new resampler
+rule were read in the same way, against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A stored line spans ``725 * step`` from the filtered period, not from
+       its own. With a 7 us sinusoid of 16 lines on a deck the period
+       differs from ``T_filt`` by up to 75 samples, and the last active
+       sample of such a line lies about 63 input samples (2.3 us) from its
+       place on the tape. The chip removes the deck's error at the start of
+       every line but not along it.
+     - moderate
+     - None in this change: the specification states the stretch as a limit
+       of the line timing. Removing it needs the line's own period, which is
+       known only at its end.
+     - None; no test judges the stored picture against the tape.
+   * - E2
+     - The range limits the line period's distance from nominal, so a
+       deck's speed error and its line-to-line change share it. A deck 5%
+       fast (1,642 samples a line in 625) with the window run's 7 us
+       sinusoid gives lines of 1,568 samples, below the 1,620 accepted: the
+       edge is ignored, the channel unlocks and sets ``sync_lost``, and its
+       output stops until it locks and starts again. A head-switching jump
+       of more than 4 us on one line does the same.
+     - minor
+     - The specification states that the range holds the line period, speed
+       error included, and that an edge outside it loses lock.
+     - ``make unit-input``: the 625 ramp of 112 samples a line must lose
+       lock.
