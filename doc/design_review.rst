@@ -333,8 +333,8 @@ specification and the interface manual alone, by reading without the RTL.
        and 625, where every stored line must hold 726 samples and no channel
        may unlock, and a ramp of 112 that must lose lock. Bench run
        ``window``: the 7 us sinusoid of 16 lines on the decks' own edges.
-       Before the fix the ramps gave 49 and 51 short lines and the window
-       run 170 errors.
+       Before the fix the ramps gave 39 (525) and 44 (625) short lines and
+       the window run 156 errors.
    * - C10
      - Found while testing C2: the loop can settle 180 degrees from the mean
        phase with the V-switch inverted, for example after a first line
