@@ -20,7 +20,8 @@ module burst_loop (
   output logic [1:0]  start_chan,
   output logic [14:0] start_position,
   output logic [3:0][9:0] line_phase,
-  output logic [3:0]  line_vswitch
+  output logic [3:0]  line_vswitch,
+  output logic [3:0]  mean_set
 );
 
   // standard constants
@@ -172,6 +173,8 @@ module burst_loop (
   logic [3:0]              mean_valid;
   logic [3:0]              vswitch;
   logic [3:0][2:0]         misses;
+
+  assign mean_set = cfg_std ? mean_valid : off_valid;
 
   logic       busy;
   logic [1:0] channel;

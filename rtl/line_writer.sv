@@ -11,6 +11,7 @@ module line_writer (
   input  logic            bist_en,
   input  logic [3:0][9:0] line_phase,
   input  logic [3:0]      line_vswitch,
+  input  logic [3:0]      mean_set,
   input  logic [3:0][2:0] header_ring,
 
   output logic [11:0]     write_enable,
@@ -108,23 +109,29 @@ module line_writer (
     end
   end
 
-  // complete lines before W since lock; a line counts from the first
-  // sample of the next one, so that the count never includes line W
+  // complete lines before W, each counted at the first sample of the next
+  // line and only when it was stored after the burst loop's mean was set
+  // A line stored earlier can lie 45 degrees from the lines after it, and as a comb line its chroma would
+  // leak into Y.
   logic [3:0] finished;
+  logic [3:0] at_mean;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finished <= '0;
+      at_mean <= '0;
       writer_complete <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (!chan_locked[c]) begin
           finished[c] <= 1'b0;
+          at_mean[c] <= 1'b0;
           writer_complete[c] <= '0;
         end else if (accept && rs_chan == 2'(c)) begin
           if (rs_first) begin
             finished[c] <= 1'b0;
-            if (finished[c] && writer_complete[c] != 3'd7) begin
+            at_mean[c] <= mean_set[c];
+            if (finished[c] && at_mean[c] && writer_complete[c] != 3'd7) begin
               writer_complete[c] <= writer_complete[c] + 3'd1;
             end
           end else if (open && this_lane == 2'd2 && this_word == LAST_WORD) begin

@@ -78,6 +78,7 @@ module tbc_core (
   logic [14:0]      start_position;
   logic [3:0][9:0]  line_phase;
   logic [3:0]       line_vswitch;
+  logic [3:0]       mean_set;
   logic             rs_valid;
   logic [1:0]       rs_chan;
   logic             rs_first;
@@ -207,6 +208,7 @@ module tbc_core (
     .bist_en         (bist_en),
     .line_phase      (line_phase),
     .line_vswitch    (line_vswitch),
+    .mean_set        (mean_set),
     .header_ring     (header_ring),
     .write_enable    (write_enable),
     .write_address   (write_address),
@@ -273,7 +275,8 @@ module tbc_core (
     .start_chan     (start_chan),
     .start_position (start_position),
     .line_phase     (line_phase),
-    .line_vswitch   (line_vswitch)
+    .line_vswitch   (line_vswitch),
+    .mean_set       (mean_set)
   );
 
   memory_bist u_memory_bist (
