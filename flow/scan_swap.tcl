@@ -108,6 +108,7 @@ if {[llength $faults] > 0} {
 # swap each flop for its scan twin in place
 # The database cannot swap masters whose pin lists differ, so the twin is a new
 # instance of the same name; group, domain and edge ride along as properties.
+set falling {}
 foreach swap $swaps {
   lassign $swap inst group domain edge
   set name [$inst getName]
@@ -145,6 +146,32 @@ foreach swap $swaps {
   odb::dbIntProperty_create $inst scan_group $group
   odb::dbStringProperty_create $inst scan_domain $domain
   odb::dbStringProperty_create $inst scan_edge $edge
+  if {$edge eq "fall"} {
+    lappend falling $inst
+  }
+}
+
+# scan enable of falling-edge flops
+# A falling-edge flop shifts on the fall of its group clock, and the last fall of a load comes in the
+# drain, after the tester has lowered scan_en. Its scan enable therefore follows the generator's mode
+# register, which changes only at the end of the drain: high while test_mode is high and capture_mode low.
+if {[llength $falling] > 0} {
+  set mode_mux [$block findInst u_core.u_test_control.u_scan_clk3_mux.u_mux]
+  set test_mux [$block findInst u_core.u_test_control.u_clk_g3_mux.u_mux]
+  if {$mode_mux eq "NULL" || $test_mux eq "NULL"} {
+    error "scan_swap: the scan clock generator's muxes are missing"
+  }
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_nor2b_1] scan_fall_enable_gate]
+  set fall_enable [odb::dbNet_create $block scan_fall_enable]
+  [$gate findITerm A] connect [[$mode_mux findITerm S] getNet]
+  [$gate findITerm B_N] connect [[$test_mux findITerm S] getNet]
+  [$gate findITerm Y] connect $fall_enable
+  foreach inst $falling {
+    set enable [$inst findITerm SCE]
+    $enable disconnect
+    $enable connect $fall_enable
+  }
+  puts "scan_swap: [llength $falling] falling-edge flops take their scan enable from the generator's mode"
 }
 
 puts "scan_swap: [llength $swaps] flops swapped, $kept on the test clock kept"
