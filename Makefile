@@ -127,7 +127,7 @@ unit-input:
 	! python3 tests/model/check_phase_step.py --no-flywheel > $(UNIT)/phase_step/no_flywheel.txt
 	grep -q "^FAIL moved lines: V-switch" $(UNIT)/phase_step/no_flywheel.txt
 
-OUTPUT_CASES := steady625 drift525 events625 gain525 start525
+OUTPUT_CASES := steady625 drift525 events625 gain525 start525 mean625
 unit-output:
 	for case in $(OUTPUT_CASES); do \
 	  python3 tests/unit/output_chain/make_stimulus.py $$case $(UNIT)/output_chain/$$case || exit 1; \
@@ -139,6 +139,7 @@ unit-output:
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/steady625 +test=bist,output_chain_tb,$(UNIT)/output_chain/bist.log)
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/steady625 +test=bist +fault,output_chain_tb,$(UNIT)/output_chain/bist_fault.log)
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/start525,output_chain_tb,$(UNIT)/output_chain/start525.log)
+	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/mean625,output_chain_tb,$(UNIT)/output_chain/mean625.log)
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/steady625 +test=start,output_chain_tb,$(UNIT)/output_chain/start.log)
 
 # colour bars decoded from the model's output with each line's header, around a repeat and a skip;

@@ -29,6 +29,7 @@ KIND_VSYNC = 3
 KIND_LOCKED = 4
 KIND_ENABLE = 5
 KIND_HEADER = 6
+KIND_MEAN = 7
 HEADER_LEAD = 50
 
 STATUS_REPEAT = 1
@@ -58,6 +59,10 @@ CASES = {
     'start525': dict(std=0, mode=0, threshold=16, gain=4, read_start=600, vbi=0,
                      lines=9, drift=[0.0, 0.0, 0.0, 0.0], phase=[0.995, 0.115, 0.966, 0.568],
                      enable_off=None, unlock=None, vsync_line=None),
+    # 625 channels whose burst loop sets its mean only on a later line after lock
+    'mean625': dict(std=1, mode=0, threshold=16, gain=4, read_start=300, vbi=0,
+                    lines=13, drift=[0.0, 0.0, 0.0, 0.0], phase=[0.20, 0.45, 0.70, 0.95],
+                    enable_off=None, unlock=None, vsync_line=None, mean_line=[1, 2, 3, 4]),
 }
 
 
@@ -121,6 +126,7 @@ def make_inputs(case, rng):
 
     wanted = []
     headers = {}
+    means = {}
     for channel in range(4):
         period = line_cycles * (1.0 - case['drift'][channel])
         origin = start + case['phase'][channel] * reference_cycles - period
@@ -142,6 +148,8 @@ def make_inputs(case, rng):
             line_end = starts[number + 1] if number + 1 < len(starts) else end
             when = max(int(line_start) - HEADER_LEAD, RESET_CYCLES + 1)
             headers.setdefault(when, []).append((channel, *line_header(channel, number)))
+            if 'mean_line' in case:
+                means.setdefault(when, []).append((channel, int(number >= case['mean_line'][channel])))
             samples = video_line(rng, channel, number, std, 6)
             for j, value in enumerate(samples):
                 when = int(line_start + 2 * j * CYCLES_PER_INPUT_SAMPLE)
@@ -164,7 +172,8 @@ def make_inputs(case, rng):
         rs[slot] = (channel, j == 0, value)
         last[channel] = slot
     end = max(end, max(rs) + 200)
-    return dict(end=end, hsync=hsync, vsync=vsync, locked=locked, enable=enable, rs=rs, headers=headers)
+    return dict(end=end, hsync=hsync, vsync=vsync, locked=locked, enable=enable, rs=rs, headers=headers,
+                means=means)
 
 
 class Schedule:
@@ -207,6 +216,11 @@ class Schedule:
         header_held = [(0, 0)] * 4
         header_load = False
 
+        # the burst loop's mean flag, and whether each stored line was begun with it set
+        mean_input = [1] * 4
+        at_mean = [False] * 4
+        self.mean_of_line = [dict() for _ in range(4)]
+
         # writer
         writer_abs = [0] * 4
         words = [242] * 4
@@ -247,6 +261,8 @@ class Schedule:
             launch_next = (t + 1) % 2 == 1
             for c, phase, vswitch in inputs['headers'].get(t, []):
                 header_input[c] = (phase, vswitch)
+            for c, value in inputs['means'].get(t, []):
+                mean_input[c] = value
 
             # the middle line's header, one cycle after the new m
             if header_load:
@@ -358,11 +374,14 @@ class Schedule:
             if sample:
                 c, first, value = sample
                 if first:
-                    # a complete line counts from the first sample of the next one
-                    if locked[c] and finished[c] and complete[c] != 7:
+                    # a complete line counts from the first sample of the next one, if it was begun
+                    # with the mean set
+                    if locked[c] and finished[c] and at_mean[c] and complete[c] != 7:
                         new_complete[c] = complete[c] + 1
                     finished[c] = False
+                    at_mean[c] = bool(mean_input[c])
                     writer_abs[c] += 1
+                    self.mean_of_line[c][writer_abs[c]] = at_mean[c]
                     header_table[c][writer_abs[c] % 6] = header_input[c]
                     words[c] = 0
                     lane[c] = 1
@@ -386,6 +405,7 @@ class Schedule:
                 if not locked[c]:
                     new_complete[c] = 0
                     finished[c] = False
+                    at_mean[c] = False
             complete = new_complete
         return self
 
@@ -402,6 +422,10 @@ class Schedule:
         if not request['output']:
             return
         k = request['q'] - oc.PREROLL_READS
+        early = [n for n in request['lines'] if not self.mean_of_line[c].get(n, False)]
+        if early:
+            raise SystemExit(f'channel {c} output {k} at edge {request["edge"]} uses lines {early}, '
+                             f'stored before the mean was set')
         windows = history[c]
         if any(value is None for line in windows for value in line):
             raise SystemExit(f'channel {c} output {k} at edge {request["edge"]} reads an unwritten word')
@@ -482,6 +506,11 @@ def main():
     for t, entries in inputs['headers'].items():
         for c, phase, vswitch in entries:
             events.append((t, KIND_HEADER, (c << 11) | (vswitch << 10) | phase))
+    mean_mask = 15
+    for t in sorted(inputs['means']):
+        for c, value in inputs['means'][t]:
+            mean_mask = (mean_mask | (1 << c)) if value else (mean_mask & ~(1 << c))
+        events.append((t, KIND_MEAN, mean_mask))
     mask = {KIND_LOCKED: 15, KIND_ENABLE: 15}
     for kind, table in ((KIND_LOCKED, inputs['locked']), (KIND_ENABLE, inputs['enable'])):
         for t in sorted(table):

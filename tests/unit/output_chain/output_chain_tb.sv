@@ -11,6 +11,7 @@ module output_chain_tb;
   localparam int KIND_LOCKED = 4;
   localparam int KIND_ENABLE = 5;
   localparam int KIND_HEADER = 6;
+  localparam int KIND_MEAN = 7;
   localparam int RESET_CYCLES = 8;
   localparam int LATENCY = 10;
 
@@ -50,6 +51,7 @@ module output_chain_tb;
   logic [31:0]     bist_cmd_data = '0;
   logic [3:0][9:0] line_phase = '0;
   logic [3:0]      line_vswitch = '0;
+  logic [3:0]      mean_set = 4'hf;
 
   // chain
   logic [11:0]     write_enable;
@@ -102,6 +104,7 @@ module output_chain_tb;
     .bist_en         (bist_en),
     .line_phase      (line_phase),
     .line_vswitch    (line_vswitch),
+    .mean_set        (mean_set),
     .header_ring     (header_ring),
     .write_enable    (write_enable),
     .write_address   (write_address),
@@ -254,6 +257,7 @@ module output_chain_tb;
             line_phase[entry[12:11]] = entry[9:0];
             line_vswitch[entry[12:11]] = entry[10];
           end
+          KIND_MEAN: mean_set = entry[3:0];
           default: begin
             $error("unknown event kind %0d", entry[23:20]);
             errors++;
