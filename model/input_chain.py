@@ -138,6 +138,7 @@ class LineRecord:
     made: int = 0
     vswitch: int = 0
     phase: int = 0
+    mean: bool = False  # stored after the loop's mean was set
 
 
 @dataclass
@@ -353,6 +354,7 @@ def run(samples, std=625, burst_gain=1, taps=None):
                 else:
                     d = 0
                 record.off, record.d = off, d
+                record.mean = mean_valid if std == 625 else off_valid
                 record.vswitch = vswitch
                 record.phase = ((acc + off + s.active_phase) & 0xFFFF) >> 6
                 record.tau = (d * s.gain) >> 16

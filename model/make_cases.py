@@ -38,6 +38,9 @@ TAPE_MOVE_LINES = (9, 15)
 TAPE_MOVE_NS = 28000.0
 TAPE_LATE_LINES = 8
 READ_FRAME_CYCLES = 6312
+# first line that counts towards the read start after a lock at line 2: a 625 loop sets its mean on the
+# next measured line, which has the opposite swing
+COUNTED_FROM = {525: 2, 625: 3}
 DIP_AT = 540.0
 COLUMNS = 64
 
@@ -372,16 +375,19 @@ def write_times(p, starts):
     return out
 
 
-def simulate_window(case, starts, lock_line=2, shift_ns=0.0):
+def simulate_window(case, starts, lock_line=None, shift_ns=0.0):
     """Predicts where the read side starts and which line starts repeat or skip.
 
     The writer's state is taken at the line start P, which follows the
     reference edge by the synchronizer and read_start. A line counts as
     complete only once the next line has started, so the count never holds
-    the line being written.
+    the line being written. lock_line is the first line that counts, the
+    first one stored after the burst loop's mean was set.
     """
     p = case.p
     s = p["spacing"]
+    if lock_line is None:
+        lock_line = COUNTED_FROM[case.std]
     top = (6 - 2 * s) * WORDS - 16
     bottom = WINDOW_BOTTOM
     times = write_times(p, starts)
@@ -418,7 +424,7 @@ def simulate_window(case, starts, lock_line=2, shift_ns=0.0):
     return events
 
 
-def first_start(case, starts, lock_line=2):
+def first_start(case, starts, lock_line=None):
     """Reference line of a channel's first read frame and the input line that it outputs.
 
     None when moving the line start by START_MARGIN_NS either way moves the
@@ -637,7 +643,7 @@ def make_window625():
     for c in range(4):
         wobble = 4.0 * np.sin(2 * math.pi * (np.arange(COLUMNS) + 2.5 * c) / 10.0)
         jitter = rng.uniform(-0.4, 0.4, COLUMNS)
-        case.periods[c] = list(1728.0 + wobble + jitter)
+        case.periods[c] = list(1728.0 + wobble + jitter) + [1728.0]
         case.variants[c] = [3, 4]
 
     # a lead that holds 2.5 us of error after the start but not 5 us lies a few microseconds from its limit
@@ -646,7 +652,10 @@ def make_window625():
         late = 0 if kind == "repeat" else TAPE_LATE_LINES * case.p["line"]
         periods = np.asarray(case.periods[c])
         found = []
-        for delay in np.arange(0.0, case.p["line"], 12.0):
+        # a channel that must repeat starts up to half a line earlier, since its read starts a line after
+        # the lock in 625
+        earliest = -case.p["line"] / 2 if kind == "repeat" else 0.0
+        for delay in np.arange(earliest, case.p["line"], 12.0):
             first_edge = PREAMBLE + 0.37 + 23.0 * c + late + delay
             starts = first_edge + np.concatenate(([0.0], np.cumsum(periods)))
             events = tape_events(case, starts, TAPE_ERROR_NS)

@@ -25,8 +25,9 @@ def expected_lines(samples, std, burst_gain=1, comb_mode=0, comb_thr=16, comb_ga
     """Output lines of one channel, as runs of (i0 of the middle line, 720 (Y, C) pairs, header).
 
     A run holds the lines of one lock. The middle line m - S of an output
-    needs lines m and m - 2S of the same lock, and no stored line that ended
-    early is used. The header is (phase, vswitch) of the middle line.
+    needs lines m and m - 2S of the same lock, all three stored after the
+    burst loop's mean was set, and no stored line that ended early is used.
+    The header is (phase, vswitch) of the middle line.
     """
     s = SPACING[std]
     result = input_chain.run(samples, std=std, burst_gain=burst_gain)
@@ -34,6 +35,8 @@ def expected_lines(samples, std, burst_gain=1, comb_mode=0, comb_thr=16, comb_ga
     for group in stretches(result):
         outputs = []
         for i in range(s, len(group) - s):
+            if not group[i - s][0].mean:
+                continue
             top, middle, bottom = group[i + s][1], group[i][1], group[i - s][1]
             if min(len(top), len(middle), len(bottom)) < output_chain.LINE_SAMPLES:
                 continue
