@@ -231,15 +231,18 @@ shift-sim: $(CHECK_LAYOUT)
 	@echo "shift-sim: 16 chains of $(CHECK_NETLIST) pass; the copy with chain 9 cut fails"
 
 # load, capture and unload across the tester's scan_en changes, with test_clk stopped low in one run and high,
-# one shift cycle longer, in the other; a copy whose scan clock muxes follow scan_en past the mode register
-# must show
+# one shift cycle longer, in the other; every loaded and unloaded bit is checked and none may be unknown.
+# A copy whose scan clock muxes follow scan_en past the mode register must show, and so must macros that
+# were not written before the test, whose read registers capture unknowns.
 scan-modes: $(CHECK_LAYOUT)
 	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(OWN)/modes
 	$(call simulate_gates,-f $(OWN)/modes/modes.f $(BOND_MODEL) +stop=low,scan_modes_tb,$(OWN)/modes/low.log,MODES PASS)
 	$(call simulate_gates,-f $(OWN)/modes/modes.f $(BOND_MODEL) +stop=high +extra_shifts=1,scan_modes_tb,$(OWN)/modes/high.log,MODES PASS)
 	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(OWN)/modes_bypass --bypass-mode
 	$(call simulate_bad_input,-f $(OWN)/modes_bypass/modes.f $(BOND_MODEL) +stop=low,scan_modes_tb,$(OWN)/modes_bypass/log.txt,MODES FAIL)
-	@echo "scan-modes: both stops pass on $(CHECK_NETLIST); the copy without the mode register fails"
+	$(call simulate_bad_input,-f $(OWN)/modes/modes.f $(BOND_MODEL) +stop=low +unwritten,scan_modes_tb,$(OWN)/modes/unwritten.log,MODES FAIL)
+	grep -Eq " [1-9][0-9]* captured an unknown" $(OWN)/modes/unwritten.log
+	@echo "scan-modes: both stops pass on $(CHECK_NETLIST); the copy without the mode register and the unwritten macros fail"
 
 # no control output unknown after the reset, on the RTL and the netlist; a register without its reset must show
 xcheck: $(CHECK_LAYOUT)

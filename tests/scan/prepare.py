@@ -110,6 +110,17 @@ def flop_probes(report, netlist, handle):
     handle.write(f"  return {terms};\n")
     handle.write("endfunction\n\n")
 
+    # every word and both read outputs of each macro written, as a BIST run before the scan test leaves them
+    with open(netlist) as source:
+        macros = re.findall(r"^\s*RM_IHPSG13_2P_\w+\s+(\\\S+|\w+)\s*\(", source.read(), re.M)
+    handle.write("task automatic write_macros(logic [31:0] value);\n")
+    for name in macros:
+        core = f"dut.{verilog_name(name.lstrip(chr(92)))}.i_SRAM_2P_behavioral_bm_bist"
+        handle.write(f"  foreach ({core}.mem_arr[address]) {core}.mem_arr[address] = value;\n")
+        handle.write(f"  {core}.dr_a_r = value;\n")
+        handle.write(f"  {core}.dr_b_r = value;\n")
+    handle.write("endtask\n\n")
+
     handle.write("task automatic read_state(output logic [LONGEST-1:0] state [16]);\n")
     for chain, elements in enumerate(flops):
         handle.write(f"  state[{chain}] = '0;\n")

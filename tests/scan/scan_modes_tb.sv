@@ -50,7 +50,7 @@ module scan_modes_tb;
   realtime last_test_edge = -1.0;
   bit load_bits [CHAINS][];
   bit unload_bits [CHAINS][];
-  bit unloaded [CHAINS][];
+  logic unloaded [CHAINS][];
   logic [LONGEST-1:0] before_capture [CHAINS];
   logic [LONGEST-1:0] after_capture [CHAINS];
   logic [LONGEST-1:0] after_pulse [CHAINS];
@@ -176,12 +176,14 @@ module scan_modes_tb;
   initial begin
     realtime start;
     int changed;
-    int unchecked;
     int unknown;
     int mismatches;
     void'($value$plusargs("stop=%s", stop));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("extra_shifts=%d", extra_shifts));
+    if (!$test$plusargs("unwritten")) begin
+      write_macros('0);
+    end
     shifts = LONGEST + extra_shifts;
     void'($urandom(seed));
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -262,10 +264,8 @@ module scan_modes_tb;
     check_counts(SECOND_DRAIN, 0);
     check_counts(UNLOAD, shifts);
 
-    // The last load shift of a falling-edge flip-flop of groups 2 and 3 falls in the drain, after
-    // scan_en; its loaded bit is not checked, and its capture is the fall of the capture pulse.
+    // a falling-edge flip-flop captures on the fall of the capture pulse
     changed = 0;
-    unchecked = 0;
     unknown = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       mismatches = 0;
@@ -274,18 +274,16 @@ module scan_modes_tb;
         logic captured;
         expected_load = load_bits[chain][shifts - 1 - position];
         captured = falling_edge(chain, position) ? after_pulse[chain][position] : after_capture[chain][position];
-        if (falling_edge(chain, position)) begin
-          unchecked++;
-          $display("chain %0d position %0d, a falling-edge flip-flop: %b before the capture edge, loaded %b", chain,
-                   position, before_capture[chain][position], expected_load);
-        end else if (before_capture[chain][position] !== expected_load) begin
+        if (before_capture[chain][position] !== expected_load) begin
           mismatches++;
           fail($sformatf("chain %0d position %0d: %b before the capture edge, loaded %b", chain, position,
                          before_capture[chain][position], expected_load));
         end
-        // a register that captures an unknown (an SRAM output that was never read) is masked, as on a tester
-        if ($isunknown(captured)) begin
+        if ($isunknown(captured) || $isunknown(unloaded[chain][position])) begin
           unknown++;
+          mismatches++;
+          fail($sformatf("chain %0d position %0d: unloaded %b, %b after the capture edge", chain, position,
+                         unloaded[chain][position], captured));
         end else if (unloaded[chain][position] !== captured) begin
           mismatches++;
           fail($sformatf("chain %0d position %0d: unloaded %b, %b after the capture edge", chain, position,
@@ -297,8 +295,7 @@ module scan_modes_tb;
       end
       $display("chain %2d  length %5d  mismatches %4d", chain, CHAIN_LENGTH[chain], mismatches);
     end
-    $display("capture changed %0d flip-flops, %0d captured an unknown; %0d falling-edge flip-flops checked at unload only",
-             changed, unknown, unchecked);
+    $display("capture changed %0d flip-flops, %0d captured an unknown", changed, unknown);
 
     if (failures != 0) begin
       $error("%0d checks failed", failures);
