@@ -607,7 +607,11 @@ Scan test
 ---------
 
 In scan test, clk, adc_clk and ring_clk are held low and bist_mode is low, as
-the shift and capture constraints assume. test_clk runs at 100 MHz with a 50%
+the shift and capture constraints assume. A memory BIST run must come before
+the scan test. The line memories' read registers capture the macros' outputs,
+which are unknown after power-up until every word has been written and read,
+and the BIST leaves them defined. Without it the tester must mask those
+registers (768 flip-flops). test_clk runs at 100 MHz with a 50%
 duty cycle. Groups 1 and 3 shift on its falling edge, so a duty error moves
 their clocks against those of groups 0 and 2, and the shift timing was closed
 at 50% only. The tester drives and strobes the pins of group ``g`` 5g ns after
@@ -643,6 +647,12 @@ otherwise only while test_clk is stopped.
      - With test_clk stopped and the functional clocks still low, lower
        rst_n, then lower test_mode and scan_en in either order. Start the functional clocks and hold rst_n low for at
        least three clk cycles, as for any chip reset.
+
+The scan enable of the yc_clk divider's falling-edge flip-flop is not scan_en
+but the generator's mode (*Hollow-TBC specification*, Scan). It shifts on the
+falls of ``scan_clk3``, and its last load shift falls in the first drain
+period, so it loads the pattern's bit like every other scan flip-flop. A
+pattern generator must model this enable, not scan_en, for that flip-flop.
 
 Test mode is left through a chip reset. An unload ends with ``scan_clk2`` and
 ``scan_clk3`` high, and test_mode low clears the scan clock generator at once,

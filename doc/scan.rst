@@ -21,7 +21,8 @@ Insertion steps
    * - swap
      - ``flow/scan_swap.tcl``
      - after the floorplan, before the power grid
-     - scan flip-flops with scan_en on their scan enable
+     - scan flip-flops with scan_en on their scan enable, and the scan
+       enable gate of the falling-edge flip-flops
    * - stitch
      - ``flow/scan_stitch.tcl``
      - after the first global placement
@@ -57,6 +58,16 @@ group, domain and edge are kept on each scan flip-flop as the database
 properties ``scan_group``, ``scan_domain`` and ``scan_edge``, which the stitch
 reads. Until the stitch, each scan input is tied to the flip-flop's own output,
 so that the unconnected chains do not pull the placement.
+
+A falling-edge flip-flop (the yc_clk divider) takes its last load shift on a
+fall of its group clock that comes in the drain, after scan_en has fallen.
+The swap therefore adds one gate, ``scan_fall_enable_gate`` (sg13g2_nor2b_1),
+whose output ``scan_fall_enable`` is ``test_mode & ~capture_mode``, and
+connects it to the scan enable of every falling-edge flip-flop instead of
+scan_en. Its inputs are the selects of the generator's ``u_scan_clk3_mux``
+(``capture_mode``) and ``u_clk_g3_mux`` (test_mode). The shift and capture
+constraints hold ``capture_mode`` by case analysis and func and bist hold
+test_mode low, so the gate is constant in every mode.
 
 Chain order
 -----------
@@ -232,18 +243,40 @@ unload, none in either drain and exactly one in capture. A change of any group
 clock while test_clk is stopped fails the run, since the group clocks may
 move only on test_clk edges. The states of all scan flip-flops are read just
 before the capture edge, just after it and after the capture pulse. The state
-before the edge must equal the loaded pattern, and the unloaded stream must
-equal the state after the edge (for the falling-edge flip-flop, after the
-pulse). Registers that capture an unknown, such as the SRAM read registers
-whose macros were never read, are masked. The falling-edge flip-flop of the
-yc_clk divider loses its last load shift to the drain (*Hollow-TBC
-specification*, Scan), so its loaded bit is printed but not checked. The bench
-ends with ``MODES PASS``, or with an error and ``MODES FAIL``.
+before the edge must equal the loaded pattern for every scan flip-flop, the
+falling-edge one included. The unloaded stream must equal the state after the
+edge (for the falling-edge flip-flop, after the pulse), and an unknown bit in
+either fails the run. The SRAM read registers capture the macros' outputs,
+which are defined only once the macros have been written and read, so the
+bench starts with every word and both read outputs of each macro at 0, as the
+memory BIST run before the scan test leaves them defined (*Hollow-TBC
+interface*, Scan test). The bench ends with ``MODES PASS``, or with an error
+and ``MODES FAIL``.
 
 The copy of the netlist that ``prepare.py --bypass-mode`` writes drives the
 selects of the four scan clock muxes from the inverse of scan_en, as if the
 generator had no mode register. Its group 2 and 3 clocks fall as soon as
-scan_en falls after the load, with test_clk stopped, and the bench fails.
+scan_en falls after the load, with test_clk stopped, and the bench fails. A
+run with ``+unwritten`` leaves the macros as the model starts them, unknown,
+and must fail with the read registers' unknown captures.
+
+On the final netlist of commit a705263, whose divider took scan_en, the run
+with the macros written fails on the divider's loaded bit, and the run with
+them unwritten also fails on 544 read registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - ``+stop=low``
+     - ``+stop=low +unwritten``
+   * - a705263, divider on scan_en
+     - 1 check failed: chain 12 position 158, 0 before the capture edge,
+       loaded 1
+     - 545 checks failed, 544 captured an unknown
+   * - divider on ``scan_fall_enable``
+     - pass
+     - fails, as it must
 
 Group clock spacing
 -------------------
@@ -279,7 +312,8 @@ Coverage of the checks
    * - group clock edges in load, capture and unload, none in the drains and
        none while test_clk is stopped
      - mode-change simulation
-   * - state before and after capture, and the unloaded stream
+   * - state before and after capture, and the unloaded stream, with no
+       unknown bit
      - mode-change simulation
    * - group clock spacing at the slow, typical and fast corners
      - group clock spacing step

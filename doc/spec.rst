@@ -83,8 +83,9 @@ Clocks and modes
      - test_clk, scan_clk0 to scan_clk3 all rising at 0 ns, with clk,
        adc_clk and ring_clk low
 
-scan_en drives the scan enable of every scan flip-flop and the test enable of
-every clock gate directly, whatever test_mode is, so scan_en and test_mode
+scan_en drives the scan enable of every scan flip-flop but the yc_clk
+divider's (Scan) and the test enable of every clock gate directly, whatever
+test_mode is, so scan_en and test_mode
 must both be held low in func and bist. The func and bist constraints hold
 both at 0 by case analysis, and the shift and capture constraints hold
 bist_mode at 0 and the three functional clocks low. The pin sequences that
@@ -449,12 +450,18 @@ edge that sends the line start and hold until that channel's next line start.
    * - ``line_vswitch[c]``
      - 1
      - ``vswitch`` of the line
+   * - ``mean_set[c]``
+     - 1
+     - in 625 the loop has started, in 525 ``off`` is set, after the line's
+       update
 
 ``line_phase`` is the mean burst phase carried to stored sample 3, the first
 active output sample, in units of 2^-10 cycle, with the line's own ``off``
 after its update. From the lock to the first measured line ``off`` is 0, so
 ``line_phase`` gives the nominal phase alone, and until a 625 channel's loop
-has started it is 45 degrees from the mean.
+has started it is 45 degrees from the mean. The lines stored in that time
+start at the same wrong phase, and ``mean_set`` tells the line writer which
+lines may serve as comb lines.
 
 One engine serves the four channels one at a time. A channel asks for it three
 cycles after the separator presents the line's sample at ``cnt`` 193, and of
@@ -525,8 +532,10 @@ cycle after its third sample is accepted, and ``ww`` counts it from that
 acceptance. Samples after word 241 of a line are dropped, and so are samples
 before the first line start after reset, because ``ww`` resets to 242. A line
 is complete when its word 241 is written while its channel is locked, and it
-is counted at the first sample of the next line. For each channel the writer
-thus counts the complete lines before line ``W`` since lock. The count
+is counted at the first sample of the next line if the burst loop's
+``mean_set`` of its channel was high when the line's own first sample was
+accepted. For each channel the writer thus counts the complete lines before
+line ``W`` that were stored after the loop's mean was set. The count
 saturates at 7. In every cycle in which the channel is not locked it is
 cleared, and a complete line not yet counted is dropped. While BIST_EN is high
 the writer drops every sample.
@@ -612,14 +621,23 @@ At each line start:
   complete-line count is at least ``S + 3``. It starts at ``m = W + S - 3``
   (``W - 2`` in 525, ``W - 1`` in 625), or one line later when the lead of that
   line is above the window (625 with ``ww > 226``). The count never includes
-  line ``W`` itself, so the oldest comb line of the start, ``W - S - 3``, was
-  begun after lock. A line start that falls after the last word of ``W`` and
-  before the first sample of ``W + 1`` therefore waits for a later line start.
+  line ``W`` itself, so the oldest comb line of the start, ``W - S - 3``, and
+  every later one were stored after the burst loop's mean was set. A line
+  start that falls after the last word of ``W`` and before the first sample of
+  ``W + 1`` therefore waits for a later line start.
 * A reading channel advances to ``m + 1`` when ``L(m + 1)`` lies in the window.
   Below the window it repeats line ``m`` and pulses ``repeat``. Above the window
   it goes to ``m + 2`` and pulses ``skip``. If the lead of the line so chosen
   still misses the window, the channel gives the same pulse, stops reading and
   starts again by the rule above at a later line start.
+
+A line stored before the mean is set starts at the wrong subcarrier phase: 45
+degrees (28 ns) off in 625, where the first measured line keeps its swing,
+and at the nominal phase alone in 525 before the first measured line. As a
+comb line it would leak about a fifth of its chroma into Y. A 625 channel
+that locks on a measured line therefore gives its first output one line later
+than the lock alone would allow, and a channel that locks where bursts are
+blanked waits for its first measured lines.
 
 A repeat keeps the newest line while the writer moves on by about a line, so
 the lead at the next ``P`` is about 242 words higher, and a skip makes it
@@ -935,7 +953,7 @@ Scan
 Scan uses mux-D flip-flops in 16 chains, four per shift group. Each
 sg13g2_dfrbp and sg13g2_dfrbpq flip-flop of the core is replaced by its scan
 twin (sg13g2_sdfrbp, sg13g2_sdfrbpq) of the same drive, whose scan enable is
-scan_en. Group ``g`` holds chains ``4g`` to ``4g+3``, which use scan inputs and
+scan_en, except for the falling-edge flip-flop given below. Group ``g`` holds chains ``4g`` to ``4g+3``, which use scan inputs and
 outputs ``4g`` to ``4g+3``. Scan inputs 0 to 15 share adc_a_data[9:0] and
 adc_b_data[5:0]. Scan outputs 0 to 15 share yc_y[9:0] and yc_c[5:0] through a
 test-mode multiplexer ahead of each output pad.
@@ -1074,9 +1092,14 @@ phase before it rises, and groups 2 and 3 shift once fewer than groups 0 and
 The falling-edge flip-flop of the yc_clk divider in group 3 shifts on the fall
 of ``scan_clk3``, which comes after the last rising edge of a load. Its last
 load shift therefore falls in the first drain period, after scan_en has
-fallen, and it captures there instead. Its loaded bit is not the pattern's,
-and test patterns must treat it as unknown. Its capture is the fall of the
-capture pulse, which is why a capture must be a whole pulse.
+fallen. Its scan enable is not scan_en but ``test_mode & ~capture_mode``, a
+gate that scan insertion adds for every falling-edge flip-flop. The mode
+changes only at the drain end, so the flip-flop takes its last load shift in
+the drain and holds the pattern's bit in capture. In capture its enable is
+low, and it captures on the fall of the capture pulse, which is why a capture
+must be a whole pulse. After an unload it shifts once more in the drain, when
+its bit has already been unloaded. In func and bist test_mode is low, so its
+enable is low as that of every other scan flip-flop.
 
 The falling edge of test_clk through its input pad lags its rising edge, so
 the spacing of consecutive group clocks, taken between their mean arrivals at
