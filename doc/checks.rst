@@ -27,7 +27,9 @@ that it must reject, and fails if that input passes. The outputs are kept in
      - the scan mode-change bench (*Hollow-TBC scan*, Mode-change simulation)
        on the netlist, with test_clk stopped low in one run and high in the
        other
-     - the netlist with the scan clock muxes selecting on scan_en itself
+     - the netlist with the scan clock muxes selecting on scan_en itself, and
+       the netlist with its macros unwritten, whose read registers capture
+       unknowns
    * - ``xcheck``
      - the reset bench ``tests/xcheck`` on the RTL and on the netlist
      - the RTL with the reset of ``bist_done`` removed

@@ -272,9 +272,15 @@ specification and the interface manual alone, by reading without the RTL.
        loop's mean was set and so 45 degrees (28 ns) off: about 19% of its
        chroma then leaks into Y on that output line.
      - minor
-     - Open: counting from the line on which the mean is set would need a
-       change of the read start rule.
-     - None.
+     - A complete line counts towards the read start only when it was stored
+       after the burst loop's mean was set (``mean_set``, taken with the
+       line's first sample like its header), so the bottom comb line of the
+       start and every later one lie at the mean.
+     - Output chain unit bench case ``mean625``, whose channels set their
+       mean one to four lines after their first stored line: the schedule
+       stops on any output that uses an earlier line, and the old rule fails
+       with every channel but the first a line early. The bench cases come
+       from a model that needs all three comb lines stored after the mean.
    * - C4
      - A 625 source without a swinging burst settles with ``off`` 45
        degrees from its burst and a constant V-switch.
@@ -337,3 +343,69 @@ specification and the interface manual alone, by reading without the RTL.
        degrees or more would have to count as a miss and invert the
        prediction, with a longer re-align rule to keep noise out.
      - None.
+
+Review of the read start and divider changes
+--------------------------------------------
+
+The changes for C3 and for the scan enable of the yc_clk divider were read
+in the same way against the changed specification, the interface manual and
+the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A 625 channel that locks on the last line with burst before the burst
+       blanking sets its mean only on the first measured line after the
+       blanking, ten lines on being a new first line, so its read starts
+       about 16 lines after the lock instead of 5.
+     - minor
+     - None: every line before that start is 45 degrees off and would leak
+       chroma into Y. The specification states the wait.
+     - Unit bench case ``mean625`` (mean up to four lines late).
+   * - F2
+     - A 525 channel that locks in the vertical interval stores lines at the
+       nominal phase alone until its first measured line. The old rule could
+       take them as comb lines, at any phase error.
+     - minor
+     - Covered by the same rule, since ``mean_set`` is ``off`` set in 525.
+     - None for a lock in the vertical interval. Bench run ``bars525`` locks
+       on a measured line, and its case is unchanged.
+   * - F3
+     - The flag could belong to the wrong line if the burst loop's update
+       ended after the line's first stored sample.
+     - none here
+     - None needed: the update ends at least 66 cycles before the first
+       stored sample, as for the header (Burst loop).
+     - The unit bench drives the flag with the header, 50 cycles ahead.
+   * - F4
+     - A pattern generator that models every scan enable as scan_en predicts
+       the divider's last load shift wrongly.
+     - minor
+     - The interface manual gives the divider's enable as the generator's
+       mode.
+     - None beyond ``make scan-modes``; no patterns are generated.
+   * - F5
+     - After an unload the divider shifts once more in the drain. If the
+       tester changed to capture without a load, the divider would hold its
+       predecessor's bit, not its captured one.
+     - none here
+     - None needed: every capture follows a load (interface manual), which
+       sets the divider's bit again.
+     - ``make scan-modes``.
+   * - F6
+     - The SRAM read registers (768 flip-flops) capture the macros' outputs,
+       which are unknown until the macros are written and read, so with
+       unknown data in the mode-change check they would fail it.
+     - moderate
+     - The interface manual requires a memory BIST run before the scan test,
+       or masking of those registers. The simulation starts with the macros
+       written as a stand-in for that run.
+     - ``make scan-modes``: a run with the macros unwritten must fail. The
+       BIST run itself is not simulated before the scan test.
