@@ -222,6 +222,9 @@ module xcheck_tb;
     $display("%t judging starts", $realtime);
 
     // configuration under a core domain reset, then traffic
+    // The ring domain leaves reset two ring_clk edges after rst_n, and a bit shifted in before that is
+    // lost, so the access waits for it; otherwise std lands as 0 and the 625 case never locks its burst.
+    repeat (3) @(posedge ring_clk);
     ring_access(case_config(1'b1));
     ring_access(case_config(1'b0));
     #(2000.0);
