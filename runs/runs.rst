@@ -128,3 +128,13 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router)
      - 0.708, 54.8%
      - signoff-second.rst
+   * - read start after the mean, divider scan enable
+     - 0d9e938 with the C3 and divider changes
+     - finish, own checks, sign-off slack
+     - +0.684 (func, slow, sign-off)
+     - 0.00
+     - +0.089 (fast, sign-off)
+     - 11,104 tracks on the adjusted capacity (global route)
+     - 0 (router)
+     - 0.709, 54.8%
+     - c3-divider.rst
