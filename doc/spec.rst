@@ -83,17 +83,16 @@ Clocks and modes
      - test_clk, scan_clk0 to scan_clk3 all rising at 0 ns, with clk,
        adc_clk and ring_clk low
 
-scan_en drives the scan enable of every scan flip-flop but the yc_clk
-divider's (Scan) and the test enable of every clock gate directly, whatever
-test_mode is, so scan_en and test_mode
-must both be held low in func and bist. The func and bist constraints hold
-both at 0 by case analysis, and the shift and capture constraints hold
-bist_mode at 0 and the three functional clocks low. The pin sequences that
-enter, run and leave the test modes are given in the interface manual
-(*Hollow-TBC interface*, Scan test), and bist_mode is taken only during the
-core domain reset (Resets). The scan clocks are selected by a mode register of
-the scan clock generator, which changes only at a rising edge of test_clk that
-finds all four group clocks low (Scan), so each mode's clock selection is
+scan_en drives the scan enable of every scan flip-flop but the yc_clk divider's
+(Scan) and the test enable of every clock gate directly, whatever test_mode is,
+so scan_en and test_mode must both be held low in func and bist. The func and
+bist constraints hold both at 0 by case analysis, and the shift and capture
+constraints hold bist_mode at 0 and the three functional clocks low. The pin
+sequences that enter, run and leave the test modes are given in the interface
+manual (*Hollow-TBC interface*, Scan test), and bist_mode is taken only during
+the core domain reset (Resets). The scan clocks are selected by a mode register
+of the scan clock generator, which changes only at a rising edge of test_clk
+that finds all four group clocks low (Scan), so each mode's clock selection is
 static and is held by case analysis in that mode's constraints.
 
 Data flow and rates
@@ -953,10 +952,11 @@ Scan
 Scan uses mux-D flip-flops in 16 chains, four per shift group. Each
 sg13g2_dfrbp and sg13g2_dfrbpq flip-flop of the core is replaced by its scan
 twin (sg13g2_sdfrbp, sg13g2_sdfrbpq) of the same drive, whose scan enable is
-scan_en, except for the falling-edge flip-flop given below. Group ``g`` holds chains ``4g`` to ``4g+3``, which use scan inputs and
-outputs ``4g`` to ``4g+3``. Scan inputs 0 to 15 share adc_a_data[9:0] and
-adc_b_data[5:0]. Scan outputs 0 to 15 share yc_y[9:0] and yc_c[5:0] through a
-test-mode multiplexer ahead of each output pad.
+scan_en, except for the falling-edge flip-flop given below. Group ``g`` holds
+chains ``4g`` to ``4g+3``, which use scan inputs and outputs ``4g`` to
+``4g+3``. Scan inputs 0 to 15 share adc_a_data[9:0] and adc_b_data[5:0]. Scan
+outputs 0 to 15 share yc_y[9:0] and yc_c[5:0] through a test-mode multiplexer
+ahead of each output pad.
 
 .. list-table::
    :header-rows: 1
