@@ -165,7 +165,7 @@ unit-input:
 	! python3 tests/model/check_phase_step.py --no-flywheel > $(UNIT)/phase_step/no_flywheel.txt
 	grep -q "^FAIL moved lines: V-switch" $(UNIT)/phase_step/no_flywheel.txt
 
-OUTPUT_CASES := steady625 drift525 events625 gain525 start525
+OUTPUT_CASES := steady625 drift525 events625 gain525 start525 mean625
 unit-output:
 	for case in $(OUTPUT_CASES); do \
 	  python3 tests/unit/output_chain/make_stimulus.py $$case $(UNIT)/output_chain/$$case || exit 1; \
@@ -177,6 +177,7 @@ unit-output:
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/steady625 +test=bist,output_chain_tb,$(UNIT)/output_chain/bist.log)
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/steady625 +test=bist +fault,output_chain_tb,$(UNIT)/output_chain/bist_fault.log)
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/start525,output_chain_tb,$(UNIT)/output_chain/start525.log)
+	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/mean625,output_chain_tb,$(UNIT)/output_chain/mean625.log)
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/steady625 +test=start,output_chain_tb,$(UNIT)/output_chain/start.log)
 
 # colour bars decoded from the model's output with each line's header, around a repeat and a skip;
@@ -277,15 +278,18 @@ shift-sim: $(CHECK_LAYOUT)
 	@echo "shift-sim: 16 chains of $(CHECK_NETLIST) pass; the copy with chain 9 cut fails"
 
 # load, capture and unload across the tester's scan_en changes, with test_clk stopped low in one run and high,
-# one shift cycle longer, in the other; a copy whose scan clock muxes follow scan_en past the mode register
-# must show
+# one shift cycle longer, in the other; every loaded and unloaded bit is checked and none may be unknown.
+# A copy whose scan clock muxes follow scan_en past the mode register must show, and so must macros that
+# were not written before the test, whose read registers capture unknowns.
 scan-modes: $(CHECK_LAYOUT)
 	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(OWN)/modes
 	$(call simulate_gates,-f $(OWN)/modes/modes.f $(BOND_MODEL) +stop=low,scan_modes_tb,$(OWN)/modes/low.log,MODES PASS)
 	$(call simulate_gates,-f $(OWN)/modes/modes.f $(BOND_MODEL) +stop=high +extra_shifts=1,scan_modes_tb,$(OWN)/modes/high.log,MODES PASS)
 	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(OWN)/modes_bypass --bypass-mode
 	$(call simulate_bad_input,-f $(OWN)/modes_bypass/modes.f $(BOND_MODEL) +stop=low,scan_modes_tb,$(OWN)/modes_bypass/log.txt,MODES FAIL)
-	@echo "scan-modes: both stops pass on $(CHECK_NETLIST); the copy without the mode register fails"
+	$(call simulate_bad_input,-f $(OWN)/modes/modes.f $(BOND_MODEL) +stop=low +unwritten,scan_modes_tb,$(OWN)/modes/unwritten.log,MODES FAIL)
+	grep -Eq " [1-9][0-9]* captured an unknown" $(OWN)/modes/unwritten.log
+	@echo "scan-modes: both stops pass on $(CHECK_NETLIST); the copy without the mode register and the unwritten macros fail"
 
 # a scan load, capture and unload, the exit from test mode through a chip reset, and the bench's workload run
 # after it on the netlist; the same run with test_mode left high at the exit must fail

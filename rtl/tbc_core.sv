@@ -79,6 +79,7 @@ module tbc_core (
   logic [14:0]      start_position;
   logic [3:0][9:0]  line_phase;
   logic [3:0]       line_vswitch;
+  logic [3:0]       mean_set;
   logic             rs_valid;
   logic [1:0]       rs_chan;
   logic             rs_first;
@@ -209,6 +210,7 @@ module tbc_core (
     .bist_en         (bist_en),
     .line_phase      (line_phase),
     .line_vswitch    (line_vswitch),
+    .mean_set        (mean_set),
     .header_ring     (header_ring),
     .write_enable    (write_enable),
     .write_address   (write_address),
@@ -278,7 +280,8 @@ module tbc_core (
     .start_chan     (start_chan),
     .start_position (start_position),
     .line_phase     (line_phase),
-    .line_vswitch   (line_vswitch)
+    .line_vswitch   (line_vswitch),
+    .mean_set       (mean_set)
   );
 
   memory_bist u_memory_bist (
