@@ -114,18 +114,20 @@ unit-input:
 	$(call simulate,$(KIT_MODELS) -f tests/unit/input_chain/files.f +data=$(UNIT)/input_chain/625aligned +std=625 +gain=3,input_chain_tb,$(UNIT)/input_chain/625aligned.log)
 	python3 tests/model/check_phase_step.py
 	@mkdir -p $(UNIT)/phase_step
-	! python3 tests/model/check_phase_step.py --step 0xc000 > $(UNIT)/phase_step/step_270.txt
+	! python3 tests/model/check_phase_step.py --checks steady --step 0xc000 > $(UNIT)/phase_step/step_270.txt
 	grep -q "^FAIL tau spread" $(UNIT)/phase_step/step_270.txt
-	! python3 tests/model/check_phase_step.py --swing 0 > $(UNIT)/phase_step/no_swing.txt
+	! python3 tests/model/check_phase_step.py --checks steady --swing 0 > $(UNIT)/phase_step/no_swing.txt
 	grep -q "^FAIL tau spread" $(UNIT)/phase_step/no_swing.txt
-	! python3 tests/model/check_phase_step.py --late-vswitch > $(UNIT)/phase_step/late_vswitch.txt
+	! python3 tests/model/check_phase_step.py --checks steady --late-vswitch > $(UNIT)/phase_step/late_vswitch.txt
 	grep -q "^FAIL V-switch" $(UNIT)/phase_step/late_vswitch.txt
-	! python3 tests/model/check_phase_step.py --truncated-index > $(UNIT)/phase_step/truncated_index.txt
+	! python3 tests/model/check_phase_step.py --checks steady --truncated-index > $(UNIT)/phase_step/truncated_index.txt
 	grep -q "^FAIL line phase" $(UNIT)/phase_step/truncated_index.txt
-	! python3 tests/model/check_phase_step.py --any-start > $(UNIT)/phase_step/any_start.txt
+	! python3 tests/model/check_phase_step.py --checks blanking --any-start > $(UNIT)/phase_step/any_start.txt
 	grep -q "^FAIL lock before blanking: V-switch" $(UNIT)/phase_step/any_start.txt
-	! python3 tests/model/check_phase_step.py --no-flywheel > $(UNIT)/phase_step/no_flywheel.txt
-	grep -q "^FAIL moved lines: V-switch" $(UNIT)/phase_step/no_flywheel.txt
+	! python3 tests/model/check_phase_step.py --checks noise --no-flywheel > $(UNIT)/phase_step/no_flywheel.txt
+	grep -q "^FAIL noise" $(UNIT)/phase_step/no_flywheel.txt
+	! python3 tests/model/check_phase_step.py --checks jumps --sign-realign > $(UNIT)/phase_step/sign_realign.txt
+	grep -q "^FAIL phase jump" $(UNIT)/phase_step/sign_realign.txt
 
 OUTPUT_CASES := steady625 drift525 events625 gain525 start525
 unit-output:
@@ -142,7 +144,9 @@ unit-output:
 	$(call simulate,-f tests/unit/output_chain/output_chain.f +data=$(UNIT)/output_chain/steady625 +test=start,output_chain_tb,$(UNIT)/output_chain/start.log)
 
 # colour bars decoded from the model's output with each line's header, around a repeat and a skip;
-# a receiver that ignores the headers and expects the nominal phase sequence must go wrong there
+# a receiver that ignores the headers and expects the nominal phase sequence must go wrong there,
+# and so must the headers of a model that carries their phase with the nominal DTHETA on a deck 1% off speed
+RECEIVER_SPEEDS := 1 -1
 unit-receiver:
 	@mkdir -p $(UNIT)/receiver
 	for std in 525 625; do \
@@ -151,8 +155,15 @@ unit-receiver:
 	  ! python3 tests/unit/receiver/decode_bars.py --std $$std --nominal > $(UNIT)/receiver/nominal$$std.txt || exit 1; \
 	  grep -q "after the repeat" $(UNIT)/receiver/nominal$$std.txt || exit 1; \
 	  grep -q "after the skip" $(UNIT)/receiver/nominal$$std.txt || exit 1; \
+	  for speed in $(RECEIVER_SPEEDS); do \
+	    python3 tests/unit/receiver/decode_bars.py --std $$std --speed $$speed > $(UNIT)/receiver/speed$$std$$speed.txt \
+	      || { tail -5 $(UNIT)/receiver/speed$$std$$speed.txt; exit 1; }; \
+	    ! python3 tests/unit/receiver/decode_bars.py --std $$std --speed $$speed --nominal-turn \
+	      > $(UNIT)/receiver/nominal_turn$$std$$speed.txt || exit 1; \
+	    grep -q "^RECEIVER FAIL" $(UNIT)/receiver/nominal_turn$$std$$speed.txt || exit 1; \
+	  done; \
 	done
-	@echo "unit-receiver: hue within 10 degrees with the headers; the nominal receiver goes wrong at the first repeat and skip"
+	@echo "unit-receiver: hue within 10 degrees with the headers, also on decks 1% fast and slow; the nominal receiver goes wrong at the first repeat and skip, and headers carried with the nominal DTHETA go wrong off speed"
 
 unit-infra:
 	@mkdir -p $(UNIT)/infra

@@ -25,10 +25,16 @@ BURST_LENGTH = 34
 BURST_PRESENT = 98304
 STEP_MODULUS = 625
 SWING = 0x2000
-REALIGN = 3
+REALIGN = 4
 ODD_START = True
 INDEX_ROUND = 512
 FIRST_ACTIVE = 6
+MISS_LIMIT = 0x3000
+START_LOW = 0x1000
+START_HIGH = 0x7000
+SIGN_REALIGN = False
+NOMINAL_STEP = 1 << 17
+SPEED_TURN = True
 
 
 @dataclass(frozen=True)
@@ -41,6 +47,7 @@ class Standard:
     ratio: int
     gain: int
     start: int
+    turn_rate: int
 
     @property
     def candidate_count(self):
@@ -72,8 +79,8 @@ class Standard:
 
 
 STANDARDS = {
-    525: Standard(525, 1716, 8689, 0x8000, 0, 1251449, 483, 238),
-    625: Standard(625, 1728, 10762, 49256, 536, 1242758, 390, 258),
+    525: Standard(525, 1716, 8689, 0x8000, 0, 1251449, 483, 238, 259),
+    625: Standard(625, 1728, 10762, 49256, 536, 1242758, 390, 258, 426),
 }
 
 
@@ -138,6 +145,7 @@ class LineRecord:
     made: int = 0
     vswitch: int = 0
     phase: int = 0
+    restart: bool = False
 
 
 @dataclass
@@ -191,6 +199,7 @@ def run(samples, std=625, burst_gain=1, taps=None):
     mean_valid = False
     vswitch = 0
     misses = 0
+    restart = False
     i_sum = 0
     q_sum = 0
     line_f6 = 0
@@ -253,6 +262,7 @@ def run(samples, std=625, burst_gain=1, taps=None):
                 mean_valid = False
                 vswitch = 0
                 misses = 0
+                restart = False
             elif locked:
                 remainder += s.step_remainder
                 carry = remainder >= STEP_MODULUS
@@ -318,15 +328,22 @@ def run(samples, std=625, burst_gain=1, taps=None):
 
                 # PAL swing: the burst lies 45 degrees below its mean on V-switch 1 lines
                 predicted = vswitch ^ 1
-                found = 1 if wrap16(err - off) < 0 else 0
-                start = (std == 625 and measured and off_valid and not mean_valid
-                         and (predicted == 1 or not ODD_START))
+                e = wrap16(err - off)
+                found = 1 if e < 0 else 0
+                fits = START_LOW <= abs(e) < START_HIGH or SIGN_REALIGN or not ODD_START
+                start = (std == 625 and measured and off_valid and (not mean_valid or restart)
+                         and (predicted == 1 or not ODD_START) and fits)
+                renew = False
                 if std == 525:
                     vswitch = 0
-                elif measured and mean_valid:
-                    miss = found ^ predicted
+                elif measured and mean_valid and not restart:
+                    if SIGN_REALIGN:
+                        miss = found ^ predicted
+                    else:
+                        miss = int(abs(wrap16(e + SWING if predicted else e - SWING)) >= MISS_LIMIT)
                     if miss and miss + bin(misses).count("1") >= REALIGN:
-                        vswitch = found
+                        renew = not SIGN_REALIGN
+                        vswitch = found if SIGN_REALIGN else 0
                         misses = 0
                     else:
                         vswitch = predicted
@@ -339,14 +356,16 @@ def run(samples, std=625, burst_gain=1, taps=None):
                     misses = 0
                 else:
                     vswitch = predicted
-                if std == 625 and measured and (mean_valid or start):
+                if std == 625 and measured and ((mean_valid and not restart and not renew) or start):
                     err = wrap16(err + SWING if vswitch else err - SWING)
+                restart = (restart or renew) and not start
+                record.restart = renew
 
                 if measured:
-                    if off_valid and (mean_valid or std == 525):
+                    if off_valid and ((mean_valid and not restart and not start) or std == 525):
                         off = wrap16(off + (wrap16(err - off) >> (burst_gain + 1)))
                     else:
-                        mean_valid = start
+                        mean_valid = mean_valid or start
                         off_valid = True
                         off = err
                     d = wrap16(err - off)
@@ -354,7 +373,8 @@ def run(samples, std=625, burst_gain=1, taps=None):
                     d = 0
                 record.off, record.d = off, d
                 record.vswitch = vswitch
-                record.phase = ((acc + off + s.active_phase) & 0xFFFF) >> 6
+                turn = ((NOMINAL_STEP - step) * s.turn_rate) >> 6 if SPEED_TURN else 0
+                record.phase = ((acc + off + s.active_phase + turn) & 0xFFFF) >> 6
                 record.tau = (d * s.gain) >> 16
                 record.start = s.start * 64 - record.tau - 64 + line_f6
                 record.stored = len(result.lines)

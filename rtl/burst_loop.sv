@@ -15,6 +15,7 @@ module burst_loop (
   input  logic [5:0]  sep_f6,
   input  logic [9:0]  sep_blank,
   input  logic        sep_hold,
+  input  logic [3:0][17:0] line_step,
 
   output logic        start_valid,
   output logic [1:0]  start_chan,
@@ -30,6 +31,7 @@ module burst_loop (
   logic [8:0]  gain;
   logic [14:0] start_base;
   logic [15:0] active_phase;
+  logic [8:0]  turn_rate;
 
   assign dtheta = cfg_std ? 14'd10762 : 14'd8689;
   assign nominal_step = cfg_std ? 16'd49256 : 16'h8000;
@@ -37,6 +39,7 @@ module burst_loop (
   assign gain = cfg_std ? 9'd390 : 9'd483;
   assign start_base = cfg_std ? 15'd16448 : 15'd15168;
   assign active_phase = cfg_std ? 16'd23120 : 16'd22964;
+  assign turn_rate = cfg_std ? 9'd426 : 9'd259;
 
   // round(127 cos(2 pi i / 64)) from a quarter wave
   function automatic logic signed [7:0] cosine(input logic [5:0] index);
@@ -172,6 +175,7 @@ module burst_loop (
   logic [3:0]              mean_valid;
   logic [3:0]              vswitch;
   logic [3:0][2:0]         misses;
+  logic [3:0]              restart;
 
   logic       busy;
   logic [1:0] channel;
@@ -183,6 +187,7 @@ module burst_loop (
   logic       vswitch_next;
   logic [2:0] misses_next;
   logic       starting;
+  logic       renew;
 
   always_comb begin
     if (request[0]) begin
@@ -226,6 +231,7 @@ module burst_loop (
       mean_valid <= '0;
       vswitch <= '0;
       misses <= '0;
+      restart <= '0;
     end else begin
       if (b2_valid) begin
         i_sum[b2_chan] <= b2_first ? 25'(i_weighted) : i_sum[b2_chan] + 25'(i_weighted);
@@ -253,11 +259,13 @@ module burst_loop (
       if (swing_step) begin
         vswitch[channel] <= vswitch_next;
         misses[channel] <= misses_next;
+        restart[channel] <= restart[channel] | renew;
       end
       if (update) begin
         off[channel] <= off_next;
         off_valid[channel] <= 1'b1;
         mean_valid[channel] <= mean_valid[channel] | starting;
+        restart[channel] <= restart[channel] & ~starting;
       end
       if (sep_valid & sep_edge & sep_lock) begin
         off[sep_chan] <= '0;
@@ -265,6 +273,7 @@ module burst_loop (
         mean_valid[sep_chan] <= 1'b0;
         vswitch[sep_chan] <= 1'b0;
         misses[sep_chan] <= '0;
+        restart[sep_chan] <= 1'b0;
       end
     end
   end
@@ -292,6 +301,9 @@ module burst_loop (
   logic signed [15:0] delta;
   logic signed [16:0] scaled;
   logic [8:0]  gain_bits;
+  logic signed [17:0] speed;
+  logic signed [17:0] turn;
+  logic [8:0]  turn_bits;
 
   // burst presence and half-plane fold of the chosen channel
   logic signed [24:0] load_i;
@@ -323,30 +335,39 @@ module burst_loop (
   logic [1:0]  miss_count;
   logic        flywheel;
   logic        start_line;
-  logic        realign;
   logic [15:0] swing_error;
+  logic signed [15:0] mean_error;
+  logic [16:0] error_size;
+  logic        fits;
 
   assign measured = present & ~line_hold[channel];
   assign swing_error = phase_error - off[channel];
   assign swing_step = busy & (step == SWING);
   assign predicted = ~vswitch[channel];
   assign found = swing_error[15];
-  assign miss = found ^ predicted;
+  assign mean_error = predicted ? swing_error + 16'sh2000 : swing_error - 16'sh2000;
+  assign miss = (mean_error >= 16'sh3000) | (mean_error <= -16'sh3000);
   assign miss_count = {1'b0, misses[channel][0]} + {1'b0, misses[channel][1]} + {1'b0, misses[channel][2]};
-  assign flywheel = cfg_std & measured & mean_valid[channel];
+  assign flywheel = cfg_std & measured & mean_valid[channel] & ~restart[channel];
+  assign error_size = swing_error[15] ? 17'h10000 - {1'b0, swing_error} : {1'b0, swing_error};
+  assign fits = (error_size >= 17'h1000) & (error_size < 17'h7000);
 
   // a first line sets vswitch to 0, so a predicted 1 marks a line an odd number of lines on, with the
-  // opposite swing, on which the loop can start
-  assign start_line = cfg_std & measured & off_valid[channel] & ~mean_valid[channel] & predicted;
-  assign realign = flywheel & miss & (miss_count >= 2'd2);
+  // opposite swing, on which the loop can start when its burst lies about 90 degrees from the first one's
+  assign start_line = cfg_std & measured & off_valid[channel] & (~mean_valid[channel] | restart[channel])
+                    & predicted & fits;
+
+  // a fourth miss in a row takes the line as a new first line, because a loop that has settled
+  // 180 degrees off with its V-switch inverted agrees with every sign it measures
+  assign renew = flywheel & miss & (miss_count == 2'd3);
 
   always_comb begin
     if (!cfg_std) begin
       vswitch_next = 1'b0;
       misses_next = '0;
     end else if (flywheel) begin
-      vswitch_next = realign ? found : predicted;
-      misses_next = realign ? 3'd0 : {misses[channel][1:0], miss};
+      vswitch_next = renew ? 1'b0 : predicted;
+      misses_next = renew ? 3'd0 : {misses[channel][1:0], miss};
     end else if (start_line) begin
       vswitch_next = found;
       misses_next = '0;
@@ -365,16 +386,21 @@ module burst_loop (
 
   assign filter_difference = phase_error - off[channel];
   assign filter_shifted = filter_difference >>> ({2'b0, cfg_burst_gain} + 3'd1);
-  assign off_next = (off_valid[channel] & (mean_valid[channel] | ~cfg_std)) ? off[channel] + filter_shifted : phase_error;
+  assign off_next = (off_valid[channel] & ((mean_valid[channel] & ~restart[channel]) | ~cfg_std))
+                  ? off[channel] + filter_shifted : phase_error;
   assign update = busy & (step == FILTER) & measured;
 
   logic [15:0] phase_sum;
 
-  assign phase_sum = acc[channel] + off[channel] + active_phase;
+  assign phase_sum = acc[channel] + off[channel] + active_phase + turn[15:0];
 
   logic signed [16:0] scale_sum;
+  logic signed [18:0] turn_sum;
+  logic signed [18:0] step_error;
 
   assign scale_sum = scaled + (gain_bits[0] ? 17'(delta) : 17'sd0);
+  assign turn_sum = 19'(turn) + (turn_bits[0] ? 19'(speed) : 19'sd0);
+  assign step_error = $signed(19'h20000) - $signed({1'b0, line_step[channel]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -393,6 +419,9 @@ module burst_loop (
       delta <= '0;
       scaled <= '0;
       gain_bits <= '0;
+      speed <= '0;
+      turn <= '0;
+      turn_bits <= '0;
       start_valid <= 1'b0;
       start_chan <= '0;
       start_position <= '0;
@@ -438,7 +467,7 @@ module burst_loop (
             step <= SWING;
           end
           SWING: begin
-            if (flywheel | start_line) begin
+            if ((flywheel & ~renew) | start_line) begin
               phase_error <= vswitch_next ? phase_error + 16'sh2000 : phase_error - 16'sh2000;
             end
             starting <= start_line;
@@ -452,12 +481,17 @@ module burst_loop (
             delta <= measured ? phase_error - delta : 16'sd0;
             scaled <= '0;
             gain_bits <= gain;
+            speed <= 18'(step_error <<< 3);
+            turn <= '0;
+            turn_bits <= turn_rate;
             round <= '0;
             step <= SCALE;
           end
           SCALE: begin
             scaled <= scale_sum >>> 1;
             gain_bits <= gain_bits >> 1;
+            turn <= 18'(turn_sum >>> 1);
+            turn_bits <= turn_bits >> 1;
             round <= round + 4'd1;
             if (round == 4'd8) begin
               step <= START;

@@ -269,6 +269,7 @@ module tbc_core (
     .sep_f6         (sep_f6),
     .sep_blank      (sep_blank),
     .sep_hold       (sep_hold),
+    .line_step      (line_step),
     .start_valid    (start_valid),
     .start_chan     (start_chan),
     .start_position (start_position),

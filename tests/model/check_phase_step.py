@@ -20,6 +20,14 @@ steady tape with the phase of a few single lines and pairs of lines moved by
 their swing. After the loop settles, no line may have the wrong V-switch and
 every line phase must lie within 5 LSB of the tape's, the moved lines
 included.
+
+The last tapes break the loop's alignment on purpose: a first measured line
+moved by 100 degrees, and tape edits with a subcarrier jump of 150, 165 or
+180 degrees, with and without a break in the V-switch sequence. From the
+fifth measured line after the event on, every line must have the tape's
+V-switch and its line phase within 5 LSB of the tape's. A steady tape with a
+sync edge noise of 0.39 samples rms and a chroma phase jitter of up to 15
+degrees on every line must never restart the loop nor give a wrong V-switch.
 """
 
 import argparse
@@ -42,6 +50,14 @@ FIELD_STARTS = (120, 432, 745)
 LOCK_FIELD_STARTS = (2, 315, 627)
 MOVED_LINES = (200, 240, 241, 290, 520, 560, 561, 600)
 MOVE_DEGREES = 52.0
+EVENT_LINES = 450
+EDIT_LINE = 300
+RECOVERY = 5
+FIRST_MOVE_DEGREES = 100.0
+EDITS = ((150.0, False), (165.0, True), (180.0, False), (0.0, True))
+EDGE_NOISE = 0.39
+CHROMA_JITTER = 15.0
+SYNC_END = 140.0
 D_LIMIT = 3.0
 LIMIT = 1.0
 PHASE_LIMIT = 2.0
@@ -50,38 +66,55 @@ TAPE_MEAN_LIMIT = 2.0
 
 
 class Deck(make_cases.Channel):
-    """The generator's 625 deck, with the phase of some lines moved and its V-switch sequence optionally late."""
+    """The generator's 625 deck, with the phase of some lines moved, a tape edit and sync edge noise."""
 
-    def __init__(self, *args, moved=(), late_vswitch=False):
+    def __init__(self, *args, moved=(), late_vswitch=False, offsets=None, edit=None, edge_noise=None,
+                 chroma_jitter=None):
         super().__init__(*args)
         self.moved = set(moved)
         self.late = late_vswitch
+        self.offsets = offsets or {}
+        self.edit = edit
+        self.edge_noise = edge_noise
+        self.chroma_jitter = chroma_jitter
 
     def vswitch(self, number):
+        if self.edit is not None and self.edit[2] and number >= self.edit[0]:
+            number += 1
         return super().vswitch(number - 1 if self.late else number)
 
     def shift(self, number):
-        """Phase move of a line in cycles, against its swing so that e moves towards the other V-switch."""
-        if number not in self.moved:
-            return 0.0
-        return MOVE_DEGREES / 360 * (1 if self.vswitch(number) else -1)
+        """Phase move of a line in cycles; a moved line goes against its swing, towards the other V-switch."""
+        value = self.offsets.get(number, 0.0) / 360
+        if number in self.moved:
+            value += MOVE_DEGREES / 360 * (1 if self.vswitch(number) else -1)
+        if self.edit is not None and number >= self.edit[0]:
+            value += self.edit[1] / 360
+        if self.chroma_jitter is not None:
+            value += self.chroma_jitter[number] / 360
+        return value
 
     def waveform(self, line, u):
         shift = self.shift(line.number)
         self.phase0 += shift
         value = super().waveform(line, u)
         self.phase0 -= shift
+        if self.edge_noise is not None:
+            early = u < SYNC_END
+            value[early] = super().waveform(line, u[early] - self.edge_noise[line.number])[:]
         return value
 
 
-def tape(seed, late_vswitch=False, field_starts=FIELD_STARTS, mid_line_first=False, moved=()):
+def tape(seed, late_vswitch=False, field_starts=FIELD_STARTS, mid_line_first=False, moved=(), lines=LINES,
+         **deck_options):
     p = make_cases.STANDARDS[625]
-    lines = [make_cases.Line(n) for n in range(LINES)]
+    plan = [make_cases.Line(n) for n in range(lines)]
     for field, first in enumerate(field_starts):
         for line in make_cases.vertical_interval(625, first, mid_line=(field % 2 == 1) != mid_line_first):
-            lines[line.number] = line
-    starts = make_cases.PREAMBLE + 0.37 + p["line"] * np.arange(LINES + 1)
-    deck = Deck(625, starts, lines, "bars", seed, moved=moved, late_vswitch=late_vswitch)
+            if line.number < lines:
+                plan[line.number] = line
+    starts = make_cases.PREAMBLE + 0.37 + p["line"] * np.arange(lines + 1)
+    deck = Deck(625, starts, plan, "bars", seed, moved=moved, late_vswitch=late_vswitch, **deck_options)
     count = int(starts[-1]) - 2 * p["line"]
     return deck, deck.samples(count).tolist()
 
@@ -212,6 +245,69 @@ def check_moved_lines(deck, samples, burst_gain):
     return ok
 
 
+def judge_recovery(deck, result, event, label):
+    """Lines from the RECOVERY-th measured line after the event line on, and those settled before it."""
+    _, lines = stored_lines(deck, result)
+    measured = [line for line, _, record in lines if record.present and not record.hold and line >= event]
+    recovered = measured[RECOVERY - 1]
+    judged = [(line, record) for line, n, record in lines
+              if (n >= SETTLE and line < event) or line >= recovered]
+    wrong = [line for line, record in judged if record.vswitch != deck.vswitch(line)]
+    tape_errors = [(line, tape_error(deck, line, record)) for line, record in judged]
+    far = [line for line, error in tape_errors if abs(error) > TAPE_LIMIT]
+    worst = max(abs(error) for _, error in tape_errors)
+    restarts = [line for line, _, record in lines if record.restart]
+    print(f"{label}: judged from line {recovered}, V-switch wrong on {len(wrong)} of {len(judged)} lines"
+          f"{' (' + ', '.join(map(str, wrong[:8])) + ')' if wrong else ''}, line phase off the tape's by at most "
+          f"{worst:.2f} (2^-10 cycle){' on lines ' + ', '.join(map(str, far[:8])) if far else ''}; "
+          f"restarts on lines {', '.join(map(str, restarts)) if restarts else 'none'}")
+    ok = not wrong and not far
+    if not ok:
+        print(f"FAIL phase jump: {label}")
+    return ok
+
+
+def check_first_moved(seed, burst_gain):
+    deck, samples = tape(seed, lines=EVENT_LINES, field_starts=FIELD_STARTS[:2])
+    _, lines = stored_lines(deck, input_chain.run(samples, 625, burst_gain))
+    first = next(line for line, _, record in lines if record.present and not record.hold)
+    deck, samples = tape(seed, lines=EVENT_LINES, field_starts=FIELD_STARTS[:2],
+                         offsets={first: FIRST_MOVE_DEGREES})
+    result = input_chain.run(samples, 625, burst_gain)
+    return judge_recovery(deck, result, first,
+                          f"burst_gain {burst_gain}, first measured line {first} moved by {FIRST_MOVE_DEGREES:.0f} degrees")
+
+
+def check_edit(seed, burst_gain, jump, vswitch_break):
+    deck, samples = tape(seed, lines=EVENT_LINES, field_starts=FIELD_STARTS[:2],
+                         edit=(EDIT_LINE, jump, vswitch_break))
+    result = input_chain.run(samples, 625, burst_gain)
+    label = (f"burst_gain {burst_gain}, tape edit at line {EDIT_LINE}, subcarrier jump of {jump:.0f} degrees"
+             f"{', V-switch sequence broken' if vswitch_break else ''}")
+    return judge_recovery(deck, result, EDIT_LINE, label)
+
+
+def check_noise(seed, burst_gain):
+    rng = np.random.default_rng(seed + 100)
+    edge_noise = rng.normal(0.0, EDGE_NOISE, LINES + 2)
+    chroma_jitter = rng.uniform(-CHROMA_JITTER, CHROMA_JITTER, LINES + 2)
+    deck, samples = tape(seed, edge_noise=edge_noise, chroma_jitter=chroma_jitter)
+    result = input_chain.run(samples, 625, burst_gain)
+    _, lines = stored_lines(deck, result)
+    settled = [(line, record) for line, n, record in lines if n >= SETTLE]
+    wrong = [line for line, record in settled if record.vswitch != deck.vswitch(line)]
+    restarts = [line for line, _, record in lines if record.restart]
+    largest = max(abs(degrees(record.d)) for _, record in settled if record.present and not record.hold)
+    print(f"burst_gain {burst_gain}, sync edge noise {EDGE_NOISE} samples rms, chroma jitter up to "
+          f"{CHROMA_JITTER:.0f} degrees: |d| at most {largest:.0f} degrees; V-switch wrong on {len(wrong)} of "
+          f"{len(settled)} lines{' (' + ', '.join(map(str, wrong[:8])) + ')' if wrong else ''}; restarts on lines "
+          f"{', '.join(map(str, restarts)) if restarts else 'none'}")
+    ok = not wrong and not restarts
+    if not ok:
+        print("FAIL noise")
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--step", type=lambda text: int(text, 0),
@@ -223,11 +319,16 @@ def main():
     parser.add_argument("--late-vswitch", action="store_true",
                         help="a tape whose V-switch sequence runs a line later than expected")
     parser.add_argument("--any-start", action="store_true",
-                        help="a model that starts the 625 loop on the second measured line at any distance")
+                        help="a model that starts the 625 loop on the second measured line, at any distance and angle")
     parser.add_argument("--no-flywheel", action="store_true",
-                        help="a model that takes every measured line's V-switch from its own e")
+                        help="a model that restarts the loop on every measured line that misses")
+    parser.add_argument("--sign-realign", action="store_true",
+                        help="a model that re-aligns the V-switch on the sign of e alone, without a restart")
+    parser.add_argument("--checks", default="steady,blanking,moved,jumps,noise",
+                        help="comma-separated groups of tapes to run")
     parser.add_argument("--seed", type=int, default=11)
     args = parser.parse_args()
+    groups = set(args.checks.split(","))
 
     if args.step is not None:
         input_chain.STANDARDS[625] = dataclasses.replace(input_chain.STANDARDS[625], nominal_step=args.step,
@@ -240,17 +341,29 @@ def main():
         input_chain.ODD_START = False
     if args.no_flywheel:
         input_chain.REALIGN = 1
+    if args.sign_realign:
+        input_chain.SIGN_REALIGN = True
     standard = input_chain.STANDARDS[625]
     step = standard.nominal_step + standard.step_remainder / input_chain.STEP_MODULUS
     print(f"625 tape of {LINES} lines, {make_cases.STANDARDS[625]['cycles']:.4f} subcarrier cycles a line; "
           f"model step {step:.4f} ({step * 360 / 65536:.3f} degrees)")
-    deck, samples = tape(args.seed, args.late_vswitch)
-    results = [check(deck, samples, gain) for gain in (0, 3)]
-    deck, samples = tape(args.seed, args.late_vswitch, LOCK_FIELD_STARTS, mid_line_first=True)
-    results += [check_lock_before_blanking(deck, samples, gain) for gain in (0, 3)]
-    deck, samples = tape(args.seed, args.late_vswitch, moved=MOVED_LINES)
-    results += [check_moved_lines(deck, samples, gain) for gain in (0, 3)]
-    ok = all(results)
+    results = []
+    if "steady" in groups:
+        deck, samples = tape(args.seed, args.late_vswitch)
+        results += [check(deck, samples, gain) for gain in (0, 3)]
+    if "blanking" in groups:
+        deck, samples = tape(args.seed, args.late_vswitch, LOCK_FIELD_STARTS, mid_line_first=True)
+        results += [check_lock_before_blanking(deck, samples, gain) for gain in (0, 3)]
+    if "moved" in groups:
+        deck, samples = tape(args.seed, args.late_vswitch, moved=MOVED_LINES)
+        results += [check_moved_lines(deck, samples, gain) for gain in (0, 3)]
+    if "jumps" in groups:
+        for gain in (0, 3):
+            results.append(check_first_moved(args.seed, gain))
+            results += [check_edit(args.seed, gain, jump, vswitch_break) for jump, vswitch_break in EDITS]
+    if "noise" in groups:
+        results += [check_noise(args.seed, gain) for gain in (0, 3)]
+    ok = bool(results) and all(results)
     print("PASS" if ok else "FAIL")
     return 0 if ok else 1
 

@@ -37,7 +37,7 @@ def channel_signals(std, lines, seed, aligned=False):
     vertical = 522 if std == 525 else 619
     settings = [
         dict(picture="bars", wobble=3.0, wobble_hz=25.0, jitter=0.2, first_line=vertical),
-        dict(picture="ramp", wobble=6.0, wobble_hz=55.0, jitter=0.4, first_line=1),
+        dict(picture="ramp", wobble=6.0, wobble_hz=55.0, jitter=0.4, first_line=1, phase_jump=(18, 165.0)),
         dict(picture="noise", wobble=1.5, wobble_hz=40.0, jitter=0.1, first_line=100),
         dict(picture="flat", wobble=2.0, wobble_hz=30.0, jitter=0.2, chroma_jitter=60.0, first_line=200,
              vswitch_break=16),

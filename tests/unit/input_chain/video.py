@@ -88,7 +88,7 @@ class Picture:
 
 def generate(std, lines, first_line=1, picture="bars", wobble=0.0, wobble_hz=30.0,
              jitter=0.0, chroma_jitter=0.0, noise=0.0, burst_amplitude=110, seed=1,
-             swinging_burst=True, vswitch_break=None):
+             swinging_burst=True, vswitch_break=None, phase_jump=None):
     """Return the 10-bit samples of `lines` lines of standard std, starting at line first_line.
 
     wobble is the amplitude of a sinusoidal time-base error in samples, jitter
@@ -99,7 +99,8 @@ def generate(std, lines, first_line=1, picture="bars", wobble=0.0, wobble_hz=30.
     lies at 135 degrees from +U on lines that carry V with its own sign and at
     225 degrees on lines that carry it inverted. The V-switch alternates from
     line to line across fields, and with vswitch_break set it repeats once at
-    that line of the run, as at a tape edit.
+    that line of the run, as at a tape edit. phase_jump (line, degrees) turns
+    the subcarrier of that line of the run and all later ones, as an edit does.
     """
     form = FORMATS[std]
     rng = random.Random(seed)
@@ -142,6 +143,8 @@ def generate(std, lines, first_line=1, picture="bars", wobble=0.0, wobble_hz=30.
         if next_first != NONE:
             level -= depth * pulse(u - period, 0.0, form["broad"] if next_first == BROAD else 0.5)
         jitter_angle = chroma_phase[min(k, len(chroma_phase) - 1)]
+        if phase_jump is not None and k >= phase_jump[0]:
+            jitter_angle += math.radians(phase_jump[1])
         carrier = 2 * math.pi * fsc * tau + jitter_angle
         sequence = first_line + k + (1 if vswitch_break is not None and k >= vswitch_break else 0)
         v_switch = -1.0 if (std == 625 and sequence % 2 == 0) else 1.0

@@ -8,6 +8,8 @@ the interface manual defines them, and the hue of every coloured bar must lie
 within HUE_TOLERANCE of the bar's colour. With --nominal the receiver ignores
 the headers after the first output line and expects the deck's own line to
 line sequence instead, so its hue must go wrong after the first repeat or skip.
+With --speed the deck runs that many percent fast (or slow, when negative), so
+that the header phase must follow the line's filtered period.
 """
 
 import argparse
@@ -20,6 +22,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
+import input_chain  # noqa: E402
 import make_cases as mc  # noqa: E402
 import output_chain as oc  # noqa: E402
 import tbc_model  # noqa: E402
@@ -64,9 +67,10 @@ def hue_errors(pairs, phase, vswitch, std):
     return errors
 
 
-def deck(std):
-    """Channel 0 of a bars case at the nominal line rate, long enough for both reference rates."""
+def deck(std, speed):
+    """Channel 0 of a bars case, speed percent off the nominal line rate, long enough for both reference rates."""
     case = mc.Case(f"bars{std}", std, REFERENCE_LINES, picture="bars", seed=8, config=dict(read_start=READ_START))
+    case.periods[0] = [case.p["line"] / (1.0 + speed / 100.0)] * len(case.periods[0])
     case.ref_periods = [round(case.p["ref_period"] * max(RATES.values()))] * REFERENCE_LINES
     count = case.stream_length()
     starts = [case.first_edge[0]]
@@ -154,11 +158,17 @@ def main():
     parser.add_argument("--std", type=int, choices=(525, 625), required=True)
     parser.add_argument("--nominal", action="store_true",
                         help="ignore the headers after the first output line and expect the nominal sequence")
+    parser.add_argument("--speed", type=float, default=0.0, help="deck speed error in percent, positive when fast")
+    parser.add_argument("--nominal-turn", action="store_true",
+                        help="a model that carries the header phase from the burst with the nominal DTHETA")
     args = parser.parse_args()
+    if args.nominal_turn:
+        input_chain.SPEED_TURN = False
 
-    case, starts, samples = deck(args.std)
+    case, starts, samples = deck(args.std, args.speed)
     lines, lock_line = model_lines(args.std, starts, samples)
-    print(f"{args.std}: deck locks at input line {lock_line}, hue tolerance {HUE_TOLERANCE} degrees")
+    print(f"{args.std}: deck {args.speed:+.1f}% off speed locks at input line {lock_line}, "
+          f"hue tolerance {HUE_TOLERANCE} degrees")
     failures = []
     for kind in RATES:
         event_line, decoded_after, first_wrong = run(args.std, kind, args.nominal, case, starts, lines, lock_line)
