@@ -263,9 +263,10 @@ specification and the interface manual alone, by reading without the RTL.
        swing is removed with the predicted value, and the measured sign
        re-aligns it only after misses on three of four measured lines.
      - ``check_phase_step.py``: eight lines moved 52 degrees against their
-       swing, no wrong V-switch and line phase within 5 LSB; the old rule
-       must fail. The input chain unit bench gives channel 3 chroma jitter
-       and a break in its V-switch sequence.
+       swing, no wrong V-switch and line phase within 5 LSB; on a tape with
+       sync edge noise a loop that acts on every miss must fail (C10). The
+       input chain unit bench gives channel 3 chroma jitter and a break in
+       its V-switch sequence.
    * - C3
      - The read start counts lines from lock, so the first output line's
        bottom comb line can be the first line after lock, stored before the
@@ -310,12 +311,17 @@ specification and the interface manual alone, by reading without the RTL.
    * - C8
      - The header's phase is carried from the burst to the first active
        sample with the nominal ``DTHETA``, so a deck that runs off speed by a
-       fraction e turns it by e x 88.5 (625) or 68.5 (525) input samples of
-       subcarrier: 4 degrees at 0.1%, 35 degrees at 1% in 525.
+       fraction e turns it by e x 81 (625) or 61 (525) input samples of
+       subcarrier: at 1% the receiver test decodes hue 48 to 51 degrees off
+       in 625 and 29 to 31 degrees off in 525.
      - moderate
-     - Open: the extrapolation would have to scale with the line's filtered
-       period.
-     - None; the receiver test runs decks at the nominal rate.
+     - ``line_phase`` adds ``turn = ((2^17 - step) * M) >>> 6`` from the
+       line's own step, which line timing already gives the resampler; first
+       order in e, with a residual below 1 degree at 1%.
+     - ``make unit-receiver``: decks 1% fast and 1% slow in both standards
+       decode within 2.6 degrees; the model without ``turn`` must fail at
+       both speeds. The input chain unit bench compares ``line_phase`` with
+       the model on decks with a line-length wobble.
    * - C9
      - Deck timing error faster than the line-timing filter follows (7 us
        over 16 to 40 lines, 2 us over 20) ends stored lines before sample
@@ -333,7 +339,74 @@ specification and the interface manual alone, by reading without the RTL.
        line phase stay wrong until the channel locks again. The rule before
        C2 had the same fault.
      - moderate
-     - Open: a line whose swing-corrected error against ``off`` is 45
-       degrees or more would have to count as a miss and invert the
-       prediction, with a longer re-align rule to keep noise out.
+     - A measured line misses when its swing-corrected error is 67.5
+       degrees or more, and the fourth miss in a row restarts the loop from
+       a new first line. The start needs a line 22.5 to 157.5 degrees from
+       the first one. The loop is right from the fifth measured line after
+       a break or jump.
+     - ``check_phase_step.py`` at burst_gain 0 and 3: a first line moved by
+       100 degrees, edits with jumps of 150, 165 and 180 degrees, with and
+       without a V-switch break, and a break alone, all right from the
+       fifth measured line; a tape with 0.39 samples rms of sync edge noise
+       and 15 degrees of chroma jitter never restarts. The old rule must
+       fail (it also set six wrong V-switches on the noise tape at
+       burst_gain 0). The input chain unit bench: channel 1's subcarrier
+       jumps by 165 degrees at burst_gain 1 and 3.
+
+Review of the burst loop changes
+--------------------------------
+
+The rules that closed C8 and C10 were read against the requirements in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A deck whose line-to-line phase noise exceeds 22.5 degrees does not
+       miss on every line of a misaligned loop, so recovery takes longer than
+       stated. In the input chain unit bench's aligned run (burst_gain 3),
+       channel 3, with 60 degrees of chroma jitter, has ``d`` of 47 to 116
+       degrees on the ten lines after its V-switch break before four misses
+       in a row restart the loop.
+     - minor
+     - None: the stated recovery assumes noise below 22.5 degrees, and a
+       lower miss limit would let the sync edge noise restart the loop.
+     - The unit bench compares the RTL with the model only.
+   * - D2
+     - A plain break in the V-switch sequence is now taken up on the fifth
+       measured line, two lines later than the C2 rule did.
+     - minor
+     - None: three misses in four lines also trip on sync edge noise, as
+       the noise tape shows for the C2 rule.
+     - ``check_phase_step.py``, the break alone.
+   * - D3
+     - A restart leaves the loop's started flag set, so the lines between a
+       restart and the next start, whose phase is 45 degrees from the mean,
+       count as lines with the mean set. A comb line taken from them leaks
+       chroma into Y as in C3.
+     - minor
+     - None: a restart needs a tape edit or a break in the V-switch
+       sequence.
+     - None.
+   * - D4
+     - ``turn`` reads the line's step in the engine's difference step. A
+       line timing that gives the step later than the line's sample at
+       ``cnt`` 193 would carry the previous line's speed.
+     - minor
+     - The specification requires the step before that sample; line timing
+       now gives it within 72 cycles of the edge.
+     - The input chain unit bench compares ``line_phase`` of every line with
+       the model, also with the four channels aligned.
+   * - D5
+     - A 625 source without the swinging burst never starts the loop, so its
+       deck phase errors now stay in the stored lines.
+     - none
+     - None: such a source is outside the design's scope (C4).
      - None.

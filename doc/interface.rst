@@ -316,7 +316,9 @@ The phase is that of the line's reference subcarrier at its first pair (active
 sample 0), in units of 2^-10 cycle (0.35 degrees). The reference subcarrier
 is in phase with the mean of the burst, which lies along -U. It is taken from
 the burst loop's mean phase, so a phase error of the deck that the loop
-removes by moving the line start does not show in it. Output sample ``k`` of
+removes by moving the line start does not show in it, and it is carried from
+the burst to the first pair with the deck's own line period, so it also
+holds for a deck that runs off speed. Output sample ``k`` of
 the line lies at
 
 ``beta(k) = phase / 1024 + k * f_sc / 13.5 MHz`` cycles,
@@ -333,7 +335,10 @@ at 225 degrees). It is always 0 in 525.
 
 A 625 source must carry the PAL swinging burst, from which the burst loop
 finds the V-switch and the mean burst phase. On a 625 source without it the
-header's V-switch and phase mean nothing.
+header's V-switch and phase mean nothing. After a break in a 625 source's
+V-switch sequence or a subcarrier jump, as at a tape edit, the headers of up
+to four lines can be wrong before the loop has started again (*Hollow-TBC
+specification*, Burst loop).
 
 Register ring
 -------------

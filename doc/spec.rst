@@ -366,40 +366,59 @@ nominal) starts the line earlier. Fast phase errors of the deck pass into
 In 525 ``vswitch`` is 0 on every line. In 625 each line has a predicted
 V-switch, the inverse of the previous line's ``vswitch``, and the line's
 ``vswitch`` is the prediction unless the rules below set it. The V-switch
-that ``e`` gives is 1 when ``e < 0`` and 0 otherwise, and a measured line
-misses when it differs from the prediction. Each channel keeps the misses of
-its last three measured lines since the start. A measured line that misses
-while at least two of those three missed too takes the V-switch of ``e``, and
-this record is cleared. Every other measured line keeps the prediction and
-adds its own miss to the record, and a line that is not measured leaves the
-record as it is. The swing is taken off with the line's own ``vswitch``, so a
-burst that noise or a deck error moves by more than 45 degrees from ``off``
-still gives a ``d`` of its true size and keeps its V-switch. An edge jitter
-of 0.39 samples (23 degrees in 625) would set a wrong V-switch on about 2.6%
-of lines if every line were decided by its own ``e``. A break in the V-switch
-sequence, as at a tape edit, is taken up on the third measured line after
-it.
+that ``e`` gives is 1 when ``e < 0`` and 0 otherwise.
 
 In 525 the first measured line after lock starts the loop and sets ``off =
 err``. In 625 the loop starts on the first measured line whose swing is
 opposite to that of an earlier measured line. The first measured line after
 lock sets ``off = err``, which still holds its swing, and sets ``vswitch`` to
-0. A later measured line whose predicted V-switch is 1 lies an
-odd number of lines after it, so its burst lies 90 degrees from the first
-one's. That line starts the loop. It takes its ``vswitch`` from ``e``, takes
-the swing off ``err`` as above, and sets ``off = err``, the mean phase, with
-``d = 0``. A measured line whose predicted V-switch is 0 lies an even number
-of lines on and has the same swing, so ``e`` would tell nothing. It is taken
-as a new first line instead, with ``off = err``, ``vswitch = 0`` and ``d =
-0``. This happens when a channel locks on the last line with burst before the
-burst blanking of the vertical interval, or when the burst of the line after
-the first is missing. The start clears the record of misses. The V-switch of
-the lines before the start means nothing.
+0. A later measured line whose predicted V-switch is 1 lies an odd number of
+lines after it, so its burst lies 90 degrees from the first one's. That line
+starts the loop when ``|e|`` is at least 0x1000 and below 0x7000 (22.5 to
+157.5 degrees). It takes its ``vswitch`` from ``e``, takes the swing off
+``err`` as above, and sets ``off = err``, the mean phase, with ``d = 0``. Any
+other measured line before the start is taken as a new first line, with ``off
+= err``, ``vswitch = 0`` and ``d = 0``. A line whose predicted V-switch is 0
+lies an even number of lines on and has the same swing, so ``e`` would tell
+nothing. This happens when a channel locks on the last line with burst before
+the burst blanking of the vertical interval, or when the burst of the line
+after the first is missing. A line whose ``|e|`` lies outside the range is
+more than 67.5 degrees from the expected 90, so one of the two lines carries
+a phase error that the start would put into ``off``, as a first line moved by
+100 degrees would. The start clears the record of misses (below). The
+V-switch of the lines before the start means nothing.
+
+After the start every measured line keeps its predicted V-switch, and the
+swing is taken off ``err`` with it, so a burst that noise or a deck error
+moves by more than 45 degrees from ``off`` still gives a ``d`` of its true
+size and keeps its V-switch. A measured line misses when its swing-corrected
+error before the update, ``wrap16(e + 0x2000)`` for a predicted 1 and
+``wrap16(e - 0x2000)`` for a predicted 0, is 0x3000 (67.5 degrees) or more in
+magnitude. Each channel keeps the misses of its last three measured lines
+since the start, and a line that is not measured leaves this record as it
+is. A measured line that misses while those three missed too restarts the
+loop. It is taken as a new first line (``off = err``, ``vswitch = 0``, ``d =
+0``), the record is cleared, and the loop starts again by the rule above.
+
+A loop that follows the tape sees only the deck's phase noise in the
+swing-corrected error. A loop whose V-switch is inverted sees 90 degrees on
+every line, whether ``off`` lies on the mean phase or 180 degrees from it,
+and a subcarrier jump that the filter has not yet followed shows at its full
+size. With a line-to-line phase noise below 22.5 degrees, every line of such
+a loop misses. After a break in the V-switch sequence or a subcarrier jump at
+a tape edit, the fourth measured line restarts the loop and the fifth, when
+it follows the fourth, has the right V-switch and ``line_phase``. A jump that
+the filter takes below 67.5 degrees within three lines needs no restart. The
+restart is needed because a loop 180 degrees off with its V-switch inverted
+finds on every line the sign of ``e`` that it predicts. The sign of ``e``
+cannot decide the V-switch line by line either, because a sync edge noise of
+0.39 samples rms (23 degrees in 625) would set a wrong V-switch on about 2.6%
+of lines.
 
 A 625 source must carry the PAL swinging burst. A source without it is
-outside the design's scope. Its ``e`` lies near zero, so its V-switch and
-``line_phase`` mean nothing, and its line starts move by up to about 50
-degrees of subcarrier (0.8 input samples) from line to line.
+outside the design's scope. Its ``e`` lies near zero, so the loop never
+starts and every measured line is taken as a new first line. Its line starts
+then keep ``d = 0``, and its V-switch and ``line_phase`` mean nothing.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +444,9 @@ degrees of subcarrier (0.8 input samples) from line to line.
    * - misses of the last three measured lines
      - 3
      - 0
+   * - restart (loop waits for a new start)
+     - 1
+     - 0
 
 With each line start the loop also gives the line's subcarrier phase and
 V-switch to the per-line header. Both are registered per channel at the clk
@@ -444,29 +466,50 @@ edge that sends the line start and hold until that channel's next line start.
      - ``A0 * 64 - tau - 64 + f6`` (Q.6)
    * - ``line_phase[c]``
      - 10
-     - bits 15:6 of ``wrap16(acc + off + (((A0 + 6) * DTHETA) mod 2^16))``, with
-       the constant 23120 in 625 and 22964 in 525
+     - bits 15:6 of ``wrap16(acc + off + (((A0 + 6) * DTHETA) mod 2^16) +
+       turn)``, with the constant 23120 in 625 and 22964 in 525
    * - ``line_vswitch[c]``
      - 1
      - ``vswitch`` of the line
 
 ``line_phase`` is the mean burst phase carried to stored sample 3, the first
 active output sample, in units of 2^-10 cycle, with the line's own ``off``
-after its update. From the lock to the first measured line ``off`` is 0, so
-``line_phase`` gives the nominal phase alone, and until a 625 channel's loop
-has started it is 45 degrees from the mean.
+after its update. The term ``turn`` scales that carry with the deck's speed:
+
+``turn = ((2^17 - step) * M) >>> 6``, with the line's ``step`` (Line timing)
+and ``M`` = 426 (625) or 259 (525).
+
+The burst is measured at the middle of its window, about 177 input samples
+after the line's edge, and stored sample 3 lies ``A0 - 177`` input samples
+(81 in 625, 61 in 525) plus three stored samples after it. The three stored
+samples always hold ``6 * DTHETA`` of subcarrier, because ``step`` follows
+the line period. The ``A0 - 177`` input samples, though, hold
+``DTHETA * (1 + e)`` of subcarrier each on a deck that runs fast by a
+fraction ``e``, which the nominal constant leaves out: 48 degrees in 625 and
+29 degrees in 525 at 1%. ``M`` is ``64 * (A0 - 177) * DTHETA / 2^17``, and
+``2^17 - step`` is ``2^17 * e / (1 + e)``, so ``turn`` is first order in
+``e``. At 1% off speed its residual error is below 0.5 degree from the
+second order, 0.3 degree from the edge's place within its sample and 0.05
+degree from the rounding of ``M``. A change of speed reaches ``turn``
+through the line timing filter.
+
+From the lock to the first measured line ``off`` is 0, so ``line_phase``
+gives the nominal phase alone. Until a 625 channel's loop has started, and
+from a restart to the next start, it is 45 degrees from the mean.
 
 One engine serves the four channels one at a time. A channel asks for it three
 cycles after the separator presents the line's sample at ``cnt`` 193, and of
 the channels that wait the lowest number is served first. A line takes 27
 cycles of the engine (12 CORDIC rounds, the comparison, the swing, the
-filter, the difference and a serial multiply by ``K``). ``start_valid`` is
-high 30 cycles after the cycle that presents the sample at ``cnt`` 193 when
-the engine is free, and at most 110 cycles after it when the other three
-channels are served first. The resampler takes the start at the clk edge that
-ends the ``start_valid`` cycle. The first stored sample is made from the
-sample at ``cnt`` 237 or later, which comes at least 44 samples, and so at
-least 176 cycles, after the sample at ``cnt`` 193.
+filter, the difference and a serial multiply by ``K``, which forms ``turn``
+beside it). The engine reads the line's ``step`` in the difference step, so
+the step must be ready before the line's sample at ``cnt`` 193.
+``start_valid`` is high 30 cycles after the cycle that presents the sample at
+``cnt`` 193 when the engine is free, and at most 110 cycles after it when the
+other three channels are served first. The resampler takes the start at the
+clk edge that ends the ``start_valid`` cycle. The first stored sample is made
+from the sample at ``cnt`` 237 or later, which comes at least 44 samples, and
+so at least 176 cycles, after the sample at ``cnt`` 193.
 
 Resampler
 ---------
@@ -533,18 +576,16 @@ the writer drops every sample.
 
 The writer also keeps a header for each ring index of each channel (4 x 6
 entries of 11 bits): the line's subcarrier phase and its V-switch. The phase
-is bits 15:6 of ``wrap16(acc + off + (A0 + 6) * DTHETA)``, with the line's own
-``acc`` and its ``off`` after the line's update, where ``(A0 + 6) * DTHETA``
-mod 2^16 is 23,120 in 625 and 22,964 in 525. It is the burst's mean phase at
-stored sample 3, the first active sample, in units of 2^-10 cycle. The
-V-switch is that of the burst loop, 1 on a 625 line that carries V with its
-own sign and 0 on one with V inverted, and it is 0 in 525. The
-burst loop gives both values for a channel with the line's start and holds
-them until its next start, and a first sample of the channel writes them into
-the entry of its new ring index. The update of a line ends before the line's
-first stored sample is due (Burst loop), so the entry always belongs to the
-line that the sample starts. The entries are cleared by the core domain
-reset.
+is the burst loop's ``line_phase``, the burst's mean phase at stored sample
+3, the first active sample, in units of 2^-10 cycle, carried there with the
+deck's own speed (Burst loop). The V-switch is that of the burst loop, 1 on a
+625 line that carries V with its own sign and 0 on one with V inverted, and
+it is 0 in 525. The burst loop gives both values for a channel with the
+line's start and holds them until its next start, and a first sample of the
+channel writes them into the entry of its new ring index. The update of a
+line ends before the line's first stored sample is due (Burst loop), so the
+entry always belongs to the line that the sample starts. The entries are
+cleared by the core domain reset.
 
 The macro wrapper asserts the macro's access rules: one request a port a cycle,
 functional accesses only while BIST_EN is low and BIST accesses only while it
