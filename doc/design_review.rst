@@ -383,8 +383,9 @@ same way.
      - A plain break in the V-switch sequence is now taken up on the fifth
        measured line, two lines later than the C2 rule did.
      - minor
-     - None: three misses in four lines also trip on sync edge noise, as
-       the noise tape shows for the C2 rule.
+     - None: the longer run keeps sync edge noise from restarting the
+       loop. The C2 rule, which decided on three misses in four lines, set
+       six wrong V-switches on the noise tape at burst_gain 0.
      - ``check_phase_step.py``, the break alone.
    * - D3
      - A restart leaves the loop's started flag set, so the lines between a
