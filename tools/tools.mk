@@ -49,6 +49,9 @@ endef
 # The pads are given as logic (tools/pad_models.v), so that the held inputs reach the core. The stitched
 # netlists of the layout are compared with test_mode low too, where the scan-out muxes pass the
 # functional outputs.
+# The synthesis stages, which guide the search as hints, instantiate the pads as well. Each copy gets the pad
+# models appended: without them eqcheck leaves the whole ladder out ("ladder left out: no stage is read") and
+# the placed netlist took 14 minutes instead of under one.
 EQUIV_NETLIST ?= build/synth/$(TOP).v
 EQUIV_HOLD := scan_en: 0$(if $(filter build/synth/%,$(EQUIV_NETLIST)),,$(comma) test_mode: 0)
 EQUIV_DIR = $(realpath build/equiv)
@@ -64,6 +67,7 @@ equiv-run: build/equiv/in/ref.v $(EQUIV_NETLIST) build/synth/$(TOP).v
 	cp $(EQUIV_NETLIST) build/equiv/in/$(TOP).v
 	cp -r build/synth/stages build/equiv/in/stages
 	cp tools/pad_models.v build/equiv/in/pads.v
+	for stage in build/equiv/in/stages/*.v; do cat tools/pad_models.v >> $$stage; done
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/pads.v', 'in/ref.v.boxes']" \
@@ -85,6 +89,7 @@ equiv-run: build/equiv/in/ref.v $(EQUIV_NETLIST) build/synth/$(TOP).v
 	  "report_json: 'report.json'" \
 	  "log_file: 'check.log'" > build/equiv/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.txt 2>&1; status=$$?; tail -1 run.txt; exit $$status
+	@if grep -q "ladder left out" $(EQUIV_DIR)/run.txt; then echo "equiv: the synthesis stages served as no hint (run.txt)"; fi
 
 # own checks
 # $(call simulate_gates,ARGS,TOP,LOG,WORD) runs a bench on a netlist in four states, every register
