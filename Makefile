@@ -175,8 +175,17 @@ early: build/synth/$(TOP).v
 
 # continuous integration: sources, bench, coverage and mutants, unit benches, the flow through placement with its checks,
 # the constraints on the placed layout, and the placed netlist's equivalence with the RTL
-test: unit floorplan-check
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+# The three branches share no files, so make -j runs them side by side. The sign-off run of the bench,
+# coverage and mutants is the longest, and FUNCTION_CORES sizes it (.ci/run sets it from the machine).
+FUNCTION_CORES ?= 4
+
+.PHONY: test-function test-layout
+test: test-function test-layout unit
+
+test-function:
+	signoff run -j $(FUNCTION_CORES) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+test-layout: floorplan-check
 	$(SIGNOFF) --early build/place/$(TOP).def --out build/signoff/ci_early
 	$(MAKE) equiv EQUIV_NETLIST=build/place/$(TOP).v
 
