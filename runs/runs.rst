@@ -128,3 +128,13 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router)
      - 0.708, 54.8%
      - signoff-second.rst
+   * - CI time, clean checkouts before and after
+     - 0d9e938, 331db03
+     - place, make test (identical placed DEF and netlist)
+     - +0.49 (ideal clocks)
+     - 0.00
+     - -0.65 (ideal clocks)
+     - (not routed)
+     - (not routed)
+     - 0.660, 53.7%
+     - ci-time.rst
