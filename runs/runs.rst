@@ -138,3 +138,13 @@ are ideal and parasitics come from placement.
      - 0 (router)
      - 0.709, 54.8%
      - c3-divider.rst
+   * - CI time, clean checkouts before and after
+     - 0d9e938, 331db03
+     - place, make test (identical placed DEF and netlist)
+     - +0.49 (ideal clocks)
+     - 0.00
+     - -0.65 (ideal clocks)
+     - (not routed)
+     - (not routed)
+     - 0.660, 53.7%
+     - ci-time.rst
