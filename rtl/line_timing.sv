@@ -12,7 +12,8 @@ module line_timing (
   input  logic             start_valid,
   input  logic [1:0]       start_chan,
 
-  output logic [3:0][17:0] line_step
+  output logic [3:0][17:0] line_step,
+  output logic [3:0][17:0] edge_step
 );
 
   logic [20:0] ratio;
@@ -32,6 +33,8 @@ module line_timing (
   // The product waits in next_step for the line's start, because the line before it still runs on past
   // the edge with its own step.
   logic [3:0][17:0] next_step;
+
+  assign edge_step = next_step;
   logic        busy;
   logic [1:0]  channel;
   logic [4:0]  bits_left;

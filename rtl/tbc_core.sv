@@ -74,6 +74,7 @@ module tbc_core (
   logic [9:0]       sep_blank;
   logic             sep_hold;
   logic [3:0][17:0] line_step;
+  logic [3:0][17:0] edge_step;
   logic             start_valid;
   logic [1:0]       start_chan;
   logic [14:0]      start_position;
@@ -258,7 +259,8 @@ module tbc_core (
     .sep_period  (sep_period),
     .start_valid (start_valid),
     .start_chan  (start_chan),
-    .line_step   (line_step)
+    .line_step   (line_step),
+    .edge_step   (edge_step)
   );
 
   burst_loop u_burst_loop (
@@ -276,7 +278,7 @@ module tbc_core (
     .sep_f6         (sep_f6),
     .sep_blank      (sep_blank),
     .sep_hold       (sep_hold),
-    .line_step      (line_step),
+    .line_step      (edge_step),
     .start_valid    (start_valid),
     .start_chan     (start_chan),
     .start_position (start_position),

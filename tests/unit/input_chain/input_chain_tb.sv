@@ -28,6 +28,7 @@ module input_chain_tb;
   logic [9:0]       sep_blank;
   logic             sep_hold;
   logic [3:0][17:0] line_step;
+  logic [3:0][17:0] edge_step;
   logic             start_valid;
   logic [1:0]       start_chan;
   logic [14:0]      start_position;
@@ -77,7 +78,8 @@ module input_chain_tb;
     .sep_period  (sep_period),
     .start_valid (start_valid),
     .start_chan  (start_chan),
-    .line_step   (line_step)
+    .line_step   (line_step),
+    .edge_step   (edge_step)
   );
 
   burst_loop u_burst_loop (
@@ -95,7 +97,7 @@ module input_chain_tb;
     .sep_f6         (sep_f6),
     .sep_blank      (sep_blank),
     .sep_hold       (sep_hold),
-    .line_step      (line_step),
+    .line_step      (edge_step),
     .start_valid    (start_valid),
     .start_chan     (start_chan),
     .start_position (start_position),
