@@ -105,7 +105,7 @@ Layout targets
      - under 8%
    * - utilization
      - (cell area + macro area) / core area, after placement and on the final
-       layout
+       layout; spare cells (``spare_*``) are reported apart and left out
      - 53% +/- 3 points after placement
    * - scan chains
      - ``scripts/scan_report.py`` on the chain report

@@ -196,6 +196,43 @@ setup at the slow corner, and legalized. No region may exceed 65% cell
 density, counted as the area of the cells in a box over its area outside the
 macros and keep-outs.
 
+Spare cells
+-----------
+
+Spare cells are placed after the second global placement, so that no spare
+joins a scan chain and each stands among the logic that it can patch. The
+bands are found from the layout: each placement region, each pin channel
+(a gap of over 100 um between two macros of a column) and the spine. A band's
+logic cells are sorted along its longer side and cut into equal runs, and a
+cluster stands on the middle cell of each run. Clusters are shared out by
+the bands' cell counts, 38 in all before rounding and at least one a band,
+which gives 37 on the current netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of a cluster
+     - inputs
+   * - 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``
+     - tied low by the cluster's first ``sg13g2_tielo``
+   * - 2 ``sg13g2_inv_1``, 1 ``sg13g2_mux2_1``
+     - tied low by the second ``sg13g2_tielo``
+   * - 1 ``sg13g2_sdfrbp_1``
+     - D, SCD and SCE on the second ``sg13g2_tielo``, RESET_B on a
+       ``sg13g2_tiehi``, CLK on the clock net of the nearest rising-edge flop
+
+Each tie cell drives at most eight pins, within the kit's fanout limit.
+Outputs are left open. The gates and tie cells are dont_touch. The flop is
+not, because the clock tree builder stops on a dont_touch register, and it
+joins the tree of its clock net. Instances are named
+``spare_<kind>_<band>_<n>`` (for example ``spare_nand2_west_band_3``) and
+their tie cells ``spare_tielo_<band>_<cluster>_<k>`` and
+``spare_tiehi_<band>_<cluster>``, so that an ECO script finds them by the
+prefix ``spare_``. The 296 spare cells and 111 tie cells take about 5,500 um2
+(0.12% of the core). The floorplan check and the layout targets count them
+apart from the synthesized cells, and the utilization target is judged
+without them.
+
 Power grid
 ----------
 
@@ -262,7 +299,8 @@ scan chain report, and fails on any of these:
    * - outline
      - die and rows as planned
    * - utilization
-     - (cell area + macro area) / core area within 53% +/- 3 points
+     - (cell area + macro area) / core area within 53% +/- 3 points, spare
+       cells counted apart
    * - macros
      - each macro at its planned place and orientation
    * - keep-outs

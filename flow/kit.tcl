@@ -178,3 +178,28 @@ proc check_constraints { stage } {
     error "the constraints leave endpoints or clocks open: [join $open {; }]"
   }
 }
+
+# pin channels between the macros of a pair, found as gaps of over 100 um in each column, and the
+# column gap, in database units
+proc macro_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if { [$inst isBlock] } {
+      dict lappend columns [[$inst getBBox] xMin] [$inst getBBox]
+    }
+  }
+  set channels {}
+  set edges {}
+  foreach x [lsort -integer [dict keys $columns]] {
+    set stack [lsort -integer -command {apply {{a b} { expr { [$a yMin] - [$b yMin] } }}} [dict get $columns $x]]
+    lappend edges [[lindex $stack 0] xMin] [[lindex $stack 0] xMax]
+    foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+      if { [$upper yMin] - [$lower yMax] > 100 * $dbu } {
+        lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+      }
+    }
+  }
+  return [list $channels [lrange $edges 1 2]]
+}

@@ -119,6 +119,10 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def is_spare(name):
+    return plain(name).startswith("spare_")
+
+
 class Report:
     def __init__(self):
         self.failed = []
@@ -156,8 +160,10 @@ def check(args):
     report.item("outline", inside, f"die {design['die'][2]:.0f} x {design['die'][3]:.0f} um, "
                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
 
-    # utilization
-    cell_area = sum(area(outline(c, sizes)) for c in cells.values())
+    # utilization, spare cells apart
+    spares = {name: c for name, c in cells.items() if is_spare(name)}
+    cell_area = sum(area(outline(c, sizes)) for name, c in cells.items() if name not in spares)
+    spare_area = sum(area(outline(c, sizes)) for c in spares.values())
     macro_area = sum(area(outline(c, sizes)) for c in macros.values())
     utilization = (cell_area + macro_area) / area(core)
     low = targets["utilization"] - targets["utilization_tolerance"]
@@ -165,6 +171,7 @@ def check(args):
     report.item("utilization", low <= utilization <= high,
                 f"{utilization:.1%} (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2; "
                 f"target {targets['utilization']:.0%} +/- {targets['utilization_tolerance']:.0%})")
+    print(f"      spare cells {len(spares)}, {spare_area:.0f} um2, {spare_area / area(core):.2%} of the core on top")
 
     # macros
     wrong = []

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from check_floorplan import KIT_LEFS, area, outline, plain, read_def, read_lef_sizes  # noqa: E402
+from check_floorplan import KIT_LEFS, area, is_spare, outline, plain, read_def, read_lef_sizes  # noqa: E402
 import scan_report  # noqa: E402
 
 # the router's hold repair names each buffer it inserts holdN
@@ -63,7 +63,9 @@ def check_hold(report, cells, sizes):
 
 
 def check_utilization(report, label, cells, macros, sizes, core_box, judged):
-    cell_area = sum(area(outline(c, sizes)) for c in cells.values())
+    spares = [c for name, c in cells.items() if is_spare(name)]
+    cell_area = sum(area(outline(c, sizes)) for name, c in cells.items() if not is_spare(name))
+    spare_area = sum(area(outline(c, sizes)) for c in spares)
     macro_area = sum(area(outline(c, sizes)) for c in macros.values())
     utilization = (cell_area + macro_area) / area(core_box)
     passed = UTILIZATION[0] <= utilization <= UTILIZATION[1] if judged else True
@@ -71,6 +73,7 @@ def check_utilization(report, label, cells, macros, sizes, core_box, judged):
                 f"{utilization:.1%} (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2)"
                 + (f", {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%} after placement" if judged else
                    ", no bar after placement"))
+    print(f"      spare cells {len(spares)}, {spare_area:.0f} um2, {spare_area / area(core_box):.2%} of the core on top")
 
 
 def check_scan(report, chains):
