@@ -290,7 +290,9 @@ ir-shift: $(CHECK_LAYOUT)
 # A run-time copy of the kit's antenna deck counts a driver's diffusion on a net only from the metal
 # level that joins it, and so marks gates that the router's check and the kit's deck both pass.
 # ANTENNA_BUILD=FOLDER checks the GDS of another build. Two inverters whose 110 um Metal2 wire reaches
-# the driver only over Metal3 must fail, and the same pair joined on Metal2 must pass.
+# the driver only over Metal3 must fail, and the same pair joined on Metal2 must pass. The deck reads
+# relative paths from its own folder and exits 0 when it cannot write its report, so every path is
+# absolute and a missing report fails the check.
 ANTENNA_BUILD ?= build
 ANTENNA_OUT := build/antenna/$(if $(filter build,$(ANTENNA_BUILD)),final,$(notdir $(abspath $(ANTENNA_BUILD))))
 ANTENNA_DECKS := $(KLAYOUT_TECH)/tech/drc/rule_decks
@@ -299,19 +301,21 @@ STRICT_ANTENNA = klayout -b -r build/antenna/strict.drc -rd threads=4
 .PHONY: antenna-strict
 antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),gds)
 	@mkdir -p $(ANTENNA_OUT) build/antenna/case
+	rm -f build/antenna/case/*.lyrdb $(ANTENNA_OUT)/markers.lyrdb
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > build/antenna/strict.drc
 	test "$$(grep -c -e "put('has_diode', 0)" -e 'area(d) > 0.16 ? 0 : area(' -e "script_dir = '/" build/antenna/strict.drc)" = 3
 	for joined in metal2 metal3; do \
 	  klayout -b -r tests/antenna/make_case.py -rd cells=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	    -rd joined=$$joined -rd output=build/antenna/case/$$joined.gds > build/antenna/case/$$joined.log 2>&1 || exit 1; \
-	  $(STRICT_ANTENNA) -rd input=build/antenna/case/$$joined.gds -rd topcell=antenna_case \
-	    -rd report=build/antenna/case/$$joined.lyrdb >> build/antenna/case/$$joined.log 2>&1 || exit 1; \
+	  $(STRICT_ANTENNA) -rd input=$(CURDIR)/build/antenna/case/$$joined.gds -rd topcell=antenna_case \
+	    -rd report=$(CURDIR)/build/antenna/case/$$joined.lyrdb >> build/antenna/case/$$joined.log 2>&1 || exit 1; \
 	done
 	python3 tests/antenna/report.py build/antenna/case/metal2.lyrdb > build/antenna/case/metal2.txt
 	! python3 tests/antenna/report.py build/antenna/case/metal3.lyrdb > build/antenna/case/metal3.txt
 	grep -q "ANTENNA FAIL: 12 markers" build/antenna/case/metal3.txt
-	$(STRICT_ANTENNA) -rd input=$(ANTENNA_BUILD)/finish/$(TOP).gds -rd topcell=$(TOP) -rd report=$(ANTENNA_OUT)/markers.lyrdb \
+	$(STRICT_ANTENNA) -rd input=$(abspath $(ANTENNA_BUILD)/finish/$(TOP).gds) -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(ANTENNA_OUT))/markers.lyrdb \
 	  > $(ANTENNA_OUT)/log.txt 2>&1 || { tail -5 $(ANTENNA_OUT)/log.txt; exit 1; }
 	python3 tests/antenna/report.py $(ANTENNA_OUT)/markers.lyrdb --def $(ANTENNA_BUILD)/finish/$(TOP).def \
 	  > $(ANTENNA_OUT)/report.txt; status=$$?; head -12 $(ANTENNA_OUT)/report.txt; tail -1 $(ANTENNA_OUT)/report.txt; exit $$status
