@@ -43,6 +43,11 @@ that it must reject, and fails if that input passes. The outputs are kept in
      - the shift bench with activity, power and static drop of both rails at
        three corners
      - none built in; see below
+   * - ``antenna-strict``
+     - a strict copy of the kit's antenna deck on the final GDS, outside CI
+       and ``own-checks``
+     - two inverters whose 110 um Metal2 input wire reaches the driver only
+       over Metal3
 
 Every simulation runs in four states from unknown registers and without the
 cells' timing. Netlists run on the kit's cell, pad and SRAM models, and the
@@ -140,6 +145,29 @@ either rail.
 The functional drop comes from the sign-off command's ``ir`` check at the
 workload's power, whose limit of 1.6% is the requirement's 2% at 1.25 times
 peak functional power.
+
+Strict antenna check
+--------------------
+
+The router's antenna check and the kit's antenna deck both count a gate as
+protected once any diffusion is on its net, even where only a higher metal
+joins that diffusion to the gate. While the lower metals are etched, such a
+gate is not protected. ``make antenna-strict`` writes a copy of the kit's
+deck in ``build/antenna`` at run time, in which a net's diffusion counts at a
+metal level only when that level and those below it join it to the gate.
+Every gate is then held to the limit of 200 of rule Ant.b, level by level.
+The copy is run on ``build/finish/tbc_chip.gds`` (or the GDS of
+``ANTENNA_BUILD=FOLDER``), which takes about 50 minutes, and
+``tests/antenna/report.py`` lists the markers by rule and each marked gate
+with its ratio, instance and input nets. A ratio up to 220 may stand, and any
+other marker fails the check.
+
+The bad input is built by ``tests/antenna/make_case.py`` from the kit's
+``sg13g2_inv_1``: a 110 um Metal2 wire on the input of one inverter, joined
+to the output of a second one only through a Metal3 bridge (ratio 455). The
+kit's deck passes it. The strict copy must mark both gates of the first
+inverter at every level from Metal2 up (12 markers), and must pass the same
+pair joined on Metal2.
 
 Not checked
 -----------

@@ -283,6 +283,67 @@ VDD and one VSS strap inside the column gap, because the rails there have no
 other way up. Signals route on Metal2 to Metal5, and only Metal5 crosses the
 macros.
 
+Routing
+-------
+
+Signals route on Metal2 to Metal5, with Metal2 and Metal4 vertical. The
+macros block Metal1 to Metal4, so the column gap (the spine) is the only
+vertical path through the array outside the bands. The read address, enable
+and order buses of read_timing come down it from the north band, the BIST
+command bus comes up it from the south east band, and the clock trunks and
+resets share it. Metal2 also carries most pin access, and global routing
+reserves part of its tracks for that with a capacity cut. The cut is set
+where cells stand (the placement regions and the pin channels, found from
+the layout) and nearly lifted in the spine, the halos and the back-to-back
+gaps, which hold few cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacity cut in the regions and pin channels
+     - elsewhere
+   * - Metal2
+     - 0.64 (0.1 and 0.6 compounded)
+     - 0.1
+   * - Metal3
+     - 0.5
+     - 0.5
+   * - Metal4
+     - 0.15
+     - 0
+   * - Metal5
+     - 0.15
+     - 0.15
+
+With the cut of 0.65 on Metal2 everywhere, global routing ended 8,947 tracks
+over the adjusted capacity, 80% of it vertical in the spine and along the
+macros' inner edges, while detailed routing found room for every net. A spine widened from 40 to 60 um
+gave 9,723 tracks, since the placer and the router filled the wider gap as
+well. With the cuts above, global routing ends 498 tracks over, all on edges
+with free tracks, at the macros' inner corners beside the spine.
+
+.. figure:: congestion.png
+
+   Gcell edges over the adjusted capacity after global routing, with the cut
+   of 0.65 everywhere (left) and with the cuts above (right); macros in grey.
+
+Antenna diodes
+--------------
+
+The router's antenna check counts a gate as protected by any diffusion on its
+net, even where only a higher metal joins that diffusion, and the pads' views
+carry no antenna figures. Before global routing, the route stage therefore
+places an ``sg13g2_antennanp`` beside every SRAM input and every pad input
+whose net is driven by logic, 1,731 diodes in all. Nets driven by a tie cell
+and port nets get none. A diode goes outside the macro's halo in front of its
+pin, or at the nearest core row for a pad, and the cells are legalized around
+it (16 um at most). Each diode is a load, so 84 nets of the current netlist
+exceed the kit's fanout limit of 8, and the ECO stage buffers them. The router then
+repairs the antenna faults that it sees with further diodes. The strict
+antenna check (*Hollow-TBC layout and netlist checks*, Strict antenna check)
+judges the result in the GDS.
+
 Checks
 ------
 
