@@ -85,7 +85,7 @@ proc tie_net { block master pin name x y } {
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_level]
   [$tie findITerm $pin] connect $net
   return $net
 }
@@ -136,7 +136,7 @@ dict for {band cells} $bands {
       $inst setDoNotTouch 1
     }
     foreach net [list $low_gates $low_other $high] {
-      [$block findInst [$net getName]] setDoNotTouch 1
+      [$block findInst [string range [$net getName] 0 end-6]] setDoNotTouch 1
     }
   }
   puts "spare cells: $band [expr { 8 * $count }] in $count clusters for [llength $cells] cells"
