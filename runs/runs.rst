@@ -128,3 +128,13 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router)
      - 0.708, 54.8%
      - signoff-second.rst
+   * - layout items: diodes, spares, route capacity
+     - b247687
+     - GDS, sign-off slack and electrical
+     - +0.544 (flow, slow); +0.598 (sign-off)
+     - 0.00
+     - +0.090 (flow, fast); +0.087 (sign-off)
+     - 498 tracks on the adjusted capacity (global route)
+     - 0 (router)
+     - 0.710 and 0.006 of spares, 54.8%
+     - layout-items.rst
