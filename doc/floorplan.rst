@@ -286,7 +286,7 @@ macros.
 Routing
 -------
 
-Signals route on Metal2 to Metal5, with Metal2 and Metal4 vertical. The
+Metal2 and Metal4 run vertically, Metal3 and Metal5 horizontally. The
 macros block Metal1 to Metal4, so the column gap (the spine) is the only
 vertical path through the array outside the bands. The read address, enable
 and order buses of read_timing come down it from the north band, the BIST
@@ -318,9 +318,9 @@ gaps, which hold few cells.
 
 With the cut of 0.65 on Metal2 everywhere, global routing ended 8,947 tracks
 over the adjusted capacity, 80% of it vertical in the spine and along the
-macros' inner edges, while detailed routing found room for every net. A spine widened from 40 to 60 um
-gave 9,723 tracks, since the placer and the router filled the wider gap as
-well. With the cuts above, global routing ends 498 tracks over, all on edges
+macros' inner edges, while detailed routing found room for every net. A
+spine widened from 40 to 60 um gave 9,723 tracks, since the placer and the
+router filled the wider gap as well. With the cuts above, global routing ends 498 tracks over, all on edges
 with free tracks, at the macros' inner corners beside the spine.
 
 .. figure:: congestion.png
@@ -339,10 +339,13 @@ whose net is driven by logic, 1,731 diodes in all. Nets driven by a tie cell
 and port nets get none. A diode goes outside the macro's halo in front of its
 pin, or at the nearest core row for a pad, and the cells are legalized around
 it (16 um at most). Each diode is a load, so 84 nets of the current netlist
-exceed the kit's fanout limit of 8, and the ECO stage buffers them. The router then
-repairs the antenna faults that it sees with further diodes. The strict
-antenna check (*Hollow-TBC layout and netlist checks*, Strict antenna check)
-judges the result in the GDS.
+exceed the kit's fanout limit of 8, and the ECO stage buffers them. The
+router then repairs the antenna faults that it sees with further diodes. The
+strict antenna check (*Hollow-TBC layout and netlist checks*, Strict antenna
+check) judges the result in the GDS. It found no marker on the layout before
+the diodes were added, where the router's repair had placed 20. The diodes
+are therefore a margin, above all for the pad inputs, which no check
+judges, and not the cure of a fault that was seen.
 
 Checks
 ------
