@@ -286,7 +286,7 @@ ir-shift: $(CHECK_LAYOUT)
 	$(call check_layout,tests/ir/ir_shift.tcl,BUILD_DIR=$(CHECK_BUILD) IR_STAGE=$(CHECK_STAGE) IR_OUT=$(OWN)/ir IR_SAIF=$(OWN)/ir/shift.saif,$(OWN)/ir/ir.log)
 	@cat $(OWN)/ir/ir_shift.txt
 
-# strict antenna check of the final GDS, outside CI (about half an hour)
+# strict antenna check of the final GDS, outside CI (over an hour on one core)
 # A run-time copy of the kit's antenna deck counts a driver's diffusion on a net only from the metal
 # level that joins it, and so marks gates that the router's check and the kit's deck both pass.
 # ANTENNA_BUILD=FOLDER checks the GDS of another build. Two inverters whose 110 um Metal2 wire reaches

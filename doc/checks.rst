@@ -157,7 +157,7 @@ deck in ``build/antenna`` at run time, in which a net's diffusion counts at a
 metal level only when that level and those below it join it to the gate.
 Every gate is then held to the limit of 200 of rule Ant.b, level by level.
 The copy is run on ``build/finish/tbc_chip.gds`` (or the GDS of
-``ANTENNA_BUILD=FOLDER``), which takes about 50 minutes, and
+``ANTENNA_BUILD=FOLDER``), which took 73 minutes on one core, and
 ``tests/antenna/report.py`` lists the markers by rule and each marked gate
 with its ratio, instance and input nets. A ratio up to 220 may stand, and any
 other marker fails the check.

@@ -121,9 +121,17 @@ the final netlist:
             because a signal with the same name was already created at .../final.v:33515.7-33515.29!
 
 Each tie net had taken the name of its tie cell. The nets are now named
-``<tie cell>_level``, and the place stage's netlist with the new names reads
-in Yosys, where the old one stops with the same error. The floorplan check
-reports the spares apart:
+``<tie cell>_level``. The layout rebuilt with the new names came out with the
+same stage figures as the one judged above, and on it both checks pass:
+
+::
+
+    PASS  structure    7 of 7 items passed, 24 s
+            note: latches that are listed: 3
+    PASS  equiv        6 of 6 items passed, 31 s
+            note: compared only with scan_en = 0, test_mode = 0
+
+The floorplan check reports the spares apart:
 
 ::
 
@@ -203,10 +211,10 @@ follow from the changed placement and tree, and were found too late for
 another layout. Hold repair bounded by a setup margin and a repair round
 after extraction in the ECO stage are the next steps.
 
-The layout judged here was built before the tie nets were renamed, so
-``equiv`` and ``structure`` have not yet run on a netlist with spares, nor
-has the CI equivalence of the placed netlist. A rebuild with the renamed nets
-was started but had not reached the GDS when this record was written. The own
-checks (``make own-checks``) and DRC were not run. The route
+The timing, electrical, placement and antenna figures come from the layout
+built before the tie nets were renamed, whose stage figures the rebuilt one
+repeats exactly. Not run on either: the CI equivalence of the placed netlist,
+the sign-off checks ``rtl``, ``gatesim``, ``crossings``, ``routing``,
+``drc`` and ``lvs``, and the own checks (``make own-checks``). The route
 stage's comment on the diodes was reworded after the layout was built, so
 make will route once more before the next GDS.
