@@ -31,6 +31,15 @@ SRAM input and pad input that logic drives (1,731), as protection that no
 check can confirm for the pads. They cost 84 nets over the fanout limit of 8,
 which the ECO stage buffered (109 buffers).
 
+On the finished layout with the diodes, ``make antenna-strict`` passed its
+inverter case (12 markers on the pair joined over Metal3, none on the pair
+joined on Metal2) and then the chip, in 55 minutes:
+
+::
+
+    strict antenna deck: 0 markers on 0 gates, 0 markers at a ratio up to 220
+    ANTENNA PASS
+
 The first layout with the diodes stopped in the route stage's extraction:
 
 ::
@@ -152,7 +161,7 @@ Flow figures are the stage summaries; sign-off figures come from
      - this layout
    * - strict antenna markers
      - 0
-     - (run not finished when written)
+     - 0
    * - antenna diodes (placed, by the router)
      - 0, 20
      - 1,731, 21
