@@ -196,6 +196,43 @@ setup at the slow corner, and legalized. No region may exceed 65% cell
 density, counted as the area of the cells in a box over its area outside the
 macros and keep-outs.
 
+Spare cells
+-----------
+
+Spare cells are placed after the second global placement, so that no spare
+joins a scan chain and each stands among the logic that it can patch. The
+bands are found from the layout: each placement region, each pin channel
+(a gap of over 100 um between two macros of a column) and the spine. A band's
+logic cells are sorted along its longer side and cut into equal runs, and a
+cluster stands on the middle cell of each run. Clusters are shared out by
+the bands' cell counts, 38 in all before rounding and at least one a band,
+which gives 37 on the current netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of a cluster
+     - inputs
+   * - 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``
+     - tied low by the cluster's first ``sg13g2_tielo``
+   * - 2 ``sg13g2_inv_1``, 1 ``sg13g2_mux2_1``
+     - tied low by the second ``sg13g2_tielo``
+   * - 1 ``sg13g2_sdfrbp_1``
+     - D, SCD and SCE on the second ``sg13g2_tielo``, RESET_B on a
+       ``sg13g2_tiehi``, CLK on the clock net of the nearest rising-edge flop
+
+Each tie cell drives at most eight pins, within the kit's fanout limit.
+Outputs are left open. The gates and tie cells are dont_touch. The flop is
+not, because the clock tree builder stops on a dont_touch register, and it
+joins the tree of its clock net. Instances are named
+``spare_<kind>_<band>_<n>`` (for example ``spare_nand2_west_band_3``) and
+their tie cells ``spare_tielo_<band>_<cluster>_<k>`` and
+``spare_tiehi_<band>_<cluster>``, so that an ECO script finds them by the
+prefix ``spare_``. The 296 spare cells and 111 tie cells take about 5,500 um2
+(0.12% of the core). The floorplan check and the layout targets count them
+apart from the synthesized cells, and the utilization target is judged
+without them.
+
 Power grid
 ----------
 
@@ -360,6 +397,70 @@ The SRAMs are represented by their abstract: their Liberty power enters at
 their Metal4 supply pins and the drop inside them is not analysed, so every
 figure above that includes their current is an estimate.
 
+Routing
+-------
+
+Metal2 and Metal4 run vertically, Metal3 and Metal5 horizontally. The
+macros block Metal1 to Metal4, so the column gap (the spine) is the only
+vertical path through the array outside the bands. The read address, enable
+and order buses of read_timing come down it from the north band, the BIST
+command bus comes up it from the south east band, and the clock trunks and
+resets share it. Metal2 also carries most pin access, and global routing
+reserves part of its tracks for that with a capacity cut. The cut is set
+where cells stand (the placement regions and the pin channels, found from
+the layout) and nearly lifted in the spine, the halos and the back-to-back
+gaps, which hold few cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacity cut in the regions and pin channels
+     - elsewhere
+   * - Metal2
+     - 0.64 (0.1 and 0.6 compounded)
+     - 0.1
+   * - Metal3
+     - 0.5
+     - 0.5
+   * - Metal4
+     - 0.15
+     - 0
+   * - Metal5
+     - 0.15
+     - 0.15
+
+With the cut of 0.65 on Metal2 everywhere, global routing ended 8,947 tracks
+over the adjusted capacity, 80% of it vertical in the spine and along the
+macros' inner edges, while detailed routing found room for every net. A
+spine widened from 40 to 60 um gave 9,723 tracks, since the placer and the
+router filled the wider gap as well. With the cuts above, global routing ends 498 tracks over, all on edges
+with free tracks, at the macros' inner corners beside the spine.
+
+.. figure:: congestion.png
+
+   Gcell edges over the adjusted capacity after global routing, with the cut
+   of 0.65 everywhere (left) and with the cuts above (right); macros in grey.
+
+Antenna diodes
+--------------
+
+The router's antenna check counts a gate as protected by any diffusion on its
+net, even where only a higher metal joins that diffusion, and the pads' views
+carry no antenna figures. Before global routing, the route stage therefore
+places an ``sg13g2_antennanp`` beside every SRAM input and every pad input
+whose net is driven by logic, 1,731 diodes in all. Nets driven by a tie cell
+and port nets get none. A diode goes outside the macro's halo in front of its
+pin, or at the nearest core row for a pad, and the cells are legalized around
+it (16 um at most). Each diode is a load, so 84 nets of the current netlist
+exceed the kit's fanout limit of 8, and the ECO stage buffers them. The
+router then repairs the antenna faults that it sees with further diodes. The
+strict antenna check (*Hollow-TBC layout and netlist checks*, Strict antenna
+check) judges the result in the GDS. It found no marker on the layout before
+the diodes were added, where the router's repair had placed 20. The diodes
+are therefore a margin, above all for the pad inputs, which no check
+judges, and not the cure of a fault that was seen.
+
 Checks
 ------
 
@@ -376,7 +477,8 @@ scan chain report, and fails on any of these:
    * - outline
      - die and rows as planned
    * - utilization
-     - (cell area + macro area) / core area within 53% +/- 3 points
+     - (cell area + macro area) / core area within 53% +/- 3 points, spare
+       cells counted apart
    * - macros
      - each macro at its planned place and orientation
    * - keep-outs
