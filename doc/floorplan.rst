@@ -445,21 +445,20 @@ with free tracks, at the macros' inner corners beside the spine.
 Antenna diodes
 --------------
 
-The router's antenna check counts a gate as protected by any diffusion on its
-net, even where only a higher metal joins that diffusion, and the pads' views
-carry no antenna figures. Before global routing, the route stage therefore
-places an ``sg13g2_antennanp`` beside every SRAM input and every pad input
-whose net is driven by logic, 1,731 diodes in all. Nets driven by a tie cell
-and port nets get none. A diode goes outside the macro's halo in front of its
-pin, or at the nearest core row for a pad, and the cells are legalized around
-it (16 um at most). Each diode is a load, so 84 nets of the current netlist
-exceed the kit's fanout limit of 8, and the ECO stage buffers them. The
+The router's antenna check and its repair read the gate areas of the cell
+and SRAM views, but the pads' views carry no antenna figures, so no check of
+the flow sees the gate behind a pad input. Before global routing, the route
+stage therefore places an ``sg13g2_antennanp`` at the nearest core row
+beside every pad input whose net is driven by logic, and the cells are
+legalized around it. Nets driven by a tie cell and port nets get none. The
 router then repairs the antenna faults that it sees with further diodes. The
 strict antenna check (*Hollow-TBC layout and netlist checks*, Strict antenna
-check) judges the result in the GDS. It found no marker on the layout before
-the diodes were added, where the router's repair had placed 20. The diodes
-are therefore a margin, above all for the pad inputs, which no check
-judges, and not the cure of a fault that was seen.
+check) judges the result in the GDS. It found no marker on the layout of
+a705263, before any of these diodes, where the router's repair had placed 20.
+A first version that also put a diode beside every SRAM input (1,731 in all)
+found no marker either, and its extra loads broke the fanout limit on 84
+nets and cost setup margin, so the SRAM inputs are left to the router's
+repair, which sees their gate areas.
 
 Checks
 ------
