@@ -451,11 +451,15 @@ antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),gds)
 	  > $(ANTENNA_OUT)/report.txt; status=$$?; head -12 $(ANTENNA_OUT)/report.txt; tail -1 $(ANTENNA_OUT)/report.txt; exit $$status
 
 # full sign-off from a clean build
-# the whole sign-off of the finished layout, then the project's own checks of it; RECORD=--record
-# renews runs/signoff.csv after a change that moves the main figures
+# the whole sign-off of the finished layout and the project's own checks of it, side by side: no own
+# check reads the sign-off's reports, though ir-shift quotes the functional drop when one is already
+# there; RECORD=--record renews runs/signoff.csv after a change that moves the main figures
+.PHONY: signoff-command
 signoff: gds
+	$(MAKE) -j 2 --output-sync=target signoff-command own-checks
+
+signoff-command: gds
 	$(SIGNOFF) $(RECORD)
-	$(MAKE) own-checks
 
 clean:
 	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff

@@ -535,3 +535,41 @@ the requirements.
        written as a stand-in for that run.
      - ``make scan-modes``: a run with the macros unwritten must fail. The
        BIST run itself is not simulated before the scan test.
+
+Review of the fixes together
+----------------------------
+
+The fixes for C3, C8, C9 and C10 were made side by side and then read
+together, against the specification, the model and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The speed term of the header phase (C8) took ``line_step``, which
+       since C9 changes only at the line's start, after the burst loop's
+       update, so each header carried the speed of the line before. On a
+       deck whose speed changes, the header differed from the model's.
+     - moderate
+     - The burst loop takes the step of the line that the last edge began
+       (line timing's ``edge_step``), ready about 20 samples after the
+       edge, as the specification states.
+     - The bench's window and input error runs, whose headers differed from
+       the model before the fix.
+   * - G2
+     - A restart of the burst loop (C10) keeps ``mean_set`` high (D3), so a
+       channel that restarts before its read starts counts the lines stored
+       during the restart, which lie 45 degrees off in 625, towards the read
+       start of C3.
+     - minor
+     - None: a restart needs four misses in a row, which a locked deck gives
+       only at a tape edit, and the lines of a restart are at most five.
+       The first output line after such a start can then still use an
+       off-phase comb line.
+     - None.

@@ -73,9 +73,15 @@ global_route -start_incremental
 
 strengthen_buffers
 
+# A weak gate left on a long routed net has a slew near the library's 2.5 ns limit, and its delay then
+# grows with the sign-off's 12% larger slow-corner capacitance far faster than the flow sees: the read
+# multiplexer of the line memories lost 0.44 ns that way (an a22oi_1 at 2.25 ns slew on 175 fF). The
+# repair therefore holds data nets to 1.0 ns here. Hold into the SRAMs' inputs came out 12 ps under the
+# flow's figure at sign-off, so hold is repaired to 0.1 ns.
+set_max_transition 1.0 [current_design]
 repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 place_changes
 global_route -end_incremental
 
