@@ -1083,12 +1083,15 @@ ahead of each output pad.
    * - 0
      - adc_capture, resampler, line_writer except its write request registers (west band)
    * - 1
-     - sync_separator, line_timing, burst_loop, memory_bist, test_control (south band)
+     - sync_separator, line_timing, burst_loop, test_control (south band)
    * - 2
      - line_memory: wrappers, read registers, BIST stages (pin channels), and
        line_writer's write request registers, which feed port A directly
    * - 3
-     - register_ring, read_timing, comb, yc_output (north and east bands)
+     - register_ring, read_timing, comb, yc_output (north and east bands), and
+       memory_bist, whose 63 flip-flops keep the chains of group 1 within 10% of
+       those of group 3 since the fixes of the design review added flip-flops
+       to line_timing and burst_loop
 
 A flip-flop belongs to the group of the clock multiplexer that its clock pin
 reaches through the clock tree and the clock gates. Each group has one

@@ -288,7 +288,7 @@ module tbc_core (
   );
 
   memory_bist u_memory_bist (
-    .clk             (clk_g1),
+    .clk             (clk_g3),
     .rst_n           (core_rst_n),
     .bist_mode       (bist_mode),
     .bist_en         (bist_en),
