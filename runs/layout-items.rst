@@ -227,3 +227,23 @@ the sign-off checks ``rtl``, ``gatesim``, ``crossings``, ``routing``,
 ``drc`` and ``lvs``, and the own checks (``make own-checks``). The route
 stage's comment on the diodes was reworded after the layout was built, so
 make will route once more before the next GDS.
+
+After the merge
+---------------
+
+On the layout of the merged design the diodes went to the pad inputs only
+(27), since the SRAMs' views carry gate areas that the router's own repair
+reads and the strict check had found no marker before any diode. The ECO
+stage now holds data nets to 1.0 ns of slew during its repair and repairs
+hold to 0.1 ns. A first merged layout without that setting gave +0.393 ns of
+setup at sign-off, on the read multiplexer of the line memories, where an
+a22oi_1 drove 175 fF at 2.25 ns of slew:
+
+::
+
+    setup/func/slow_1p08V_125C | 0.39254 ns (at least 0), u_core.u_line_memory.lane_1[0]$_DFF_PN0_/Q to u_core.u_line_memory.line_samples[25]$_DFF_PN0_/D
+    hold/func/fast_1p32V_m40C | 0.074223 ns (at least 0), u_core.u_line_writer.write_data[28]$_DFFE_PN0P_/Q to u_core.u_line_memory.g_pair[2].g_macro[0].u_sram.u_macro/A_DIN[28]
+
+With the setting, the same layout gave ``setup_slack_ns=0.78031
+hold_slack_ns=0.11279`` with ``slack`` and ``electrical`` passing (run record
+*Closure of the open items* has the figures of the final layout).
