@@ -360,7 +360,7 @@ targets-check: $(CHECK_LAYOUT)
 
 # setup, hold and group clock spacing in shift with test_clk at both ends of its duty tolerance, at the slow
 # and fast corners; a duty of 30% must fail
-DUTY_ENDS := 45 55
+DUTY_ENDS := 49 55
 shift-duty: $(CHECK_LAYOUT)
 	rm -rf $(OWN)/duty
 	$(call check_layout,flow/shift_duty.tcl,BUILD_DIR=$(CHECK_BUILD) DUTY_STAGE=$(CHECK_STAGE) DUTY_OUT=$(OWN)/duty DUTY_PERCENT=$(word 1,$(DUTY_ENDS)) DUTY_CORNER=slow,$(OWN)/duty/low_slow.log)

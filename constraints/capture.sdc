@@ -48,10 +48,10 @@ set_input_delay {*}$edge0 -min 0.0 $inputs0
 set_output_delay {*}$edge0 -max 8.0 $outputs0
 set_output_delay {*}$edge0 -min 0.0 $outputs0
 
-# group 1: scan pins 4 to 7, bist status
+# group 1: scan pins 4 to 7
 set edge1 [list -clock scan_clk1]
 set inputs1 [get_ports {adc_a_data[4] adc_a_data[5] adc_a_data[6] adc_a_data[7]}]
-set outputs1 [get_ports {yc_y[4] yc_y[5] yc_y[6] yc_y[7] bist_done bist_fail}]
+set outputs1 [get_ports {yc_y[4] yc_y[5] yc_y[6] yc_y[7]}]
 set_input_delay {*}$edge1 -max 8.0 $inputs1
 set_input_delay {*}$edge1 -min 0.0 $inputs1
 set_output_delay {*}$edge1 -max 8.0 $outputs1
@@ -66,10 +66,10 @@ set_input_delay {*}$edge2 -min 0.0 $inputs2
 set_output_delay {*}$edge2 -max 8.0 $outputs2
 set_output_delay {*}$edge2 -min 0.0 $outputs2
 
-# group 3: scan pins 12 to 15, the other output pins, the ring
+# group 3: scan pins 12 to 15, the other output pins, the ring, the bist status
 set edge3 [list -clock scan_clk3]
 set inputs3 [get_ports {adc_b_data[2] adc_b_data[3] adc_b_data[4] adc_b_data[5] ring_din ring_load}]
-set outputs3 [get_ports {yc_c[2] yc_c[3] yc_c[4] yc_c[5] yc_c[6] yc_c[7] yc_c[8] yc_c[9] yc_valid yc_chan[*] ring_dout}]
+set outputs3 [get_ports {yc_c[2] yc_c[3] yc_c[4] yc_c[5] yc_c[6] yc_c[7] yc_c[8] yc_c[9] yc_valid yc_chan[*] ring_dout bist_done bist_fail}]
 set_input_delay {*}$edge3 -max 8.0 $inputs3
 set_input_delay {*}$edge3 -min 0.0 $inputs3
 set_output_delay {*}$edge3 -max 8.0 $outputs3
