@@ -454,12 +454,12 @@ antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),gds)
 # the whole sign-off of the finished layout and the project's own checks of it, side by side: no own
 # check reads the sign-off's reports, though ir-shift quotes the functional drop when one is already
 # there; RECORD=--record renews runs/signoff.csv after a change that moves the main figures
-.PHONY: signoff-command
 signoff: gds
-	$(MAKE) -j 2 --output-sync=target signoff-command own-checks
-
-signoff-command: gds
-	$(SIGNOFF) $(RECORD)
+	$(SIGNOFF) $(RECORD) & command=$$!; \
+	  $(MAKE) -k own-checks; checks=$$?; \
+	  wait $$command; verdict=$$?; \
+	  echo "sign-off command exit $$verdict, own checks exit $$checks"; \
+	  test $$verdict -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff

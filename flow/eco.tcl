@@ -77,10 +77,13 @@ strengthen_buffers
 # grows with the sign-off's 12% larger slow-corner capacitance far faster than the flow sees: the read
 # multiplexer of the line memories lost 0.44 ns that way (an a22oi_1 at 2.25 ns slew on 175 fF). The
 # repair therefore holds data nets to 1.0 ns here. Hold into the SRAMs' inputs came out 12 ps under the
-# flow's figure at sign-off, so hold is repaired to 0.1 ns.
+# flow's figure at sign-off, so hold is repaired to 0.1 ns. The route stage's hold repair leaves setup
+# short (-0.41 ns on the resampler's path into the line writer's write data, through 2.6 ns of delay
+# cells that serve other branches), and a setup repair that stops at 0 gave back only +0.58 ns, so it
+# aims at 0.8 ns.
 set_max_transition 1.0 [current_design]
 repair_design -cap_margin 20 -slew_margin 10
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -setup -setup_margin 0.8 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 place_changes
 global_route -end_incremental
