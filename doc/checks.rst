@@ -48,7 +48,7 @@ that it must reject, and fails if that input passes. The outputs are kept in
      - the layout with every synthesized cell renamed as a hold buffer
    * - ``shift-duty``
      - setup, hold and group clock spacing in shift with test_clk high for
-       45% and for 55% of its period, at the slow and fast corners
+       49% and for 55% of its period, at the slow and fast corners
      - a duty of 30%
    * - ``ir-shift``
      - the shift bench with activity, power and static drop of both rails at

@@ -617,7 +617,7 @@ the scan test. The line memories' read registers capture the macros' outputs,
 which are unknown after power-up until every word has been written and read,
 and the BIST leaves them defined. Without it the tester must mask those
 registers (768 flip-flops). test_clk runs at 100 MHz and is high
-for 45% to 55% of its period (4.5 to 5.5 ns). The tester drives and strobes the
+for 49% to 55% of its period (4.9 to 5.5 ns). The tester drives and strobes the
 pins of group ``g`` 5g ns after those of group 0, since each group is timed
 against its own clock.
 
@@ -625,11 +625,12 @@ Groups 0 and 2 shift on the rising edge of test_clk and groups 1 and 3 on its
 falling edge, so a high time ``H`` spaces the group clocks by ``H`` from group
 0 to 1 and from 2 to 3, and by ``10 ns - H`` from 1 to 2 and from 3 to 0,
 each plus the difference of the two groups' insertion delays. In the finished
-layout that difference moves the spacings by -0.61 to +0.54 ns at 50% (slow
+layout that difference moves the spacings by -0.96 to +1.02 ns at 50% (slow
 corner, the widest), and the specification's spacing of 5.0 ns +/- 1.3 ns
-then holds for a duty of 43.1% to 65.0%. The tolerance above keeps 0.19 ns of
-that range at its low end, and setup and hold in shift are met at both of its
-ends (*Hollow-TBC layout and netlist checks*, Shift at the duty limits). In test
+then holds for a high time of 4.72 to 6.47 ns (47.2% to 64.7%) at all three
+corners. The tolerance above keeps 0.18 ns of that range at its low end, and
+setup and hold in shift are met at both of its ends (*Hollow-TBC layout and
+netlist checks*, Shift at the duty limits). In test
 mode the reset synchronizers are bypassed and rst_n drives every reset of the
 core directly, so it is high throughout every load and unload and changes
 otherwise only while test_clk is stopped.

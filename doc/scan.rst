@@ -370,7 +370,7 @@ Coverage of the checks
      - group clock spacing step
    * - setup and hold of scan paths, lockup latches and scan ports
      - sign-off timing in shift mode
-   * - setup, hold and group spacing at 45% and 55% test_clk duty
+   * - setup, hold and group spacing at 49% and 55% test_clk duty
      - duty limit timing
    * - exit from test mode into functional traffic
      - top-level testbench after a scan load, capture and unload
