@@ -61,6 +61,35 @@ proc place_changes {} {
   check_placement
 }
 
+# The yc_clk divider's output is a generated clock at its pad but data at the enables of the Y/C
+# output registers, half a clk period after the divider's falling edge. The repair leaves the
+# buffers on a clock net alone, so the tree that reaches those enables keeps the 1x cells that the
+# earlier stages gave it. Its buffers and inverters get drive 4.
+proc strengthen_divider_tree {} {
+  set block [ord::get_db_block]
+  set divider [$block findInst {u_core.u_yc_output.yc_clk$_DFF_NN0_}]
+  set nets [list [[$divider findITerm Q] getNet]]
+  set count 0
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive] } {
+        continue
+      }
+      if { $drive < 4 } {
+        replace_cell [get_cells [$inst getName]] sg13g2_${kind}_4
+        incr count
+      }
+      lappend nets [[$inst findITerm [expr { $kind eq "buf" ? "X" : "Y" }]] getNet]
+    }
+  }
+  puts "divider tree: $count cells to drive 4"
+}
+
 # incremental repair
 set block [ord::get_db_block]
 set placed {}
@@ -72,15 +101,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 strengthen_buffers
+strengthen_divider_tree
 
 # A weak gate left on a long routed net has a slew near the library's 2.5 ns limit, and its delay then
 # grows with the sign-off's 12% larger slow-corner capacitance far faster than the flow sees: the read
 # multiplexer of the line memories lost 0.44 ns that way (an a22oi_1 at 2.25 ns slew on 175 fF). The
 # repair therefore holds data nets to 1.0 ns here. Hold into the SRAMs' inputs came out 12 ps under the
-# flow's figure at sign-off, so hold is repaired to 0.1 ns. The route stage's hold repair leaves setup
-# short (-0.41 ns on the resampler's path into the line writer's write data, through 2.6 ns of delay
-# cells that serve other branches), and a setup repair that stops at 0 gave back only +0.58 ns, so it
-# aims at 0.8 ns.
+# flow's figure at sign-off, so hold is repaired to 0.1 ns. Setup is repaired to 0.8 ns, since the
+# routed wires leave the read multiplexer at -0.41 ns and a repair that stops at 0 gave back +0.58 ns.
 set_max_transition 1.0 [current_design]
 repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin 0.8 -skip_pin_swap
