@@ -61,15 +61,20 @@ proc place_changes {} {
   check_placement
 }
 
-# The yc_clk divider's output is a generated clock at its pad but data at the enables of the Y/C
-# output registers, half a clk period after the divider's falling edge. The repair leaves the
-# buffers on a clock net alone, so the tree that reaches those enables keeps the 1x cells that the
-# earlier stages gave it. Its buffers and inverters get drive 4.
-proc strengthen_divider_tree {} {
+# The yc_clk divider toggles on the falling edge of clk, so two of its paths have half a period: its
+# output into the enables of the Y/C output registers and the chip reset into its own reset pin. Its
+# output is a generated clock at the pad, and the repair leaves the buffers on a clock net alone, so
+# that tree keeps the 1x cells of the earlier stages. The reset runs through some 15 buffers of the
+# reset tree to the east band, where sign-off times the falling capture edge 0.37 ns earlier against
+# the launch than the flow does (+0.60 ns against +0.97 ns on the layout of 856d167). Both get
+# stronger cells: the output tree drive 4, the buffers ahead of the reset pin drive 8.
+proc strengthen_divider_paths {} {
   set block [ord::get_db_block]
   set divider [$block findInst {u_core.u_yc_output.yc_clk$_DFF_NN0_}]
-  set nets [list [[$divider findITerm Q] getNet]]
   set count 0
+
+  # output tree
+  set nets [list [[$divider findITerm Q] getNet]]
   while { [llength $nets] } {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
@@ -80,14 +85,33 @@ proc strengthen_divider_tree {} {
       if { ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive] } {
         continue
       }
-      if { $drive < 4 } {
+      if { $drive < 4 && ![$inst isDoNotTouch] } {
         replace_cell [get_cells [$inst getName]] sg13g2_${kind}_4
         incr count
       }
       lappend nets [[$inst findITerm [expr { $kind eq "buf" ? "X" : "Y" }]] getNet]
     }
   }
-  puts "divider tree: $count cells to drive 4"
+
+  # buffers ahead of the reset pin
+  set net [[$divider findITerm RESET_B] getNet]
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> drive] } {
+      break
+    }
+    if { $drive < 8 && ![$driver isDoNotTouch] } {
+      replace_cell [get_cells [$driver getName]] sg13g2_buf_8
+      incr count
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  puts "divider paths: $count cells made stronger"
 }
 
 # incremental repair
@@ -101,7 +125,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 strengthen_buffers
-strengthen_divider_tree
+strengthen_divider_paths
 
 # A weak gate left on a long routed net has a slew near the library's 2.5 ns limit, and its delay then
 # grows with the sign-off's 12% larger slow-corner capacitance far faster than the flow sees: the read
