@@ -1331,12 +1331,14 @@ module tbc_tb;
                   edge_index == 1 && cycle_index > 0, 1'b0);
 
     // back to capture: the high scan clock 3 falls in the first drain period, and the capture pulse
-    // rises at the third rising edge and falls at the fourth
+    // rises at the third rising edge and falls at the fourth. With scan chains the yc_clk divider
+    // still shifts at that first fall, since its scan enable is the generator's mode (interface
+    // manual, Scan test), so it toggles for certain only at the capture pulse.
     scan_en = 1'b0;
     #(4 * TEST_HALF_NS);
     for (int edge_index = 0; edge_index < 8; edge_index++)
       test_edge($sformatf("capture drain and pulse, edge %0d", edge_index), edge_index == 4,
-                edge_index == 1 || edge_index == 6, edge_index == 1 || edge_index == 6);
+                edge_index == 1 || edge_index == 6, (edge_index == 1 && !chains_seen) || edge_index == 6);
     if (chains_seen)
       $display("%t test mode: scan chains present, ring_dout and yc_clk checked for their edges only",
                $realtime);
