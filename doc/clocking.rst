@@ -62,8 +62,11 @@ the receiver later than the data that the same clk edge would launch, which
 eats into the receiver's hold. The divider's clock inverter therefore takes
 the top of the group 3 tree through a buffered feed of its own, down the spine
 to pin channel 1 and along it to the east band, instead of a leaf at the end
-of the tree. At the pins the Y/C bus then keeps 5.60 ns of setup and 0.63 ns
-of hold at the slow corner, and 5.23 ns and 2.61 ns at the fast corner.
+of the tree. The ECO stage gives the divider's output tree drive-4 buffers and
+inverters, so yc_clk reaches its pad earlier and the bus trades setup for
+hold. In the sign-off of commit ba9ebca (``make signoff``) the Y/C bus keeps
+4.71 ns of setup and 1.36 ns of hold at its pins at the slow corner, and 4.88
+ns and 2.75 ns at the fast corner.
 
 Scan clocks
 -----------
