@@ -213,9 +213,9 @@ Position 1 of a chain is the flip-flop fed by its scan-in pad. After a load
 of L shift cycles the bit applied first stands at position L, and an unload
 presents the last position first. A lockup latch has no position of its own
 and is listed after the flip-flop that launches into it. The bond number of
-each scan pin follows its port. The description of
-the final layout of commit a705263 begins as follows (the first and last
-flip-flop of each chain are left out here):
+each scan pin follows its port. The description of the final layout of
+commit ba9ebca (``make views``) begins as follows (the first and last
+flip-flop of each chain and the clock net of each latch are left out here):
 
 .. code-block:: text
 
@@ -226,23 +226,23 @@ flip-flop of each chain are left out here):
        3        15.0        25.0  falling
 
    chain  group  scan in             scan out        length  lockups  buffers
-       0      0  adc_a_data[0] (15)  yc_y[0] (46)       404        0       11
-       3      0  adc_a_data[3] (18)  yc_y[3] (43)       405        1       22
-       4      1  adc_a_data[4] (19)  yc_y[4] (42)       383        0       26
-      11      2  adc_b_data[1] (2)   yc_c[1] (63)       391        0      179
-      12      3  adc_b_data[2] (3)   yc_c[2] (62)       376        2       25
-      15      3  adc_b_data[5] (6)   yc_c[5] (59)       376        0       10
-   scan flops 6224 in 16 chains
+       0      0  adc_a_data[0] (15)  yc_y[0] (46)       408        0       18
+       3      0  adc_a_data[3] (18)  yc_y[3] (43)       409        1       19
+       4      1  adc_a_data[4] (19)  yc_y[4] (42)       401        0       19
+      11      2  adc_b_data[1] (2)   yc_c[1] (63)       391        0      201
+      13      3  adc_b_data[3] (4)   yc_c[3] (61)       392        2       31
+      15      3  adc_b_data[5] (6)   yc_c[5] (59)       392        0       38
+   scan flops 6371 in 16 chains
 
    chain  latch              after position  from (domain, edge)  to (domain, edge)
-       3  scan_lockup_3_0               186  clk rise             adc_clk rise
-      12  scan_lockup_12_1              158  clk rise             clk fall
-      12  scan_lockup_12_2              160  clk rise             ring_clk rise
+       3  scan_lockup_3_0               190  clk rise             adc_clk rise
+      13  scan_lockup_13_1              174  clk rise             clk fall
+      13  scan_lockup_13_2              176  clk rise             ring_clk rise
 
 The buffers column counts the buffers, inverters and delay cells on the scan
-path of a chain, 831 in all, of which 465 are hold repair cells (``holdN``)
+path of a chain, 1,128 in all, of which 759 are hold repair cells (``holdN``)
 and the rest come from timing repair. The chains of group 2, which run among
-the SRAM read registers, hold 567 of them. None changes the order or the
+the SRAM read registers, hold 648 of them. None changes the order or the
 polarity of the data.
 
 Shift simulation
