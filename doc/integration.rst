@@ -2,7 +2,7 @@ Hollow-TBC integration notes
 ============================
 
 ``tbc_chip`` is delivered as a finished die: 72 pads of the kit's I/O library
-around a core of about 38,700 cells and twelve SRAMs, with bond pads, seal
+around a core of about 41,300 cells and twelve SRAMs, with bond pads, seal
 ring and fill, on a die of 2,512 x 3,386 um. These notes are for the package,
 board and test teams. The pins, pad map, port timing, register ring and reset
 behaviour are given in *Hollow-TBC interface*, and the function and floorplan
@@ -67,7 +67,9 @@ Each model session also times the die with the constraints it was written
 from, and its worst slack shows that the corner's libraries and parasitics
 were read. These sessions leave out the board drivers and take the
 extraction of the flow, whose capacitance is 3% above the sign-off's, so
-their slack lies a little below the sign-off's.
+their slack on the clk paths lies a little below the sign-off's. On the Y/C
+outputs at the slow corner it lies above it, by 0.06 ns in setup and 0.15 ns
+in hold. The figures are those of ``make views`` on commit ba9ebca.
 
 .. list-table:: Worst slack in the model sessions (ns)
    :header-rows: 1
@@ -80,22 +82,22 @@ their slack lies a little below the sign-off's.
      - Y/C outputs hold
    * - slow
      - maximum
-     - +0.43
-     - +0.21
-     - +5.28
-     - +1.08
+     - +0.61
+     - +0.31
+     - +4.77
+     - +1.51
    * - typical
      - nominal
-     - +2.25
-     - +0.13
-     - +5.20
-     - +2.04
+     - +2.23
+     - +0.21
+     - +4.87
+     - +2.27
    * - fast
      - minimum
-     - +2.89
-     - +0.08
-     - +5.08
-     - +2.63
+     - +2.87
+     - +0.11
+     - +4.88
+     - +2.74
 
 What a user must check again
 ----------------------------
