@@ -290,7 +290,8 @@ The requirement allows a static drop of 2% of the supply on each rail at 1.25
 times the peak power of each mode. The drop of a resistive grid is linear in
 its currents, so each analysis runs at the mode's power and its drop is
 multiplied by 1.25. ``make ir-report`` runs both analyses on the finished
-layout, writes the worst point of each rail and draws the maps below.
+layout, writes the worst point of each rail and draws the maps below. The
+figures are those of its run on the layout of commit ba9ebca.
 
 .. list-table::
    :header-rows: 1
@@ -304,12 +305,12 @@ layout, writes the worst point of each rail and draws the maps below.
      - the sign-off's ``power`` and ``ir`` checks, typical corner (1.2 V)
      - the bench's workload run on the final netlist: four channels of
        full-scale noise video
-     - 69.4 mW, of which 24.2 mW in the pads and 1.3 mW in the SRAMs
+     - 69.8 mW, of which 23.0 mW in the pads and 1.3 mW in the SRAMs
      - the bond pads of the four VDD and four VSS pads, on TopMetal2
    * - shift
      - ``make ir-shift``, slow, typical and fast corners
      - the shift simulation of the final netlist, all 16 chains
-     - 35.9, 44.1 and 56.3 mW, pads left out
+     - 37.8, 46.5 and 59.3 mW, pads left out
      - the core ring opposite each supply pad
 
 .. list-table:: Worst drop of each rail (estimates, see below)
@@ -325,50 +326,50 @@ layout, writes the worst point of each rail and draws the maps below.
    * - functional
      - typical
      - VDD
-     - 2.58 mV (0.215%)
-     - 0.268%
-     - 831.6, 498.5
+     - 2.68 mV (0.223%)
+     - 0.279%
+     - 757.9, 559.9
      - south_west, a buffer of the group 1 clk tree
    * - functional
      - typical
      - VSS
      - 2.03 mV (0.169%)
-     - 0.211%
-     - 540.0, 1,394.8
-     - east edge of the west band, beside the gap between the column 0
-       macros of rows 1 and 2
+     - 0.212%
+     - 818.5, 464.7
+     - south_west, an inverter of the logic
    * - shift
      - fast
      - VDD
-     - 3.08 mV (0.233%)
-     - 0.292%
-     - 1,975.2, 1,406.6
+     - 4.10 mV (0.311%)
+     - 0.389%
+     - 1,977.8, 1,315.9
      - east band, a buffer of the group 2 clk tree
    * - shift
      - fast
      - VSS
-     - 2.52 mV (0.191%)
-     - 0.239%
-     - 538.7, 1,863.2
-     - west band, a repair buffer
+     - 2.67 mV (0.202%)
+     - 0.253%
+     - 534.5, 1,439.8
+     - west band, a leaf buffer of the group 2 clk tree
 
-The slow and typical corners of shift give 0.281% and 0.283% on VDD and
-0.234% on VSS. The functional analysis runs at the typical corner only, as
-the sign-off's does. In shift the fast corner drops 3% more than the typical
-one, so the functional VDD figure at the fast corner would be about 0.28%
-(an estimate, not run). Every figure is below a sixth of the limit. The lines of the
-reports behind them:
+The slow and typical corners of shift give 0.368% and 0.373% on VDD and
+0.243% and 0.245% on VSS. The functional analysis runs at the typical corner
+only, as the sign-off's does. In shift the fast corner drops 4% more than the
+typical one, so the functional VDD figure at the fast corner would be about
+0.29% (an estimate, not run). Every figure is below a fifth of the limit. The
+lines of the reports behind them:
 
 .. code-block:: text
 
-   PASS  ir           2 of 2 items passed, 696 s
+   PASS  ir           2 of 2 items passed, 410 s
            note: the pads' own current is left out
-           note: static, with ideal supplies: VDD over its 4 pin shapes on TopMetal2, at pads
-   figures: power_mw=69.381, ir_drop_pct=0.2147, ir_drop_mv=2.576
+   figures: power_mw=69.795
+   drop/VDD  0.22342 % (at most 1.6), 2.68 mV at clkbuf_5_0_0__00920_ (757.877, 559.892)
+   drop/VSS  0.1695 % (at most 1.6), 2.03 mV at _25802_ (818.51, 464.692)
 
    corner rail power  drop at shift power  at 1.25 times shift power (limit 2.0%)
-   fast VDD   56.30 mW  drop   3.08 mV  0.233%  at 1.25 times: 0.292%  worst at clkbuf_6_23__f__00953_/VDD
-   fast VSS   56.30 mW  drop   2.52 mV  0.191%  at 1.25 times: 0.239%  worst at rebuffer3755/VSS
+   fast VDD   59.30 mW  drop   4.10 mV  0.311%  at 1.25 times: 0.389%  worst at clkbuf_4_5_0__00953_/VDD
+   fast VSS   59.30 mW  drop   2.67 mV  0.202%  at 1.25 times: 0.253%  worst at clkbuf_leaf_7__00953_/VSS
 
 Each map shows VDD on the left and VSS on the right, 10 um a pixel, with
 the worst drop of the pins in each pixel from blue (none) to red (the worst
