@@ -435,8 +435,11 @@ With the cut of 0.65 on Metal2 everywhere, global routing ended 8,947 tracks
 over the adjusted capacity, 80% of it vertical in the spine and along the
 macros' inner edges, while detailed routing found room for every net. A
 spine widened from 40 to 60 um gave 9,723 tracks, since the placer and the
-router filled the wider gap as well. With the cuts above, global routing ends 498 tracks over, all on edges
-with free tracks, at the macros' inner corners beside the spine.
+router filled the wider gap as well. With the cuts above, global routing in
+the build of commit ba9ebca (``make gds``) ends 502 tracks over the adjusted
+capacity on 442 gcell edges, and 440 tracks on 393 edges after the antenna
+repair, all on edges with free tracks and nearly all vertical in the spine
+and along the macros beside it.
 
 .. figure:: congestion.png
 
@@ -456,6 +459,9 @@ router then repairs the antenna faults that it sees with further diodes. The
 strict antenna check (*Hollow-TBC layout and netlist checks*, Strict antenna
 check) judges the result in the GDS. It found no marker on the layout of
 a705263, before any of these diodes, where the router's repair had placed 20.
+On the final GDS of commit ba9ebca (``make antenna-strict``), with 27 diodes
+at the pad inputs and 17 from the router's repair, it also found none, in
+about 50 minutes on four threads.
 A first version that also put a diode beside every SRAM input (1,731 in all)
 found no marker either, and its extra loads broke the fanout limit on 84
 nets and cost setup margin, so the SRAM inputs are left to the router's
