@@ -140,8 +140,8 @@ rail. The pad cells, positions and bond-pad centres are listed in
 checks against the pad map of the interface manual.
 
 The functional power at the typical corner, in the bench's workload of four
-channels of full-scale noise video, is 69.4 mW, of which 24.2 mW is drawn by
-the pad cells and 1.3 mW by the SRAMs. The static drop of both
+channels of full-scale noise video, is 69.8 mW, of which 23.0 mW is drawn by
+the pad cells and 1.3 mW by the SRAMs (``make ir-report`` on commit ba9ebca). The static drop of both
 modes is given in *Hollow-TBC floorplan*, Static IR drop.
 
 Board loads and I/O timing
