@@ -1,17 +1,18 @@
 Hand-off views and analyses for release 1.0
 ===========================================
 
-The hand-off targets ran on a build of commit 0d9e938, whose layout is that
-of a705263. Taking ``flow/views.tcl`` out of the stage inputs reran every
-stage from the floorplan, and the finished DEF came out byte for byte equal
-to the one before, so the GDS was not rebuilt and every figure of the
-sign-off run of a705263 stands for this layout.
+The hand-off targets first ran on a build of commit 0d9e938, whose layout is
+that of a705263, and the timing models were corrected on it. The results
+below are those of a clean checkout of commit ba9ebca, whose layout
+``make signoff`` judged, with ``make views`` and ``make ir-report`` run on it
+afterwards.
 
 Timing models
 -------------
 
-The earlier view script read the functional constraints without propagating
-the clocks, and gave every corner the nominal parasitics. Its models
+On the build of 0d9e938 the earlier view script read the functional
+constraints without propagating the clocks, and gave every corner the
+nominal parasitics. Its models
 therefore left out the clock trees: from clk to yc_y[0] the slow model gave
 4.88 ns at no load, where the trees make it 6.94 ns. Board timing with those
 models would have been about 2 ns too optimistic on the Y/C bus. The models
@@ -51,27 +52,28 @@ Other results
      - 72 pads, the same order as the interface manual on all four edges.
        The manual with two west pads swapped fails at position 12.
    * - ``scan-description``
-     - 16 chains traced from pad to pad, 6,224 flip-flops and 3 lockup latches
-       in the stitch's order, 831 buffers, inverters and delay cells on the
+     - 16 chains traced from pad to pad, 6,371 flip-flops and 3 lockup latches
+       in the stitch's order, 1,128 buffers, inverters and delay cells on the
        scan paths and no inversion. The netlist with chain 9 cut fails with
        a fork at the adc_a_data[9] pad.
    * - ``ir-report``
-     - functional 0.268% (VDD) and 0.211% (VSS), shift 0.292% and 0.239% at
+     - functional 0.279% (VDD) and 0.212% (VSS), shift 0.389% and 0.253% at
        the fast corner, at 1.25 times power against 2%. The functional file
        with one pin 40 mV low fails.
    * - ``views``
      - GDS, LEF, three timing models, two netlists, three SPEF files, four
        SDC files, pad map and scan description
 
-The sign-off's ``power`` and ``ir`` checks took 6 and 12 minutes on 4 cores.
+The sign-off's ``power`` and ``ir`` checks took 3 and 7 minutes on 4 cores.
 
 Not checked
 -----------
 
 The timing models were not read back into a session of their own to compare
-all their port paths with the flat timing of the die. One arc was compared by
-hand: the slow model gives 8.44 ns (late) and 8.32 ns (early) from clk to
-yc_y[0] at 7 pF without derates, and with the constraints' 5% these are 8.87
-and 7.91 ns, where the flat timing of the die gives 8.86 and 7.91 ns. The integration of the
-spare cells is not in this layout, so the ECO procedure of the integration
-notes has not been tried.
+all their port paths with the flat timing of the die. On the build of
+0d9e938 one arc was compared by hand: the slow model gave 8.44 ns (late) and
+8.32 ns (early) from clk to yc_y[0] at 7 pF without derates, and with the
+constraints' 5% these are 8.87 and 7.91 ns, where the flat timing of the die
+gave 8.86 and 7.91 ns. This comparison was not repeated on ba9ebca. The
+layout now carries the spare cells, but the ECO procedure of the integration
+notes has not been tried on it.
