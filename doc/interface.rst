@@ -625,10 +625,11 @@ Groups 0 and 2 shift on the rising edge of test_clk and groups 1 and 3 on its
 falling edge, so a high time ``H`` spaces the group clocks by ``H`` from group
 0 to 1 and from 2 to 3, and by ``10 ns - H`` from 1 to 2 and from 3 to 0,
 each plus the difference of the two groups' insertion delays. In the finished
-layout that difference moves the spacings by -0.96 to +1.02 ns at 50% (slow
-corner, the widest), and the specification's spacing of 5.0 ns +/- 1.3 ns
-then holds for a high time of 4.72 to 6.47 ns (47.2% to 64.7%) at all three
-corners. The tolerance above keeps 0.18 ns of that range at its low end, and
+layout of commit ba9ebca that difference moves the spacings by -0.67 to
++0.92 ns at 50% (slow corner, the widest), and the specification's spacing of
+5.0 ns +/- 1.3 ns then holds for a high time of 4.62 to 6.29 ns (46.2% to
+62.9%) at all three corners. The tolerance above keeps 0.28 ns of that range
+at its low end, where the spacing from group 3 to group 0 binds, and
 setup and hold in shift are met at both of its ends (*Hollow-TBC layout and
 netlist checks*, Shift at the duty limits). In test
 mode the reset synchronizers are bypassed and rst_n drives every reset of the
