@@ -1,18 +1,18 @@
 name,figure,value
 tbc_chip,bench_read_to_pin_cycles,10
 tbc_chip,bench_yc_mpairs_per_s,54.118
-tbc_chip,cell_area_um2,708079
+tbc_chip,cell_area_um2,741600
 tbc_chip,core_area_um2,4.59354e+06
 tbc_chip,die_area_um2,8.50563e+06
-tbc_chip,excepted_endpoints,13322
+tbc_chip,excepted_endpoints,13921
 tbc_chip,exceptions,38
-tbc_chip,hold_slack_ns,0.090031
+tbc_chip,hold_slack_ns,0.113195
 tbc_chip,max_delays_ns,36.992
 tbc_chip,multicycles,3
 tbc_chip,period_ns,8.474
-tbc_chip,power_mw,69.3813
+tbc_chip,power_mw,69.7951
 tbc_chip,read_to_pin_spread_cycles,0
-tbc_chip,setup_slack_ns,0.698312
-tbc_chip,synth_cells,28708
-tbc_chip,timed_endpoints,70562
-tbc_chip,wire_length_um,3.10732e+06
+tbc_chip,setup_slack_ns,0.844259
+tbc_chip,synth_cells,29626
+tbc_chip,timed_endpoints,72170
+tbc_chip,wire_length_um,3.12655e+06
