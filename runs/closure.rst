@@ -6,7 +6,7 @@ open items: a limit that misstated the requirements, four design review
 items (C3, C8, C9, C10), four test weaknesses, three layout items and a CI
 time of 38 minutes. Each was fixed at its cause on its own branch, the
 branches were merged, and the merged design was laid out, checked and
-signed off from a clean checkout of 5d98a73 (run record *Release 1.0*). The
+signed off from a clean checkout of 2773cba (run record *Release 1.0*). The
 tables give, for each class, the test or run that failed before the fix and
 its result after it. "Before" is a705263 or the main line of 0d9e938, whose
 RTL and layout scripts are those of a705263.
@@ -116,7 +116,7 @@ Test
        test_mode left high fails
    * - test_clk duty
      - not specified, timed at 50% only
-     - 45% to 55% in the interface manual; ``make shift-duty`` times shift
+     - 49% to 55% in the interface manual; ``make shift-duty`` times shift
        at both ends at the slow and fast corners; 30% fails
 
 Layout
@@ -127,23 +127,80 @@ Layout
 
    * - item
      - before (a705263)
-     - after ({{FINAL}})
+     - after (ba9ebca)
    * - strict antenna deck on the final GDS
      - 0 markers
-     - {{ANTENNA}}
+     - 0 markers (``make antenna-strict``, 50 minutes at four threads);
+       the inverter pair joined only over Metal3 fails with 12 markers as
+       it must
    * - antenna diodes, placed by the flow and by the router's repair
      - 0 and 20
-     - {{DIODES}}
+     - 27 (one at each pad input that logic drives) and 17
    * - spare cells
      - none
      - 296 in 37 clusters (NAND2, NOR2, inverter, MUX2, scan flop) with 111
        tie cells, named ``spare_*``, counted apart
    * - global route over the adjusted capacity
      - 8,947 tracks
-     - {{OVERFLOW}}
+     - 502 tracks on 442 gcell edges, 440 after the antenna repair, all
+       with free tracks
    * - detailed route markers
      - 0
      - 0
+
+Margins
+-------
+
+The fixes were to keep at least the sign-off margins of a705263. The first
+layout of the merged design did not: weak gates on the long read
+multiplexer wires of the line memories gave +0.393 ns of setup at sign-off.
+The ECO stage now holds data nets to 1.0 ns of slew, repairs setup to
+0.8 ns and hold to 0.1 ns (run record *Layout items*, After the merge). On
+the layout of f411bc3 its repair still stopped at +0.635 ns in the flow, on
+the half-period path from the falling-edge yc_clk divider into the enables
+of the Y/C output registers. That net is a generated clock at the yc_clk
+pad, so the repair left its buffer tree with the 1x cells of the earlier
+stages. With that tree at drive 4 (856d167) the flow gave +0.813 ns, but
+sign-off found the divider's other half-period path, the chip reset into
+its reset pin over some 15 buffers, at +0.597 ns, where the flow read
++0.97 ns. Sign-off times the falling capture edge 0.37 ns earlier against
+the launch edge than the flow does, through the clock pad's fall delay.
+Those buffers now get drive 8 as well (ba9ebca).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup, flow
+     - setup, sign-off
+     - hold, sign-off
+   * - a705263
+     - +0.684 ns
+     - +0.698 ns
+     - +0.090 ns
+   * - merged design, ECO without the slew hold
+     - (not recorded)
+     - +0.393 ns
+     - +0.074 ns
+   * - f411bc3, ECO setup aim 0.8 ns
+     - +0.635 ns
+     - (not run)
+     - (not run)
+   * - 856d167, divider output tree at drive 4
+     - +0.813 ns
+     - +0.597 ns (divider reset recovery)
+     - +0.113 ns
+   * - ba9ebca, divider reset buffers at drive 8 as well
+     - +0.814 ns
+     - +0.844 ns
+     - +0.113 ns
+
+The sign-off figures of 856d167 and of ba9ebca in a working build come from
+``signoff run signoff/tbc_chip.toml --only slack,electrical`` (both checks
+passed); those of ba9ebca above are from the clean run below. The flow
+still reads the divider's reset recovery 0.37 ns better than sign-off, so
+its setup aim of 0.8 ns does not cover that path, and the stronger buffers
+do. No other path was compared between the two.
 
 CI
 --
@@ -161,12 +218,26 @@ CI
    * - whole ``.ci/run``
      - 57.0 min on the loaded machine (38 min at the landing of 6553336)
      - 19.1 min for 331db03 with CI's settings held to 4 cores; 23.7 min for
-       5d98a73 with ``CI_CORES=8`` while the clean sign-off run shared the
-       machine
+       5d98a73 and 26 min for ba9ebca with ``CI_CORES=8`` while clean
+       sign-off runs shared the machine
 
 The details are in the run record *CI time*.
 
 Sign-off
 --------
 
-{{SIGNOFF}}
+The closure was judged in the release runs (run record *Release 1.0*). On a
+clean checkout of ba9ebca, ``make signoff RECORD=--record`` passed 28 checks
+and every own check, renewed ``runs/signoff.csv`` and failed ``gatesim`` on a
+bench expectation that the divider's scan enable (F4) had made wrong for a
+netlist with scan chains. With the bench corrected (df37b6c), a clean
+checkout of 2773cba gave::
+
+    make signoff
+    SIGNOFF PASS tbc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    sign-off command exit 0, own checks exit 0
+
+    signoff run signoff/tbc_chip.toml --release
+    SIGNOFF PASS tbc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff/pending`` is empty.

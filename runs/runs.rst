@@ -158,3 +158,43 @@ are ideal and parasitics come from placement.
      - 0 (router)
      - 0.710 and 0.006 of spares, 54.8%
      - layout-items.rst
+   * - ECO of the divider's output tree, working build
+     - 856d167
+     - GDS, sign-off slack and electrical
+     - +0.813 (flow, slow); +0.597 (sign-off, divider reset recovery)
+     - 0.00
+     - +0.114 (flow, fast); +0.113 (sign-off)
+     - 502 tracks on the adjusted capacity (global route)
+     - 0 (router)
+     - 0.741, 55.5%
+     - closure.rst
+   * - ECO of the divider's reset buffers, working build
+     - ba9ebca
+     - GDS, sign-off slack and electrical
+     - +0.814 (flow, slow); +0.844 (sign-off)
+     - 0.00
+     - +0.114 (flow, fast); +0.113 (sign-off)
+     - 502 tracks on the adjusted capacity (global route)
+     - 0 (router)
+     - 0.741, 55.5%
+     - closure.rst
+   * - record run, clean checkout
+     - ba9ebca
+     - GDS, whole sign-off (failed gatesim), extra rules, own checks, hand-off targets
+     - +0.844 (func, slow, sign-off)
+     - 0.00
+     - +0.113 (fast, sign-off)
+     - 502 tracks on the adjusted capacity (global route)
+     - 0 (DRC with and without the extra rules, router)
+     - 0.742, 55.4%
+     - release.rst
+   * - release run, clean checkout
+     - 2773cba
+     - GDS, whole sign-off and the release sign-off side by side, own checks
+     - +0.844 (func, slow, sign-off)
+     - 0.00
+     - +0.113 (fast, sign-off)
+     - 502 tracks on the adjusted capacity (global route)
+     - 0 (DRC and router)
+     - 0.742, 55.4%
+     - release.rst
