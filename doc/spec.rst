@@ -586,7 +586,8 @@ is counted at the first sample of the next line if the burst loop's
 accepted. For each channel the writer thus counts the complete lines before
 line ``W`` that were stored after the loop's mean was set. The count
 saturates at 7. In every cycle in which the channel is not locked it is
-cleared, and a complete line not yet counted is dropped. While BIST_EN is high
+cleared, and a complete line not yet counted is dropped. Release 1.1 also
+clears it while the channel's burst loop restarts (Release 1.1). While BIST_EN is high
 the writer drops every sample.
 
 The writer also keeps a header for each ring index of each channel (4 x 6
@@ -1297,3 +1298,56 @@ the die is 2,512 um by 3,386 um (8.51 mm2), seal ring and bond pads
 included. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change to the line writer's complete-line
+count, made as a metal-only change of the released layout (*Hollow-TBC
+integration notes*, Release 1.1). Every other section of this document holds
+for both releases, and the RTL of release 1.0 is the frozen reference that
+the change is made against.
+
+A restart of a 625 channel's burst loop (Burst loop) sets the channel's
+``restart`` bit, which holds until the update of the next start. The lines
+stored from the restart to that start begin 45 degrees from the mean phase,
+and the three missed lines before the restart carry whatever phase error
+caused it. In release 1.0 ``mean_set`` stays high through a restart, so all
+of these lines count towards the read start of C3, and a start can take up
+to five of them as comb lines. Release 1.1 adds this rule:
+
+* In every cycle in which ``restart`` of a channel is set, the line writer
+  clears the channel's complete-line count and drops a complete line not yet
+  counted, exactly as in a cycle in which the channel is not locked.
+  Writing, the headers, ``W``, its ring index and ``ww`` go on unchanged.
+
+The burst loop gives ``restart`` to the line writer as ``loop_restart[c]``.
+A restart is set at the engine's swing step of the fourth missed line, which
+comes before that line's first stored sample, and is cleared at the filter
+step of the start line, which ends before the start line's first stored
+sample. The consequences are:
+
+* A channel that is not yet read starts only once ``S + 3`` complete lines
+  have been stored after the new start, the start line being the first of
+  them. Its oldest comb line is therefore the start line or a later one, and
+  neither the missed lines before the restart nor the lines of the restart
+  are comb lines of that start. In 625 the read start comes at least six
+  input lines after the start line.
+* A channel that is already read goes on reading without a break, repeat or
+  skip, because the read side looks at the count only to start a channel. The
+  lines of the restart therefore pass through the comb in turn, and about a
+  fifth of their chroma leaks into Y on the outputs that use them, up to
+  ``5 + 2S`` output lines for a restart of five lines. Stopping the read
+  would blank those outputs instead. The lines just after a tape edit carry
+  the edit's phase jump in both releases, and a dropout of a whole group of
+  lines in the middle of a picture is the larger fault for a recorder
+  downstream, so the read is not stopped. If the window later misses and the
+  channel stops reading, it starts again by the first rule.
+* 525 has no restart. Its burst has no swing, the loop has no V-switch to
+  lose, and ``restart`` is never set, so a 525 channel works exactly as in
+  release 1.0. A subcarrier jump at a 525 tape edit is followed by the loop
+  filter, and ``mean_set`` stays high through it.
+
+The C3 rule (a read starts only on lines stored after the mean is set) and
+the C10 rule (four misses in a row restart the loop) hold unchanged in both
+releases. The rule above only keeps the C3 guarantee across a restart.
