@@ -1,13 +1,6 @@
-design = "design.json"
-
 # build folder of the layout; -D build=FOLDER judges another
 [vars]
 build = "build"
-
-[files]
-synth = "build/synth/tbc_chip.v"
-def = "$build/finish/tbc_chip.def"
-gds = "$build/finish/tbc_chip.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -4,7 +4,13 @@
 # times each tool's time-out.
 name = "tbc_chip-extra"
 include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml"]
+design = "design.json"
 patience = 8
 
 [decks]
 extra_rules = true
+
+[files]
+synth = "build/synth/tbc_chip.v"
+def = "$build/finish/tbc_chip.def"
+gds = "$build/finish/tbc_chip.gds"
