@@ -206,9 +206,10 @@ currents, so the drop at 1.25 times shift power is 1.25 times the drop
 computed at shift power, and it must not exceed 2% of the corner's supply on
 either rail.
 
-The functional drop comes from the sign-off command's ``ir`` check at the
+The functional drop is the sign-off command's, from its ``ir`` check at the
 workload's power, whose limit of 1.6% is the requirement's 2% at 1.25 times
-peak functional power.
+peak functional power. ``ir-shift`` neither runs nor reads that check, and its
+report says so in its last line. In ``make signoff`` both run side by side.
 
 Strict antenna check
 --------------------

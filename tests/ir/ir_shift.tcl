@@ -221,21 +221,10 @@ foreach corner $corners {
   }
 }
 
-# the functional drop is the sign-off command's, at the workload's power
-set functional "functional mode: the sign-off ir check at the workload's power, limit 1.6% (2% at 1.25 times)"
-set signoff_report build/signoff/$design/report.json
-if { [file exists $signoff_report] } {
-  set file [open $signoff_report]
-  set text [read $file]
-  close $file
-  if { [regexp {"ir_drop_pct"\s*:\s*([-0-9.eE]+)} $text -> figure] } {
-    append functional ": [format %.3f $figure]% in $signoff_report"
-  } else {
-    append functional ": no ir_drop_pct in $signoff_report"
-  }
-} else {
-  append functional ": not run, no $signoff_report"
-}
+# The functional drop is judged by the sign-off command's ir check, which runs beside this one, so
+# its figure is left to the sign-off report.
+set functional "functional mode: judged by the sign-off command's ir check at the workload's power\
+  (limit 1.6%, 2% at 1.25 times), which this check neither runs nor reads"
 
 set file [open $out/ir_shift.txt w]
 set lines [list "stage $stage, wires $parasitics" \
