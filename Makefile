@@ -6,7 +6,9 @@ SIGNOFF := signoff run -j 4 signoff/$(TOP).toml
 # physical stages, in order; each is flow/STAGE.tcl
 STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco finish
 # scripts that only measure or check a layout are no input of its stages
-MEASURING := flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
+# the release 1.1 change of the finished layout is no input of release 1.0's stages
+ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py
+MEASURING := $(ECO1_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
 # timing reports and extraction, shared by the stages from the clock tree on
 BACK_END := flow/timing.tcl
@@ -73,16 +75,56 @@ gds: build/finish/$(TOP).gds
 build/finish/gds.sha256: FORCE build/finish/$(TOP).odb
 	$(call hash_inputs,build/finish/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(GDS_LEFS) $(GDS_CELLS),gds)
 
+# $(call layout_gds,FOLDER) streams FOLDER/$(TOP).def to FOLDER/$(TOP).gds
+define layout_gds
+klayout -zz -r flow/gds_merge.py -rd def=$(1)/$(TOP).def -rd out=$(1)/merged.gds \
+  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(1)/gds.log 2>&1 \
+  || { tail -5 $(1)/gds.log; exit 1; }
+$(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd input=$(1)/merged.gds \
+  -rd width=$(word 2,$(DIE)) -rd height=$(word 1,$(DIE)) -rd output=$(1)/sealed.gds >> $(1)/gds.log 2>&1 \
+  || { tail -5 $(1)/gds.log; exit 1; }
+klayout -zz -r flow/gds_fill.py -rd input=$(1)/sealed.gds -rd output=$(1)/$(TOP).gds.new >> $(1)/gds.log 2>&1 \
+  || { tail -5 $(1)/gds.log; exit 1; }
+mv $(1)/$(TOP).gds.new $(1)/$(TOP).gds
+endef
+
 build/finish/$(TOP).gds: build/finish/gds.sha256
-	klayout -zz -r flow/gds_merge.py -rd def=build/finish/$(TOP).def -rd out=build/finish/merged.gds \
-	  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > build/finish/gds.log 2>&1 \
-	  || { tail -5 build/finish/gds.log; exit 1; }
-	$(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd input=build/finish/merged.gds \
-	  -rd width=$(word 2,$(DIE)) -rd height=$(word 1,$(DIE)) -rd output=build/finish/sealed.gds >> build/finish/gds.log 2>&1 \
-	  || { tail -5 build/finish/gds.log; exit 1; }
-	klayout -zz -r flow/gds_fill.py -rd input=build/finish/sealed.gds -rd output=$@.new >> build/finish/gds.log 2>&1 \
-	  || { tail -5 build/finish/gds.log; exit 1; }
-	mv $@.new $@
+	$(call layout_gds,build/finish)
+
+# release 1.1
+# The metal-only change of the finished layout: scripts/eco_spares.py plans it on the finished DEF,
+# flow/eco1.tcl makes it with the spare gates on the finished database, and its GDS gets the seal ring
+# and fill as release 1.0's does. Release 1.0 builds as before, and neither script is an input of its
+# stages.
+ECO1 := build/eco1
+ECO1_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef
+
+.PHONY: eco1-layout eco1-gds eco1/layout
+eco1-layout: $(ECO1)/layout/$(TOP).odb
+eco1/layout: eco1-layout
+eco1-gds: $(ECO1)/layout/$(TOP).gds
+
+$(ECO1)/layout/plan.sha256: FORCE build/finish/$(TOP).odb
+	$(call hash_inputs,scripts/eco_spares.py build/finish/$(TOP).def $(ECO1_LEFS),plan)
+
+$(ECO1)/layout/changes.tcl: $(ECO1)/layout/plan.sha256
+	python3 scripts/eco_spares.py --def build/finish/$(TOP).def $(addprefix --lef ,$(ECO1_LEFS)) \
+	  --out $(ECO1)/layout/changes.json --tcl $@ > $(ECO1)/layout/plan.txt || { cat $(ECO1)/layout/plan.txt; exit 1; }
+	@cat $(ECO1)/layout/plan.txt
+
+$(ECO1)/layout/inputs.sha256: FORCE $(ECO1)/layout/changes.tcl
+	$(call hash_inputs,flow/eco1.tcl $(FLOW_SHARED) $(BACK_END) build/finish/$(TOP).odb build/finish/$(TOP).spef \
+	  $(ECO1)/layout/changes.tcl,$(TOOL_VERSIONS))
+
+$(ECO1)/layout/$(TOP).odb: export ECO_PLAN = $(ECO1)/layout/changes.tcl
+$(ECO1)/layout/$(TOP).odb: $(ECO1)/layout/inputs.sha256
+	$(call run_stage,eco1)
+
+$(ECO1)/layout/gds.sha256: FORCE $(ECO1)/layout/$(TOP).odb
+	$(call hash_inputs,$(ECO1)/layout/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(GDS_LEFS) $(GDS_CELLS),gds)
+
+$(ECO1)/layout/$(TOP).gds: $(ECO1)/layout/gds.sha256
+	$(call layout_gds,$(ECO1)/layout)
 
 # hand-off views of the finished layout: GDS, abstract, timing models at three corners, netlists, SDC of
 # every mode, parasitics at the sign-off's three RC corners, pad map and scan description
@@ -284,7 +326,9 @@ CHECK_NETLIST = $(CHECK_DIR)/$(TOP).v
 CHAINS = $(CHECK_BUILD)/scan_stitch/chains.json
 OWN := build/owncheck
 BOND_MODEL := -v tests/models/bondpad_70x70.v
-XCHECK_BAD_RTL = $(patsubst rtl/memory_bist.sv,$(OWN)/xcheck/bad/memory_bist.sv,$(RTL))
+XCHECK_BAD_RTL = $(patsubst %rtl/memory_bist.sv,$(OWN)/xcheck/bad/memory_bist.sv,$(RTL))
+BENCH_TB ?= tb/tbc_tb.sv
+BENCH_CASES ?= tests/cases
 
 .PHONY: own-checks shift-sim scan-modes scan-exit xcheck bist-sim targets-check shift-duty ir-shift
 own-checks: shift-sim scan-modes scan-exit xcheck bist-sim targets-check shift-duty ir-shift
@@ -313,7 +357,7 @@ scan-modes: $(CHECK_LAYOUT)
 
 # a scan load, capture and unload, the exit from test mode through a chip reset, and the bench's workload run
 # after it on the netlist; the same run with test_mode left high at the exit must fail
-EXIT_BENCH = -f tests/xcheck/netlist.f $(CHECK_NETLIST) tb/tbc_tb.sv +test=workload +scan_first
+EXIT_BENCH = -f tests/xcheck/netlist.f $(CHECK_NETLIST) $(BENCH_TB) +cases=$(BENCH_CASES) +test=workload +scan_first
 scan-exit: $(CHECK_LAYOUT)
 	$(call simulate_gates,$(EXIT_BENCH),tbc_tb,$(OWN)/exit/pass.log,BENCH PASS)
 	$(call simulate_gates_rejected,$(EXIT_BENCH) +keep_test_mode,tbc_tb,$(OWN)/exit/test_mode_high.log)
@@ -324,7 +368,7 @@ scan-exit: $(CHECK_LAYOUT)
 xcheck: $(CHECK_LAYOUT)
 	$(call simulate,-f tests/xcheck/rtl.f $(RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(OWN)/xcheck/rtl.log)
 	@mkdir -p $(OWN)/xcheck/bad
-	sed "0,/bist_done <= 1'b0;/{//d}" rtl/memory_bist.sv > $(OWN)/xcheck/bad/memory_bist.sv
+	sed "0,/bist_done <= 1'b0;/{//d}" $(filter %rtl/memory_bist.sv,$(RTL)) > $(OWN)/xcheck/bad/memory_bist.sv
 	$(call simulate_bad_input,-f tests/xcheck/rtl.f $(XCHECK_BAD_RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(OWN)/xcheck/bad.log,BENCH FAIL)
 	$(call simulate_gates,-f tests/xcheck/netlist.f $(CHECK_NETLIST) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(OWN)/xcheck/netlist.log,BENCH PASS)
 	@echo "xcheck: the RTL and $(CHECK_NETLIST) pass; the RTL without the reset of bist_done fails"
@@ -450,18 +494,46 @@ antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),gds)
 	python3 tests/antenna/report.py $(ANTENNA_OUT)/markers.lyrdb --def $(ANTENNA_BUILD)/finish/$(TOP).def \
 	  > $(ANTENNA_OUT)/report.txt; status=$$?; head -12 $(ANTENNA_OUT)/report.txt; tail -1 $(ANTENNA_OUT)/report.txt; exit $$status
 
+# own checks of release 1.1's layout and netlist, on the patched copy's RTL and bench, and its masks
+.PHONY: own-checks-eco1
+own-checks-eco1: eco1-layout eco1-source
+	$(MAKE) -k own-checks eco1-masks CHECK_STAGE=eco1/layout OWN=$(ECO1)/owncheck RTL="$(ECO1_RTL)" \
+	  BENCH_TB=$(ECO1)/src/tb/tbc_tb.sv BENCH_CASES=$(ECO1)/src/tests/cases
+
+# the metal and via masks that release 1.1 changes, from the GDS of both releases; a copy of release 1.1
+# with one TopMetal1 shape added must fail
+ECO1_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+.PHONY: eco1-masks
+eco1-masks: gds eco1-gds
+	@mkdir -p $(ECO1)/masks
+	python3 scripts/gds_masks.py build/finish/$(TOP).gds $(ECO1)/layout/$(TOP).gds --may-change $(ECO1_MASKS) \
+	  > $(ECO1)/masks/masks.txt; status=$$?; cat $(ECO1)/masks/masks.txt; exit $$status
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(126, 0)).insert(db.Box(0, 0, 2000, 2000)); layout.write(sys.argv[2])' \
+	  $(ECO1)/layout/$(TOP).gds $(ECO1)/masks/top_metal.gds
+	! python3 scripts/gds_masks.py build/finish/$(TOP).gds $(ECO1)/masks/top_metal.gds --may-change $(ECO1_MASKS) \
+	  > $(ECO1)/masks/top_metal.txt
+	grep -q "^FAIL       TopMetal1  0 shapes removed, 1 added" $(ECO1)/masks/top_metal.txt
+
 # full sign-off from a clean build
-# the whole sign-off of the finished layout and the project's own checks of it, side by side: no own
-# check reads the sign-off's reports, though ir-shift quotes the functional drop when one is already
-# there; RECORD=--record renews runs/signoff.csv after a change that moves the main figures
-signoff: gds
-	$(SIGNOFF) $(RECORD) & command=$$!; \
+# Both releases are built and judged: the whole sign-off of each finished layout, the two side by side,
+# and meanwhile the project's own checks of release 1.0 and then of release 1.1. No own check reads the
+# sign-off's reports. RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ECO1 := signoff run -j 4 signoff/$(TOP)_eco1.toml
+
+signoff: gds eco1-gds eco1-synth eco1-source
+	@mkdir -p build/signoff
+	$(SIGNOFF) $(RECORD) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
+	  $(SIGNOFF_ECO1) $(RECORD) > build/signoff/$(TOP)-eco1.log 2>&1 & eco=$$!; \
 	  $(MAKE) -k own-checks; checks=$$?; \
-	  wait $$command; verdict=$$?; \
-	  echo "sign-off command exit $$verdict, own checks exit $$checks"; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	  $(MAKE) -k own-checks-eco1; eco_checks=$$?; \
+	  wait $$release; verdict=$$?; wait $$eco; eco_verdict=$$?; \
+	  tail -3 build/signoff/$(TOP).log build/signoff/$(TOP)-eco1.log; \
+	  echo "sign-off command exit: release 1.0 $$verdict, release 1.1 $$eco_verdict;" \
+	    "own checks exit: release 1.0 $$checks, release 1.1 $$eco_checks"; \
+	  test $$verdict -eq 0 -a $$eco_verdict -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0
 
 clean:
-	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff
+	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff $(ECO1)
 
 FORCE:
