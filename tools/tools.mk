@@ -26,6 +26,21 @@ build/synth/$(TOP).v: build/synth/inputs.sha256
 	  gatesyn tools/synth.tcl > build/synth/log.txt 2>&1 || { tail -20 build/synth/log.txt; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" build/synth/log.txt
 
+# synthesis of release 1.1's patched RTL, the reference of its layout change
+ECO1_RTL = $(addprefix build/eco1/src/,$(RTL))
+
+.PHONY: eco1-synth
+eco1-synth: build/eco1/synth/$(TOP).v
+
+build/eco1/synth/inputs.sha256: FORCE build/eco1/design.json
+	$(call hash_inputs,tools/synth.tcl $(SYNTH_SDC) $(ECO1_RTL),$(TOP) $(MACROS) $(TOOL_VERSIONS))
+
+build/eco1/synth/$(TOP).v: build/eco1/synth/inputs.sha256
+	rm -rf build/eco1/synth/stages
+	SYNTH_TOP=$(TOP) SYNTH_OUT=build/eco1/synth SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_MACROS="$(MACROS)" \
+	  gatesyn tools/synth.tcl > build/eco1/synth/log.txt 2>&1 || { tail -20 build/eco1/synth/log.txt; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" build/eco1/synth/log.txt
+
 # simulation
 # $(call simulate,ARGS,TOP,LOG) runs a bench in four states; it fails on $error or a failed assertion.
 # $(1) holds the file list and plusargs; the bench's last word must be BENCH PASS.
