@@ -336,9 +336,11 @@ at 225 degrees). It is always 0 in 525.
 A 625 source must carry the PAL swinging burst, from which the burst loop
 finds the V-switch and the mean burst phase. On a 625 source without it the
 header's V-switch and phase mean nothing. After a break in a 625 source's
-V-switch sequence or a subcarrier jump, as at a tape edit, the headers of up
-to four lines can be wrong before the loop has started again (*Hollow-TBC
-specification*, Burst loop).
+V-switch sequence or a subcarrier jump, as at a tape edit, the headers of the
+lines from the first missed line to the loop's new start can be wrong
+(*Hollow-TBC specification*, Burst loop). These are at least four lines, and
+more where bursts are missing or blanked before the new start, up to 14
+across the burst blanking of the vertical interval.
 
 Register ring
 -------------

@@ -393,7 +393,7 @@ V-switch of the lines before the start means nothing.
 After the start every measured line keeps its predicted V-switch, and the
 swing is taken off ``err`` with it, so a burst that noise or a deck error
 moves by more than 45 degrees from ``off`` still gives a ``d`` of its true
-size and keeps its V-switch. A measured line misses when its swing-corrected
+size and keeps its V-switch. In 625, a measured line misses when its swing-corrected
 error before the update, ``wrap16(e + 0x2000)`` for a predicted 1 and
 ``wrap16(e - 0x2000)`` for a predicted 0, is 0x3000 (67.5 degrees) or more in
 magnitude. Each channel keeps the misses of its last three measured lines
@@ -685,7 +685,9 @@ and at the nominal phase alone in 525 before the first measured line. As a
 comb line it would leak about a fifth of its chroma into Y. A 625 channel
 that locks on a measured line therefore gives its first output one line later
 than the lock alone would allow, and a channel that locks where bursts are
-blanked waits for its first measured lines.
+blanked waits for its first measured lines. A source without colour burst (a
+monochrome tape) never has its mean set, so its channel stays locked but is
+never read, and gives no output.
 
 A repeat keeps the newest line while the writer moves on by about a line, so
 the lead at the next ``P`` is about 242 words higher, and a skip makes it
@@ -1313,36 +1315,50 @@ A restart of a 625 channel's burst loop (Burst loop) sets the channel's
 stored from the restart to that start begin 45 degrees from the mean phase,
 and the three missed lines before the restart carry whatever phase error
 caused it. In release 1.0 ``mean_set`` stays high through a restart, so all
-of these lines count towards the read start of C3, and a start can take up
-to five of them as comb lines. Release 1.1 adds this rule:
+of these lines count towards the read start of C3, and all three comb lines
+of a start can be among them. Release 1.1 adds this rule:
 
 * In every cycle in which ``restart`` of a channel is set, the line writer
-  clears the channel's complete-line count and drops a complete line not yet
-  counted, exactly as in a cycle in which the channel is not locked.
-  Writing, the headers, ``W``, its ring index and ``ww`` go on unchanged.
+  clears the channel's complete-line count and drops both the line being
+  written and a complete line not yet counted, exactly as in a cycle in which
+  the channel is not locked. Writing, the headers, ``W``, its ring index and
+  ``ww`` go on unchanged.
 
 The burst loop gives ``restart`` to the line writer as ``loop_restart[c]``.
-A restart is set at the engine's swing step of the fourth missed line, which
-comes before that line's first stored sample, and is cleared at the filter
-step of the start line, which ends before the start line's first stored
-sample. The consequences are:
+A restart is set at the engine's swing step of the fourth missed line (R),
+which comes before R's first stored sample, and is cleared at the filter step
+of the start line, which ends before the start line's first stored sample.
+The count register is cleared at the clk edge after the one that sets
+``restart``, so a line start ``P`` in that one cycle still takes the count
+from before the restart, and every later ``P`` takes a count of 0 until
+lines are counted again. The consequences are:
 
-* A channel that is not yet read starts only once ``S + 3`` complete lines
-  have been stored after the new start, the start line being the first of
-  them. Its oldest comb line is therefore the start line or a later one, and
-  neither the missed lines before the restart nor the lines of the restart
-  are comb lines of that start. In 625 the read start comes at least six
-  input lines after the start line.
-* A channel that is already read goes on reading without a break, repeat or
-  skip, because the read side looks at the count only to start a channel. The
-  lines of the restart therefore pass through the comb in turn, and about a
-  fifth of their chroma leaks into Y on the outputs that use them, up to
-  ``5 + 2S`` output lines for a restart of five lines. Stopping the read
-  would blank those outputs instead. The lines just after a tape edit carry
-  the edit's phase jump in both releases, and a dropout of a whole group of
-  lines in the middle of a picture is the larger fault for a recorder
-  downstream, so the read is not stopped. If the window later misses and the
-  channel stops reading, it starts again by the first rule.
+* A channel that is not yet read when the restart is set starts only once
+  ``S + 3`` complete lines have been stored after the new start, the start
+  line being the first of them. Its oldest comb line is therefore the start
+  line or a later one, and neither the missed lines before the restart nor
+  the lines of the restart are comb lines of that start. In 625 the read
+  starts at the first ``P`` after the first stored sample of the fifth line
+  after the start line, five to six input lines after the start line's first
+  stored sample.
+* A channel whose read started before the restart goes on reading without a
+  break, repeat or skip, because the read side looks at the count only to
+  start a channel. This also holds for a read that starts during the three
+  missed lines before R, since those lines are known as a restart only at
+  the fourth. The lines from the first missed line to the new start then pass
+  through the comb in turn, and the outputs whose comb lines they are carry
+  chroma in Y, about a fifth of it for one line 45 degrees off among lines
+  at the mean, and more than half where the middle line itself is off or the
+  V-switch was lost. They are the outputs of the lines from the first miss
+  to the start plus ``2S`` more. A restart takes at least four lines and has
+  no fixed upper bound, since missing or blanked bursts postpone the start
+  (up to 11 lines across the burst blanking of the vertical interval).
+  Stopping the read would blank those outputs instead. The lines just after
+  a tape edit carry the edit's phase jump in both releases, and a dropout of
+  a whole group of lines in the middle of a picture is the larger fault for
+  a recorder downstream, which aligns to the reference line by line, so the
+  read is not stopped. If the window later misses and the channel stops
+  reading, it starts again by the first rule.
 * 525 has no restart. Its burst has no swing, the loop has no V-switch to
   lose, and ``restart`` is never set, so a 525 channel works exactly as in
   release 1.0. A subcarrier jump at a 525 tape edit is followed by the loop
