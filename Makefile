@@ -7,7 +7,7 @@ SIGNOFF := signoff run -j 4 signoff/$(TOP).toml
 STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco finish
 # scripts that only measure or check a layout are no input of its stages
 # the release 1.1 change of the finished layout is no input of release 1.0's stages
-ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py
+ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py scripts/gds_masks.py scripts/eco_picture.py
 MEASURING := $(ECO1_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
 # timing reports and extraction, shared by the stages from the clock tree on
@@ -126,32 +126,51 @@ $(ECO1)/layout/gds.sha256: FORCE $(ECO1)/layout/$(TOP).odb
 $(ECO1)/layout/$(TOP).gds: $(ECO1)/layout/gds.sha256
 	$(call layout_gds,$(ECO1)/layout)
 
-# hand-off views of the finished layout: GDS, abstract, timing models at three corners, netlists, SDC of
-# every mode, parasitics at the sign-off's three RC corners, pad map and scan description
+# pictures of release 1.1: the finished die, and the change over the die's outline and SRAMs (new nets
+# red, nets with new pins blue, spare gates used green)
+.PHONY: eco1-picture
+eco1-picture: eco1-layout
+	BUILD_DIR=build PICTURE_STAGE=eco1/layout QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+	convert $(ECO1)/layout/$(TOP).png -resize 480x -colors 64 PNG8:doc/layout_1.1.png
+	python3 scripts/eco_picture.py --def $(ECO1)/layout/$(TOP).def --plan $(ECO1)/layout/changes.json \
+	  --png $(ECO1)/layout/changes.png
+	convert $(ECO1)/layout/changes.png -resize 480x -colors 64 PNG8:doc/eco1_changes.png
+
+# hand-off views of the finished layouts: GDS, abstract, timing models at three corners, netlists, SDC of
+# every mode, parasitics at the sign-off's three RC corners, pad map and scan description, for release
+# 1.0 in build/views and for release 1.1 beside it in build/views-1.1
 # The maximum and minimum parasitics scale the nominal extraction's capacitance by 1.12 and 0.88, as the
 # sign-off does.
 VIEWS := build/views
+VIEWS_ECO1 := build/views-1.1
+
+# $(call hand_off_views,STAGE,FOLDER) writes the views of the layout in build/STAGE to build/FOLDER
+define hand_off_views
+@mkdir -p build/$(2)
+cp build/$(1)/$(TOP).spef build/$(2)/$(TOP)_nom.spef
+sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' build/$(1)/$(TOP).spef > build/$(2)/$(TOP)_max.spef
+sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' build/$(1)/$(TOP).spef > build/$(2)/$(TOP)_min.spef
+grep -q '^\*C_UNIT 1.12 PF$$' build/$(2)/$(TOP)_max.spef
+grep -q '^\*C_UNIT 0.88 PF$$' build/$(2)/$(TOP)_min.spef
+grep -v "^set_driving_cell" constraints/func.sdc > build/$(2)/func_no_drivers.sdc
+$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=slow VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/slow.log)
+$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=typ VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/typ.log)
+$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=fast VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/fast.log)
+$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=design,build/$(2)/design.log)
+for mode in func bist shift capture; do \
+  { cat constraints/$$mode.sdc; printf '\n# the netlist carries its clock trees\nset_propagated_clock [all_clocks]\n'; } \
+    > build/$(2)/$(TOP)_$$mode.sdc; \
+done
+cp build/$(1)/$(TOP).gds build/$(2)/
+cp doc/padmap.csv build/$(2)/$(TOP)_padmap.csv
+@ls build/$(2)
+endef
 
 .PHONY: views
-views: gds scan-description padmap
-	@mkdir -p $(VIEWS)
-	cp build/finish/$(TOP).spef $(VIEWS)/$(TOP)_nom.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' build/finish/$(TOP).spef > $(VIEWS)/$(TOP)_max.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' build/finish/$(TOP).spef > $(VIEWS)/$(TOP)_min.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(VIEWS)/$(TOP)_max.spef
-	grep -q '^\*C_UNIT 0.88 PF$$' $(VIEWS)/$(TOP)_min.spef
-	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/func_no_drivers.sdc
-	$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STEP=slow VIEW_SDC=$(VIEWS)/func_no_drivers.sdc,$(VIEWS)/slow.log)
-	$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STEP=typ VIEW_SDC=$(VIEWS)/func_no_drivers.sdc,$(VIEWS)/typ.log)
-	$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STEP=fast VIEW_SDC=$(VIEWS)/func_no_drivers.sdc,$(VIEWS)/fast.log)
-	$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STEP=design,$(VIEWS)/design.log)
-	for mode in func bist shift capture; do \
-	  { cat constraints/$$mode.sdc; printf '\n# the netlist carries its clock trees\nset_propagated_clock [all_clocks]\n'; } \
-	    > $(VIEWS)/$(TOP)_$$mode.sdc; \
-	done
-	cp build/finish/$(TOP).gds $(VIEWS)/
-	cp doc/padmap.csv $(VIEWS)/$(TOP)_padmap.csv
-	@ls $(VIEWS)
+views: gds eco1-gds scan-description padmap
+	$(call hand_off_views,finish,views)
+	$(MAKE) scan-description CHECK_STAGE=eco1/layout VIEWS=$(VIEWS_ECO1) OWN=$(ECO1)/owncheck
+	$(call hand_off_views,eco1/layout,views-1.1)
 
 # pad map of the finished layout in bonding order, checked against the interface manual's pad tables; a
 # manual with two pads of the west edge swapped must fail

@@ -1,8 +1,9 @@
 source [file dirname [info script]]/kit.tcl
 
 set step $::env(VIEW_STEP)
-set dir [stage_dir views]
-read_db $::env(BUILD_DIR)/finish/$design.odb
+set stage [expr { [info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "finish" }]
+set dir [stage_dir [expr { [info exists ::env(VIEW_FOLDER)] ? $::env(VIEW_FOLDER) : "views" }]]
+read_db $::env(BUILD_DIR)/$stage/$design.odb
 
 # abstract and netlists
 if { $step eq "design" } {
