@@ -461,6 +461,77 @@ signoff: gds
 	  echo "sign-off command exit $$verdict, own checks exit $$checks"; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
 
+# release 1.1: the patched copy
+# Release 1.0 stays as it is, so that it rebuilds unchanged. eco/release-1.1.patch holds the change of
+# release 1.1 to its RTL, model and bench, and eco1-source applies it to a copy in build/eco1/src, adds
+# the cases of its directed tests and writes the design JSON of the copy for the sign-off.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCH := eco/release-1.1.patch
+# the directed tests' cases, and window625, whose first reads of channels 1 and 2 the rule moves, since their
+# loops restart before their reads start
+ECO1_CASES := restart625 edit525 window625
+ECO1_SOURCES = $(shell find rtl model tb tests design.json -type f -not -path '*/__pycache__/*' | sort)
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_NETLIST := $(ECO1)/layout/$(TOP).v
+ECO1_BENCH = $(ECO1_SRC)/tb/tbc_tb.sv +cases=$(ECO1_SRC)/tests/cases
+ECO1_RUNS := $(ECO1)/directed
+
+.PHONY: eco1-source eco1-directed eco1-directed-rtl eco1-directed-release-rtl eco1-directed-release-netlist \
+  eco1-directed-netlist eco1-bench
+eco1-source: $(ECO1)/design.json
+
+$(ECO1)/inputs.sha256: FORCE
+	$(call hash_inputs,$(ECO1_PATCH) scripts/eco_design.py $(ECO1_SOURCES),$(ECO1_CASES))
+
+$(ECO1)/design.json: $(ECO1)/inputs.sha256
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl model tb tests design.json $(ECO1_SRC)/
+	patch -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $(ECO1_PATCH) > $(ECO1)/patch.log || { cat $(ECO1)/patch.log; exit 1; }
+	python3 $(ECO1_SRC)/model/make_cases.py $(ECO1_CASES) --out $(ECO1_SRC)/tests/cases > $(ECO1)/cases.log \
+	  || { tail -5 $(ECO1)/cases.log; exit 1; }
+	python3 scripts/eco_design.py --source $(ECO1_SRC) --out $@
+
+# The directed tests of release 1.1 pass on its RTL and final netlist. On the release 1.0 RTL and final
+# netlist the restart run must fail on the first read of channel 1, which takes lines stored before its
+# loop's new start, and the 525 run, whose loop never restarts, must pass.
+eco1-directed: eco1-directed-rtl eco1-directed-release-rtl eco1-directed-release-netlist eco1-directed-netlist
+
+eco1-directed-rtl: eco1-source
+	$(call simulate,-f tests/xcheck/rtl.f $(ECO1_RTL) $(ECO1_BENCH) +test=restart,tbc_tb,$(ECO1_RUNS)/rtl_restart.log)
+	$(call simulate,-f tests/xcheck/rtl.f $(ECO1_RTL) $(ECO1_BENCH) +test=edit525,tbc_tb,$(ECO1_RUNS)/rtl_edit525.log)
+	@echo "eco1-directed-rtl: both runs pass on the patched RTL"
+
+eco1-directed-release-rtl: eco1-source
+	$(call simulate_rejected,-f tests/xcheck/rtl.f $(RTL) $(ECO1_BENCH) +test=restart,tbc_tb,$(ECO1_RUNS)/release_rtl_restart.log)
+	grep -q "channel 1 is first read with comb line 3, before line 8" $(ECO1_RUNS)/release_rtl_restart.log
+	$(call simulate,-f tests/xcheck/rtl.f $(RTL) $(ECO1_BENCH) +test=edit525,tbc_tb,$(ECO1_RUNS)/release_rtl_edit525.log)
+	@echo "eco1-directed-release-rtl: the restart run fails on the release RTL and the 525 run passes"
+
+eco1-directed-release-netlist: eco1-source
+	$(call simulate_gates_rejected,-f tests/xcheck/netlist.f build/finish/$(TOP).v $(ECO1_BENCH) +test=restart,tbc_tb,$(ECO1_RUNS)/release_netlist_restart.log)
+	grep -q "channel 1 is first read with comb line 3, before line 8" $(ECO1_RUNS)/release_netlist_restart.log
+	$(call simulate_gates,-f tests/xcheck/netlist.f build/finish/$(TOP).v $(ECO1_BENCH) +test=edit525,tbc_tb,$(ECO1_RUNS)/release_netlist_edit525.log,BENCH PASS)
+	@echo "eco1-directed-release-netlist: the restart run fails on the release 1.0 netlist and the 525 run passes"
+
+eco1-directed-netlist: eco1-source
+	@test -f $(ECO1_NETLIST) || { echo "eco1-directed-netlist: $(ECO1_NETLIST) does not exist"; exit 1; }
+	$(call simulate_gates,-f tests/xcheck/netlist.f $(ECO1_NETLIST) $(ECO1_BENCH) +test=restart,tbc_tb,$(ECO1_RUNS)/netlist_restart.log,BENCH PASS)
+	$(call simulate_gates,-f tests/xcheck/netlist.f $(ECO1_NETLIST) $(ECO1_BENCH) +test=edit525,tbc_tb,$(ECO1_RUNS)/netlist_edit525.log,BENCH PASS)
+	@echo "eco1-directed-netlist: both runs pass on $(ECO1_NETLIST)"
+
+# the design bench's own runs on the patched RTL, in the four-state simulator
+ECO1_TESTS = $(shell python3 -c 'import json; print(" ".join(run.split()[0][6:] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+ECO1_BENCH_RUNS = $(ECO1_TESTS:%=eco1-bench-%)
+
+.PHONY: $(ECO1_BENCH_RUNS)
+eco1-bench: $(ECO1_BENCH_RUNS)
+
+$(ECO1_BENCH_RUNS): eco1-bench-%: eco1-source
+	$(call simulate,-f tests/xcheck/rtl.f $(ECO1_RTL) $(ECO1_BENCH) +test=$*,tbc_tb,$(ECO1)/bench/$*.log)
+
 clean:
 	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff
 
