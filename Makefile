@@ -7,7 +7,7 @@ SIGNOFF := signoff run -j 4 signoff/$(TOP).toml
 STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco finish
 # scripts that only measure or check a layout are no input of its stages
 # the release 1.1 change of the finished layout is no input of release 1.0's stages
-ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py scripts/gds_masks.py scripts/eco_picture.py
+ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py scripts/gds_masks.py scripts/eco_picture.py scripts/eco_design.py
 MEASURING := $(ECO1_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
 # timing reports and extraction, shared by the stages from the clock tree on
@@ -556,7 +556,6 @@ signoff: gds eco1-gds eco1-synth eco1-source
 # Release 1.0 stays as it is, so that it rebuilds unchanged. eco/release-1.1.patch holds the change of
 # release 1.1 to its RTL, model and bench, and eco1-source applies it to a copy in build/eco1/src, adds
 # the cases of its directed tests and writes the design JSON of the copy for the sign-off.
-ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/release-1.1.patch
 # the directed tests' cases, and window625, whose first reads of channels 1 and 2 the rule moves, since their
