@@ -27,8 +27,6 @@ build/synth/$(TOP).v: build/synth/inputs.sha256
 	@grep -E "FLOW-040|PROOF-001" build/synth/log.txt
 
 # synthesis of release 1.1's patched RTL, the reference of its layout change
-ECO1_RTL = $(addprefix build/eco1/src/,$(RTL))
-
 .PHONY: eco1-synth
 eco1-synth: build/eco1/synth/$(TOP).v
 
