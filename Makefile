@@ -345,7 +345,8 @@ CHECK_NETLIST = $(CHECK_DIR)/$(TOP).v
 CHAINS = $(CHECK_BUILD)/scan_stitch/chains.json
 OWN := build/owncheck
 BOND_MODEL := -v tests/models/bondpad_70x70.v
-XCHECK_BAD_RTL = $(patsubst %rtl/memory_bist.sv,$(OWN)/xcheck/bad/memory_bist.sv,$(RTL))
+XCHECK_RTL ?= $(RTL)
+XCHECK_BAD_RTL = $(patsubst %rtl/memory_bist.sv,$(OWN)/xcheck/bad/memory_bist.sv,$(XCHECK_RTL))
 BENCH_TB ?= tb/tbc_tb.sv
 BENCH_CASES ?= tests/cases
 
@@ -385,9 +386,9 @@ scan-exit: $(CHECK_LAYOUT)
 
 # no control output unknown after the reset, on the RTL and the netlist; a register without its reset must show
 xcheck: $(CHECK_LAYOUT)
-	$(call simulate,-f tests/xcheck/rtl.f $(RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(OWN)/xcheck/rtl.log)
+	$(call simulate,-f tests/xcheck/rtl.f $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(OWN)/xcheck/rtl.log)
 	@mkdir -p $(OWN)/xcheck/bad
-	sed "0,/bist_done <= 1'b0;/{//d}" $(filter %rtl/memory_bist.sv,$(RTL)) > $(OWN)/xcheck/bad/memory_bist.sv
+	sed "0,/bist_done <= 1'b0;/{//d}" $(filter %rtl/memory_bist.sv,$(XCHECK_RTL)) > $(OWN)/xcheck/bad/memory_bist.sv
 	$(call simulate_bad_input,-f tests/xcheck/rtl.f $(XCHECK_BAD_RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(OWN)/xcheck/bad.log,BENCH FAIL)
 	$(call simulate_gates,-f tests/xcheck/netlist.f $(CHECK_NETLIST) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(OWN)/xcheck/netlist.log,BENCH PASS)
 	@echo "xcheck: the RTL and $(CHECK_NETLIST) pass; the RTL without the reset of bist_done fails"
@@ -516,8 +517,20 @@ antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),gds)
 # own checks of release 1.1's layout and netlist, on the patched copy's RTL and bench, and its masks
 .PHONY: own-checks-eco1
 own-checks-eco1: eco1-layout eco1-source
-	$(MAKE) -k own-checks eco1-masks CHECK_STAGE=eco1/layout OWN=$(ECO1)/owncheck RTL="$(ECO1_RTL)" \
-	  BENCH_TB=$(ECO1)/src/tb/tbc_tb.sv BENCH_CASES=$(ECO1)/src/tests/cases
+	$(MAKE) -k own-checks CHECK_STAGE=eco1/layout OWN=$(ECO1)/owncheck XCHECK_RTL="$(ECO1_RTL)" \
+	  BENCH_TB=$(ECO1)/src/tb/tbc_tb.sv BENCH_CASES=$(ECO1)/src/tests/cases; checks=$$?; \
+	  $(MAKE) -k eco1-masks eco1-spares eco1-directed; eco=$$?; \
+	  test $$checks -eq 0 -a $$eco -eq 0
+
+# spare cells of release 1.1's layout by kind, used and free; release 1.0's layout, which uses none, must fail
+ECO1_SPARES_USED := 16
+.PHONY: eco1-spares
+eco1-spares: eco1-layout
+	python3 scripts/eco_spares.py --def $(ECO1)/layout/$(TOP).def $(addprefix --lef ,$(ECO1_LEFS)) \
+	  --count-used $(ECO1_SPARES_USED) > $(ECO1)/spares.txt; status=$$?; cat $(ECO1)/spares.txt; exit $$status
+	! python3 scripts/eco_spares.py --def build/finish/$(TOP).def $(addprefix --lef ,$(ECO1_LEFS)) \
+	  --count-used $(ECO1_SPARES_USED) > $(ECO1)/spares_release.txt
+	grep -q "FAIL spare cells used: 0, not $(ECO1_SPARES_USED)" $(ECO1)/spares_release.txt
 
 # the metal and via masks that release 1.1 changes, from the GDS of both releases; a copy of release 1.1
 # with one TopMetal1 shape added must fail

@@ -271,16 +271,43 @@ def tcl_value(value):
     return "{%s}" % text
 
 
+def count_spares(netlist, expected):
+    """Spare cells by kind, used (output on a net) and free; fails unless the used ones are as expected."""
+    kinds = defaultdict(lambda: [0, 0])
+    for inst in netlist.cells:
+        if not inst.startswith("spare_") or inst.startswith("spare_tie"):
+            continue
+        kind = inst.split("_")[1]
+        used = netlist.output_net(inst) is not None
+        kinds[kind][0 if used else 1] += 1
+    print("spare cells by kind: used, free")
+    for kind, (used, free) in sorted(kinds.items()):
+        print("  %-6s %3d %4d" % (kind, used, free))
+    used = sum(counts[0] for counts in kinds.values())
+    free = sum(counts[1] for counts in kinds.values())
+    print("all    %3d %4d" % (used, free))
+    if used != expected:
+        print("FAIL spare cells used: %d, not %d" % (used, expected))
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--out", required=True, help="the plan as JSON")
-    parser.add_argument("--tcl", required=True, help="the plan as a Tcl dict, for the layout stage")
+    parser.add_argument("--out", help="the plan as JSON")
+    parser.add_argument("--tcl", help="the plan as a Tcl dict, for the layout stage")
+    parser.add_argument("--count-used", type=int, metavar="N",
+                        help="only count the spare cells of a finished layout, which must have N in use")
     args = parser.parse_args()
 
     cells, nets = read_def(args.def_file)
     netlist = Netlist(cells, nets, read_lef_directions(args.lef))
+    if args.count_used is not None:
+        return count_spares(netlist, args.count_used)
+    if not args.out or not args.tcl:
+        parser.error("--out and --tcl are needed to plan the change")
     used = set()
     plan = [plan_channel(netlist, channel, used) for channel in range(CHANNELS)]
 

@@ -30,3 +30,16 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The routes of the change's 37 nets, and five neighbours that the router moved by a few segments each
+# to make way (runs record, Release 1.1 layout change).
+[[goal]]
+figure = "nets_rerouted"
+max = 42
+
+# the directed tests of release 1.1, beside the twelve runs of the design's bench
+[[extra_bench]]
+top = "tbc_tb"
+files = ["build/eco1/src/tb/tbc_tb.sv"]
+plusargs = ["+test=restart +cases=build/eco1/src/tests/cases", "+test=edit525 +cases=build/eco1/src/tests/cases"]
+timescale = "1ns/1ps"
