@@ -300,10 +300,24 @@ early: build/synth/$(TOP).v
 FUNCTION_CORES ?= 4
 
 .PHONY: test-function test-layout
-test: test-function test-layout unit
+test: test-function test-layout unit test-eco1
 
 test-function:
 	signoff run -j $(FUNCTION_CORES) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# release 1.1 on its patched copy: the lock, design and bench checks of its configuration, the directed
+# tests on both RTL versions, and a patch with a damaged hunk, which must stop the copy
+.PHONY: test-eco1
+test-eco1: eco1-source
+	signoff run -j 2 signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
+	$(MAKE) eco1-directed-rtl eco1-directed-release-rtl
+	@mkdir -p build/eco1-damaged
+	sed 's/^-        if (!chan_locked\[c\]) begin/-        if (!chan_held[c]) begin/' $(ECO1_PATCH) \
+	  > build/eco1-damaged/release-1.1.patch
+	! cmp -s $(ECO1_PATCH) build/eco1-damaged/release-1.1.patch
+	! $(MAKE) eco1-source ECO1=build/eco1-damaged ECO1_PATCH=build/eco1-damaged/release-1.1.patch \
+	  > build/eco1-damaged/log.txt 2>&1
+	grep -q "FAILED" build/eco1-damaged/patch.log
 
 test-layout: floorplan-check
 	$(SIGNOFF) --early build/place/$(TOP).def --out build/signoff/ci_early
@@ -636,6 +650,6 @@ $(ECO1_BENCH_RUNS): eco1-bench-%: eco1-source
 	$(call simulate,-f tests/xcheck/rtl.f $(ECO1_RTL) $(ECO1_BENCH) +test=$*,tbc_tb,$(ECO1)/bench/$*.log)
 
 clean:
-	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff $(ECO1)
+	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff $(ECO1) build/eco1-damaged
 
 FORCE:
