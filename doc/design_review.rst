@@ -410,9 +410,10 @@ same way.
        count as lines with the mean set. A comb line taken from them leaks
        chroma into Y as in C3.
      - minor
-     - None: a restart needs a tape edit or a break in the V-switch
-       sequence.
-     - None.
+     - Release 1.1 (*Hollow-TBC specification*, Release 1.1): the line
+       writer clears the count while ``restart`` is set. Release 1.0 keeps
+       the fault.
+     - The ``restart`` run of release 1.1, which fails on release 1.0.
    * - D4
      - ``turn`` reads the line's step in the engine's difference step. A
        line timing that gives the step later than the line's sample at
@@ -568,8 +569,106 @@ together, against the specification, the model and the requirements.
        during the restart, which lie 45 degrees off in 625, towards the read
        start of C3.
      - minor
-     - None: a restart needs four misses in a row, which a locked deck gives
-       only at a tape edit, and the lines of a restart are at most five.
-       The first output line after such a start can then still use an
-       off-phase comb line.
+     - Release 1.1 (*Hollow-TBC specification*, Release 1.1): no line of a
+       restart counts towards a read start. Release 1.0 keeps the fault.
+     - The ``restart`` run of release 1.1, which fails on release 1.0's RTL
+       and final netlist and passes on release 1.1's.
+
+Review of the release 1.1 rule
+------------------------------
+
+The rule of release 1.1 (*Hollow-TBC specification*, Release 1.1) was read
+against the requirements and the specification by a reviewer who had no part
+in it, before the layout change. The cases below use one 625 channel, with R
+the fourth missed line, which restarts the loop, and s the start line after
+it. Every fix is in the specification or the interface manual, and none
+changes the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The count reaches 5 at the first sample of R-1. A line start P after
+       R's swing step, which clears the count, but before R's first stored
+       sample would take the count "as it stands after the samples accepted
+       before P", read literally 5, and start the read with comb lines R-1
+       and R-3, both missed lines. The order of a clear and a P in one cycle
+       was not given.
+     - moderate
+     - The specification gives the timing: the count register is cleared at
+       the clk edge after the one that sets ``restart``, so only a P in that
+       one cycle takes the count from before the restart.
+     - The ``restart`` run checks the oldest comb line of the first read.
+       No run places P in that cycle.
+   * - H2
+     - A source without colour burst never sets the mean, so its channel is
+       locked but never read, in release 1.0 as in 1.1, and nothing said so.
+     - moderate
+     - The specification states it (Read timing and window policy). Output
+       of a monochrome tape is outside both releases and is listed in the
+       README.
      - None.
+   * - H3
+     - A read that starts during the three missed lines before R takes
+       missed lines as comb lines and then reads on through the restart, so
+       the rule holds only for starts made after the restart.
+     - minor
+     - None: the misses are known as a restart only at the fourth, and
+       clearing the count on every miss would hold off starts on noisy
+       lines. The specification states the case with the running read.
+     - The ``restart`` run's channel 2, whose read started before its
+       restart, must read on.
+   * - H4
+     - R's last word can be written after ``restart`` falls at s's filter
+       step, and R would then be counted as a complete line at the mean.
+     - minor
+     - None in the logic: the clear also clears the line's ``at_mean`` flag,
+       so a line whose first sample came before the clear ends is never
+       counted. The specification now says that the line being written is
+       dropped.
+     - The ``restart`` run: the first read's oldest comb line is s.
+   * - H5
+     - "At least six input lines after the start line" is one too many.
+     - minor
+     - Reworded: the read starts at the first P after the first sample of
+       s+5, five to six lines after s's first stored sample.
+     - The ``restart`` run (channel 1 first read at reference line 14 with
+       input line 10, start line 8).
+   * - H6
+     - The figures for a running read were not bounds: a restart across the
+       burst blanking lasts 11 lines, and the chroma left in Y is up to
+       about 60% where the middle comb line is off, not a fifth.
+     - minor
+     - Reworded with the extent (the lines from the first miss to the start
+       plus 2S outputs) and a size from a fifth to over half, without a
+       fixed bound.
+     - None: the leak is not measured.
+   * - H7
+     - The interface manual's "headers of up to four lines can be wrong"
+       fails where a burst is missing after a V-switch break (six lines) or
+       across the burst blanking (up to 14).
+     - minor
+     - Reworded: the headers from the first missed line to the new start.
+     - The bench compares every header with the model in the ``restart``
+       run.
+   * - H8
+     - The specification cited an integration notes section for release 1.1
+       that did not exist, and G2 stood open.
+     - minor
+     - Integration notes, Release 1.1, written with the masks, the spare
+       cells and what a user must redo. G2 and D3 point to release 1.1.
+     - The directed tests on the final netlist of release 1.1, and the
+       sign-off's equivalence and rtl checks of that netlist against the
+       patched RTL.
+   * - H9
+     - "525 never restarts" rested on the misses paragraph, which did not
+       say "in 625".
+     - minor
+     - That paragraph now begins "In 625".
+     - The ``edit525`` run, whose generator stops if a 525 loop restarts.
