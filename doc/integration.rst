@@ -214,9 +214,12 @@ flow, and the frozen design's RTL and scripts stay as they are:
    its scan input and enable tied, so it stays out of the chains, and it takes
    its clock from the nearest leaf net of the domain it joins. Its state in a
    scan capture is then unknown to the tester, which must mask what it feeds.
-3. Reroute only the touched nets: remove their wires, run global routing
-   incrementally and then detailed routing. No cell is moved, resized or
-   added, so placement, fill and the clock tree stay.
+3. Reroute only the touched nets: run global routing incrementally over the
+   edits, which takes off the wires of every net whose pins changed, and
+   then detailed routing, which routes them again from what is left, with
+   every other net routed first so that it gives way last. No cell is
+   moved, resized or added, so placement, fill cells and the clock tree
+   stay.
 4. Sign the result off with the ECO's own sign-off configuration, which
    keeps the limits of this one and adds a ``[frozen]`` table: the released
    DEF as the start, ``ports``, ``placement``, ``base_layers``, ``pins``,
@@ -228,3 +231,99 @@ flow, and the frozen design's RTL and scripts stay as they are:
 
 A change that needs more gates of one kind than lie near its nets, or a
 timing fix that needs a larger cell, is not a metal-only change.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 changed in its metal and via layers alone, to
+clear the line writer's read start count while a burst loop restarts
+(*Hollow-TBC specification*, Release 1.1). ``make`` builds release 1.0 as
+before, ``make eco1-gds`` makes the change on its finished database
+(``build/eco1/layout``) and streams it with seal ring and fill, and ``make
+views`` writes the views of release 1.1 to ``build/views-1.1``, beside those
+of release 1.0 in ``build/views``. The change is signed off by
+``signoff/tbc_chip_eco1.toml`` against the patched RTL, with release 1.0's
+finished DEF as the frozen start (runs record *Release 1.1 layout change*).
+
+The change needs, in each channel, the function ``locked & ~restart`` at the
+count logic in the north of the west band, while the burst loop's
+``restart`` register stands in the south band, about 2 mm of wire away. A
+spare gate drives at most 0.3 pF, about 1.1 mm of wire, so two spare
+inverters repeat ``restart`` on its way. A spare NOR2 next to the count logic
+then makes ``locked & ~restart`` from an inverted copy of ``locked``, and a
+spare inverter its complement. The count logic's 25 inputs that read the
+locked tree move to these two nets.
+
+.. list-table:: Spare cells of release 1.1
+   :header-rows: 1
+
+   * - kind
+     - placed
+     - used
+     - left
+   * - ``sg13g2_inv_1``
+     - 74
+     - 12
+     - 62
+   * - ``sg13g2_nor2_1``
+     - 74
+     - 4
+     - 70
+   * - ``sg13g2_nand2_1``
+     - 74
+     - 0
+     - 74
+   * - ``sg13g2_mux2_1``
+     - 37
+     - 0
+     - 37
+   * - ``sg13g2_sdfrbp_1``
+     - 37
+     - 0
+     - 37
+   * - all
+     - 296
+     - 16
+     - 280
+
+No spare flip-flop is used, so the scan chains and the scan description are
+those of release 1.0 (*Hollow-TBC scan*, Release 1.1). The spare cells left
+lie in every band and pin channel as before, less the inverters of the
+south-west and west bands that the change took. ``make eco1-spares`` counts
+them on the finished DEF.
+
+.. list-table:: Masks of release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - masks
+     - release 1.1
+   * - base layers (active, poly, implants, contacts and their fill)
+     - unchanged, every cell in its place
+   * - Metal1 to Metal5, Via1 to Via4 (9 masks)
+     - changed
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+
+``make eco1-masks`` compares the two GDS files mask by mask. The 37 nets of
+the change and 5 neighbours that the router moved by a few segments to make
+way are rerouted. The long ``restart`` runs need the vertical Metal4 of the
+west band, where Metal2 and Metal3 are nearly full, so a change held to
+Metal3 and below was not taken (runs record *Release 1.1 layout change*).
+
+A user of release 1.0 must, for release 1.1:
+
+* Order new masks for Metal1 to Metal5 and Via1 to Via4. The base masks and
+  the top metals of release 1.0 are reused.
+* Take the netlist, SPEF and GDS of ``build/views-1.1``. The pins, outline,
+  pad map and port timing do not change, and the abstract, the timing models
+  and the SDC files of release 1.1 are written again from its layout in the
+  same way.
+* Generate the scan test patterns again on the netlist of release 1.1. The
+  16 gates lie between scan flip-flops of release 1.0, so the captured
+  values of the count registers differ from release 1.0's patterns. The
+  chains, their order and the tester timing are unchanged.
+* Expect a 625 channel whose burst loop restarts before its read starts to
+  be read only once five complete lines are stored after the loop's new
+  start. The register ring, its map and every other function are
+  unchanged.
+

@@ -386,3 +386,18 @@ coverage are produced. The exit from test mode through a chip reset is
 simulated by ``make scan-exit``, and the duty cycle of test_clk is timed at
 the ends of its tolerance by ``make shift-duty`` (*Hollow-TBC layout and
 netlist checks*).
+
+Release 1.1
+-----------
+
+The metal-only change of release 1.1 (*Hollow-TBC integration notes*,
+Release 1.1) uses 16 spare gates and no spare flip-flop. The 37 spare
+flip-flops of the layout stand outside the chains, with their scan input and
+enable tied low, in both releases, and a change that takes one keeps it
+there: its state after a capture is unknown to the tester, which must mask
+whatever it feeds. The gates of release 1.1 lie in functional logic between
+scan flip-flops, so the chains, their lengths, the lockup latches and the
+tester timing are those of release 1.0, and the scan description of release
+1.1 (``build/views-1.1/tbc_chip_scan.txt``) is traced again from its netlist.
+The shift, mode-change and exit simulations and the group clock spacing are
+run on release 1.1's netlist and layout by ``make own-checks-eco1``.
