@@ -231,7 +231,9 @@ their tie cells ``spare_tielo_<band>_<cluster>_<k>`` and
 prefix ``spare_``. The 296 spare cells and 111 tie cells take about 5,500 um2
 (0.12% of the core). The floorplan check and the layout targets count them
 apart from the synthesized cells, and the utilization target is judged
-without them.
+without them. Release 1.1 uses 16 of them, 12 inverters and 4 NOR2 gates in
+the south-west and west bands, and leaves 280 (*Hollow-TBC integration
+notes*, Release 1.1).
 
 Power grid
 ----------
