@@ -497,17 +497,18 @@ ir-report: ir-func ir-shift
 # strict antenna check of the final GDS, outside CI (over an hour on one core)
 # A run-time copy of the kit's antenna deck counts a driver's diffusion on a net only from the metal
 # level that joins it, and so marks gates that the router's check and the kit's deck both pass.
-# ANTENNA_BUILD=FOLDER checks the GDS of another build. Two inverters whose 110 um Metal2 wire reaches
+# ANTENNA_BUILD=FOLDER checks the GDS of another build, and ANTENNA_STAGE=eco1/layout that of release 1.1. Two inverters whose 110 um Metal2 wire reaches
 # the driver only over Metal3 must fail, and the same pair joined on Metal2 must pass. The deck reads
 # relative paths from its own folder and exits 0 when it cannot write its report, so every path is
 # absolute and a missing report fails the check.
 ANTENNA_BUILD ?= build
-ANTENNA_OUT := build/antenna/$(if $(filter build,$(ANTENNA_BUILD)),final,$(notdir $(abspath $(ANTENNA_BUILD))))
+ANTENNA_STAGE ?= finish
+ANTENNA_OUT := build/antenna/$(if $(filter build,$(ANTENNA_BUILD)),$(if $(filter finish,$(ANTENNA_STAGE)),final,$(subst /,-,$(ANTENNA_STAGE))),$(notdir $(abspath $(ANTENNA_BUILD))))
 ANTENNA_DECKS := $(KLAYOUT_TECH)/tech/drc/rule_decks
 STRICT_ANTENNA = klayout -b -r build/antenna/strict.drc -rd threads=4
 
 .PHONY: antenna-strict
-antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),gds)
+antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),$(if $(filter finish,$(ANTENNA_STAGE)),gds,eco1-gds))
 	@mkdir -p $(ANTENNA_OUT) build/antenna/case
 	rm -f build/antenna/case/*.lyrdb $(ANTENNA_OUT)/markers.lyrdb
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -522,10 +523,10 @@ antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),gds)
 	python3 tests/antenna/report.py build/antenna/case/metal2.lyrdb > build/antenna/case/metal2.txt
 	! python3 tests/antenna/report.py build/antenna/case/metal3.lyrdb > build/antenna/case/metal3.txt
 	grep -q "ANTENNA FAIL: 12 markers" build/antenna/case/metal3.txt
-	$(STRICT_ANTENNA) -rd input=$(abspath $(ANTENNA_BUILD)/finish/$(TOP).gds) -rd topcell=$(TOP) \
+	$(STRICT_ANTENNA) -rd input=$(abspath $(ANTENNA_BUILD)/$(ANTENNA_STAGE)/$(TOP).gds) -rd topcell=$(TOP) \
 	  -rd report=$(abspath $(ANTENNA_OUT))/markers.lyrdb \
 	  > $(ANTENNA_OUT)/log.txt 2>&1 || { tail -5 $(ANTENNA_OUT)/log.txt; exit 1; }
-	python3 tests/antenna/report.py $(ANTENNA_OUT)/markers.lyrdb --def $(ANTENNA_BUILD)/finish/$(TOP).def \
+	python3 tests/antenna/report.py $(ANTENNA_OUT)/markers.lyrdb --def $(ANTENNA_BUILD)/$(ANTENNA_STAGE)/$(TOP).def \
 	  > $(ANTENNA_OUT)/report.txt; status=$$?; head -12 $(ANTENNA_OUT)/report.txt; tail -1 $(ANTENNA_OUT)/report.txt; exit $$status
 
 # own checks of release 1.1's layout and netlist, on the patched copy's RTL and bench, and its masks
