@@ -101,7 +101,7 @@ global_route -end_incremental
 detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -droute_end_iter 64 -verbose 1 -first_nets $held
 set checks [route_checks $dir/drc.rpt [check_antennas -report_file $dir/antenna.rpt]]
-puts "nets held: [llength $held]"
+puts "nets routed first: [llength $held]"
 check_placement
 write_stage $stage
 write_verilog $dir/$design.v
