@@ -558,8 +558,8 @@ signoff: gds eco1-gds eco1-synth eco1-source
 # the cases of its directed tests and writes the design JSON of the copy for the sign-off.
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/release-1.1.patch
-# the directed tests' cases, and window625, whose first reads of channels 1 and 2 the rule moves, since their
-# loops restart before their reads start
+# the directed tests' cases, and window625, which release 1.1 schedules anew: its loops restart during the
+# tape timing error, so the decks hold still until every channel is read
 ECO1_CASES := restart625 edit525 window625
 ECO1_SOURCES = $(shell find rtl model tb tests design.json -type f -not -path '*/__pycache__/*' | sort)
 ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL))

@@ -19,7 +19,7 @@ index e3ebab2..b2bb59a 100644
                  if measured:
                      if off_valid and ((mean_valid and not restart and not start) or std == 525):
 diff --git a/model/make_cases.py b/model/make_cases.py
-index a5a3841..13edf13 100644
+index a5a3841..faaad18 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -9,6 +9,7 @@ import numpy as np
@@ -30,7 +30,23 @@ index a5a3841..13edf13 100644
  import output_chain  # noqa: E402
  import tbc_model  # noqa: E402
  
-@@ -42,6 +43,9 @@ READ_FRAME_CYCLES = 6312
+@@ -30,18 +31,22 @@ VARIANT_SLOTS = 32
+ SYNC_EDGES = 3
+ WINDOW_BOTTOM = 64
+ START_MARGIN_NS = 1000.0
+-LONG_REFERENCE_LINE = 56
++LONG_REFERENCE_LINE = 52
++LONG_REFERENCE_SPAN = 4
+ TAPE_ERROR_NS = 7000.0
+ TAPE_PERIOD = 16
+-TAPE_TROUGH = 16
++TAPE_SWING_LINES = (19, 35)
+ TAPE_MOVE_LINES = (9, 15)
+-TAPE_MOVE_NS = 28000.0
++TAPE_MOVE_NS = 36000.0
+ TAPE_LATE_LINES = 8
+ READ_FRAME_CYCLES = 6312
+ # first line that counts towards the read start after a lock at line 2: a 625 loop sets its mean on the
  # next measured line, which has the opposite swing
  COUNTED_FROM = {525: 2, 625: 3}
  DIP_AT = 540.0
@@ -40,7 +56,7 @@ index a5a3841..13edf13 100644
  COLUMNS = 64
  
  STANDARDS = {
-@@ -122,11 +126,20 @@ class Channel:
+@@ -122,11 +127,20 @@ class Channel:
          self.phase0 = self.rng.random()
          self.vswitch_first = int(self.rng.integers(2)) if self.p["pal"] else 0
          self.noise = {}
@@ -61,7 +77,7 @@ index a5a3841..13edf13 100644
      def noise_at(self, number, u):
          if number not in self.noise:
              self.noise[number] = self.rng.integers(NOISE_LOW, NOISE_HIGH + 1, self.p["line"] + 16)
-@@ -171,7 +184,7 @@ class Channel:
+@@ -171,7 +185,7 @@ class Channel:
          p = self.p
          half = p["line"] / 2.0
          value = np.full(u.shape, float(BLANK))
@@ -70,7 +86,7 @@ index a5a3841..13edf13 100644
          carrier = np.cos(2 * math.pi * phase)
          quadrature = np.sin(2 * math.pi * phase)
  
-@@ -272,6 +285,7 @@ class Case:
+@@ -272,6 +286,7 @@ class Case:
          self.split_lines = set()
          self.tail_cycles = 4000
          self.dropout = None
@@ -78,17 +94,18 @@ index a5a3841..13edf13 100644
          self.ref_periods = [self.p["ref_period"]] * ref_lines
          self.ref_vsync = set()
          self.ref_offset = 1900 if std == 625 else 5000
-@@ -287,6 +301,9 @@ class Case:
+@@ -287,6 +302,10 @@ class Case:
          self.first_reads = [None] * 4
          self.stop_expected = False
          self.stop_line = None
 +        self.unbroken = 0
 +        self.restart_expected = None
 +        self.first_comb = [0] * 4
++        self.steady_start = False
          self.ripple_limit = ripple_limit(self.p) if self.bars_check else 0
          self.chroma_min = BAR_CHROMA_MIN if self.bars_check else 0
  
-@@ -321,6 +338,7 @@ class Case:
+@@ -321,6 +340,7 @@ class Case:
                  raise SystemExit(f"{self.name}: line plan of channel {c} ends before the stream")
              lines = self.channel_lines(c)
              deck = Channel(self.std, starts, lines, self.picture, self.seed * 10 + c)
@@ -96,7 +113,7 @@ index a5a3841..13edf13 100644
              self.channels.append(deck)
              self.samples.append(deck.samples(count))
  
-@@ -339,6 +357,12 @@ class Case:
+@@ -339,6 +359,12 @@ class Case:
              return self.samples[channel]
          return np.delete(self.samples[channel], self.repeated_sel)
  
@@ -109,7 +126,7 @@ index a5a3841..13edf13 100644
      def line_of_edge(self, channel, edge):
          starts = self.channels[channel].starts
          n = int(np.argmin(np.abs(starts - edge)))
-@@ -383,14 +407,25 @@ def write_times(p, starts, lock_line):
+@@ -383,14 +409,25 @@ def write_times(p, starts, lock_line):
      return out
  
  
@@ -137,7 +154,7 @@ index a5a3841..13edf13 100644
      """
      p = case.p
      s = p["spacing"]
-@@ -409,7 +444,8 @@ def simulate_window(case, starts, lock_line=None, shift_ns=0.0):
+@@ -409,7 +446,8 @@ def simulate_window(case, starts, lock_line=None, shift_ns=0.0):
              continue
          w = started[-1]
          ww = sum(1 for t in times[w] if t <= h)
@@ -147,7 +164,7 @@ index a5a3841..13edf13 100644
          if m is None:
              if len(complete) >= s + 3:
                  m = w + s - 3
-@@ -432,7 +468,7 @@ def simulate_window(case, starts, lock_line=None, shift_ns=0.0):
+@@ -432,7 +470,7 @@ def simulate_window(case, starts, lock_line=None, shift_ns=0.0):
      return events
  
  
@@ -156,7 +173,7 @@ index a5a3841..13edf13 100644
      """Reference line of a channel's first read frame and the input line that it outputs.
  
      None when moving the line start by START_MARGIN_NS either way moves the
-@@ -440,7 +476,7 @@ def first_start(case, starts, lock_line=None):
+@@ -440,7 +478,7 @@ def first_start(case, starts, lock_line=None):
      """
      found = set()
      for shift in (-START_MARGIN_NS, 0.0, START_MARGIN_NS):
@@ -165,7 +182,7 @@ index a5a3841..13edf13 100644
          found.add(next(((e[0], e[2]) for e in events if e[1] == "start"), None))
      if len(found) != 1 or None in found:
          return None
-@@ -455,6 +491,7 @@ def expected(case, args):
+@@ -455,6 +493,7 @@ def expected(case, args):
      table = []
      index = [[] for _ in range(4)]
      locks = [[] for _ in range(4)]
@@ -173,7 +190,7 @@ index a5a3841..13edf13 100644
      flags = [[] for _ in range(4)]
      for c in range(4):
          offsets = {0}
-@@ -462,15 +499,17 @@ def expected(case, args):
+@@ -462,15 +501,17 @@ def expected(case, args):
              offsets.add(max(0, math.floor(case.channels[c].starts[k - 2]) - PREAMBLE))
          seen = set()
          for offset in sorted(offsets):
@@ -197,7 +214,7 @@ index a5a3841..13edf13 100644
                      key = tuple(pairs)
                      if key not in lines:
                          lines[key] = len(table)
-@@ -484,7 +523,7 @@ def expected(case, args):
+@@ -484,7 +525,7 @@ def expected(case, args):
                  locks[c].append(min(mapping) - case.p["spacing"])
          if args.verbose:
              print(f"  channel {c}: variants locking at {locks[c]}")
@@ -206,7 +223,7 @@ index a5a3841..13edf13 100644
  
  
  def bar_quality(case, table, index):
-@@ -583,6 +622,9 @@ def write_case(case, table, index, locks, folder):
+@@ -583,6 +624,9 @@ def write_case(case, table, index, locks, folder):
          header.append((value, f"channel {c}: first read frame and its input line, ffff for no prediction"))
      header.append((0xFFFF if case.stop_line is None else case.stop_line,
                     "reference line at which every channel skips and stops, ffff for none"))
@@ -216,7 +233,125 @@ index a5a3841..13edf13 100644
      write_hex(folder / "header.hex", [h[0] for h in header], 4, [h[1] for h in header])
      write_hex(folder / "adc.hex", words, 6)
      ref = [(1 << 16 if r in case.ref_vsync else 0) | period for r, period in enumerate(case.ref_periods)]
-@@ -795,8 +837,45 @@ def make_selerror625():
+@@ -607,24 +651,25 @@ def tape_reference(case):
+     edges = []
+     for n in range(case.ref_lines + 1):
+         shift = -TAPE_MOVE_NS * min(max(n - first, 0), last - first) / (last - first)
+-        extra = 2 * nominal if n > LONG_REFERENCE_LINE else 0
++        extra = (LONG_REFERENCE_SPAN - 1) * nominal if n > LONG_REFERENCE_LINE else 0
+         edges.append(round(n * nominal + shift / CLK_NS) + extra)
+     return [int(b - a) for a, b in zip(edges, edges[1:])]
+ 
+ 
+-def tape_starts(case, first_edge, periods, amplitude_ns, from_line=0):
++def tape_starts(case, first_edge, periods, amplitude_ns, direction):
+     """Line starts of a deck, in samples, with the tape's timing error added to its own line lengths.
+ 
+-    The error is a sinusoid of TAPE_ERROR_NS and TAPE_PERIOD reference lines
+-    in time, and a positive error makes the deck's edges late. From reference
+-    line from_line on, its change since that line is scaled by amplitude_ns /
+-    TAPE_ERROR_NS, so that the edges do not jump there.
++    The error is 0 up to the first reference line of TAPE_SWING_LINES, runs
++    one period of a sinusoid of amplitude_ns either way about its middle
++    (TAPE_PERIOD reference lines in time) and then holds at 0 again. A
++    positive error makes the deck's edges late, and direction 1 swings them
++    late first, -1 early first. The start does not depend on amplitude_ns.
+     """
+     own = first_edge + np.concatenate(([0.0], np.cumsum(periods)))
+     line = (own * SAMPLE_NS / CLK_NS - case.ref_offset) / case.p["ref_period"]
+-    full = TAPE_ERROR_NS * np.cos(2 * math.pi * (line - TAPE_TROUGH) / TAPE_PERIOD)
+-    held = TAPE_ERROR_NS * math.cos(2 * math.pi * (from_line - TAPE_TROUGH) / TAPE_PERIOD)
+-    error = np.where(line < from_line, full, held + (full - held) * amplitude_ns / TAPE_ERROR_NS)
++    first, last = TAPE_SWING_LINES
++    angle = 2 * math.pi * (np.clip(line, first, last) - first) / TAPE_PERIOD
++    error = direction * amplitude_ns * (1.0 - np.cos(angle))
+     return own + error / SAMPLE_NS
+ 
+ 
+@@ -637,18 +682,26 @@ def tape_events(case, starts, shift_ns=0.0):
+ def make_window625():
+     """A tape timing error of 7 us swings the leads across the window's limits once.
+ 
+-    The error is a sinusoid of 16 lines on the decks' own edges, on top of a
+-    wobble of a few samples in their line lengths, so that a deck's line
+-    period moves by up to 78 samples from one line to the next. The
+-    reference runs at its nominal rate apart from one move. Channels 2 and 3
+-    start first, and the reference then moves ahead of them until their
+-    leads lie a few microseconds above the bottom of the window. Channels 0
+-    and 1 start after the move, a few microseconds below the top. Each
+-    channel must repeat or skip once on the first swing and read on through
+-    two more swings. Channel 3 starts late enough in its line that its first
+-    read takes line W itself. After the long reference line every channel's
+-    lead lies more than a line above the window, so each one skips, stops
+-    and starts again.
++    The decks' edges hold still until every channel is read. The reference
++    runs at its nominal rate apart from one move. Channels 2 and 3 start
++    first, and the reference then moves ahead of them until their leads lie
++    a few microseconds above the bottom of the window. Channels 0 and 1
++    start after the move, a few microseconds below the top. The error is
++    then one period of a sinusoid of 16 lines on each deck's own edges,
++    towards the deck's limit first, on top of a wobble of a few samples in
++    the line lengths, so that a line period moves by up to 78 samples from
++    one line to the next. Each channel must repeat or skip once on the way
++    out and read on through the way back and the steady lines after it.
++    Channel 3 starts late enough in its line that its first read takes line
++    W itself. The long reference line lasts four lines, so that afterwards
++    every channel's lead lies more than a line above the window and each
++    one skips, stops and starts again.
++
++    Such line periods move the burst by up to 470 degrees at its measuring
++    point, more than the burst loop can follow, so loops restart during the
++    swing. Holding the edges until the reads start keeps every restart
++    after its channel's first read, which the count clear of a restart
++    would otherwise delay.
+     """
+     case = Case("window625", 625, LONG_REFERENCE_LINE + 4, picture="ramp", seed=2,
+                 config=dict(burst_gain=2, comb_thr=8, comb_gain=12, read_start=150))
+@@ -656,6 +709,7 @@ def make_window625():
+     if case.config["read_start"] > min(case.ref_periods) - READ_FRAME_CYCLES:
+         raise SystemExit("window625: a reference line is too short for its read frame")
+     case.stop_expected = True
++    case.steady_start = True
+     case.repeat_expected = 0xC
+     case.skip_expected = 0x3
+     rng = np.random.default_rng(20)
+@@ -666,9 +720,10 @@ def make_window625():
+         own_periods.append(np.concatenate((1728.0 + wobble + jitter, [1728.0])))
+         case.variants[c] = [3, 4]
+ 
+-    # a lead that holds 2.5 us of error after the start but not 5 us lies a few microseconds from its limit
++    # a lead that holds a swing of 2.5 us but not one of 5 us lies a few microseconds from its limit
+     for c in range(4):
+         kind = "repeat" if case.repeat_expected >> c & 1 else "skip"
++        direction = 1.0 if kind == "repeat" else -1.0
+         late = 0 if kind == "repeat" else TAPE_LATE_LINES * case.p["line"]
+         found = []
+         # a channel that must repeat starts up to half a line earlier, since its read starts a line after
+@@ -676,17 +731,18 @@ def make_window625():
+         earliest = -case.p["line"] / 2 if kind == "repeat" else 0.0
+         for delay in np.arange(earliest, case.p["line"], 12.0):
+             first_edge = PREAMBLE + 0.37 + 23.0 * c + late + delay
+-            starts = tape_starts(case, first_edge, own_periods[c], TAPE_ERROR_NS)
++            starts = tape_starts(case, first_edge, own_periods[c], TAPE_ERROR_NS, direction)
+             events = tape_events(case, starts)
+-            if [e[1] for e in events] != ["start", kind] or events[1][0] + 2 * TAPE_PERIOD > LONG_REFERENCE_LINE:
++            if [e[1] for e in events] != ["start", kind] or events[0][0] >= TAPE_SWING_LINES[0]:
++                continue
++            if events[1][0] > TAPE_SWING_LINES[0] + TAPE_PERIOD // 2:
+                 continue
+             if c == 3 and not 230 <= events[0][3] <= 238:
+                 continue
+-            after = events[0][0] + 1
+-            smaller = tape_starts(case, first_edge, own_periods[c], 2500.0, from_line=after)
++            smaller = tape_starts(case, first_edge, own_periods[c], 2500.0, direction)
+             if [e[1] for e in tape_events(case, smaller)] != ["start"]:
+                 continue
+-            larger = tape_starts(case, first_edge, own_periods[c], 5000.0, from_line=after)
++            larger = tape_starts(case, first_edge, own_periods[c], 5000.0, direction)
+             if [e[1] for e in tape_events(case, larger)] != ["start", kind]:
+                 continue
+             shifted = [[e[1] for e in tape_events(case, starts, shift)] for shift in (-START_MARGIN_NS, START_MARGIN_NS)]
+@@ -795,8 +851,45 @@ def make_selerror625():
      return case
  
  
@@ -263,18 +398,20 @@ index a5a3841..13edf13 100644
  
  
  def main():
-@@ -812,15 +891,24 @@ def main():
+@@ -812,19 +905,35 @@ def main():
              continue
          print(f"{case.name}: {case.std} lines, {case.ref_lines} reference lines")
          case.build()
 -        table, index, locks = expected(case, args)
 +        table, index, locks, spans = expected(case, args)
          stops = set()
++        restarts_at = []
          for c in range(4):
              starts = case.channels[c].starts
 -            events = simulate_window(case, starts, lock_line=locks[c][0])
 +            events = simulate_window(case, starts, lock_line=locks[c][0], restarts=spans[c])
              stops.add(tuple(e[0] for e in events if e[1] == "stop"))
++            restarts_at.append({e[0] for e in events if e[1] == "start"})
              shown = ", ".join(f"{e[1]} at {e[0]} (lead {e[3]:.0f})" for e in events if e[1] != "")
 -            case.first_reads[c] = first_start(case, starts, lock_line=locks[c][0])
 -            print(f"  channel {c}: lock at {locks[c][0]}, {shown}; first read {case.first_reads[c]}")
@@ -283,6 +420,8 @@ index a5a3841..13edf13 100644
 +                delay = (SYNC_EDGES + max(1, case.config["read_start"])) * CLK_NS
 +                start_time = reference_starts(case)[case.first_reads[c][0]] + delay
 +                case.first_comb[c] = count_floor(starts, locks[c][0], spans[c], start_time)
++            if case.steady_start and (case.first_reads[c] is None or case.first_comb[c] != locks[c][0]):
++                raise SystemExit(f"{case.name}: channel {c} has no predicted first read before its first loop restart")
 +            if case.restart_expected is not None and bool(spans[c]) != bool(case.restart_expected >> c & 1):
 +                raise SystemExit(f"{case.name}: channel {c} has restarts {spans[c]}, "
 +                                 f"{'one' if case.restart_expected >> c & 1 else 'none'} expected")
@@ -292,6 +431,13 @@ index a5a3841..13edf13 100644
          if case.stop_expected:
              if len(stops) != 1 or len(next(iter(stops))) != 1:
                  raise SystemExit(f"{case.name}: the channels do not stop together once")
+             case.stop_line = next(iter(stops))[0]
++            late = [c for c in range(4) if case.stop_line + 1 not in restarts_at[c]]
++            if late:
++                raise SystemExit(f"{case.name}: channels {late} do not start again at the line after the stop")
+         if case.bars_check:
+             ripple, chroma = bar_quality(case, table, index)
+             print(f"  bars: Y ripple {ripple} (at most {case.ripple_limit}), smallest chroma peak {chroma}")
 diff --git a/model/tbc_model.py b/model/tbc_model.py
 index 4667ffe..0f485cd 100644
 --- a/model/tbc_model.py
