@@ -1,0 +1,195 @@
+Release 1.1 layout change
+=========================
+
+Release 1.1 clears a channel's read start count while its burst loop
+restarts (*Hollow-TBC specification*, Release 1.1). The change was made on
+release 1.0's finished database with its spare cells and no other cell, by
+``scripts/eco_spares.py`` (the plan, found by query on the finished DEF) and
+``flow/eco1.tcl`` (the edit and the route), and signed off with
+``signoff/tbc_chip_eco1.toml``. The figures of this record come from the
+working build of commit 23c5dd6 (the first that made the change as it
+stands) unless a row names another run.
+
+The patch
+---------
+
+In the finished netlist the count registers of each channel (``finished``,
+``at_mean`` and three bits of ``writer_complete``) read ``chan_locked`` through
+a tree of buffers and inverters that also feeds the read side and the ring.
+The plan takes the combinational fan-in of the count registers, stopped at
+registers and at that tree, and moves every input of it that reads the tree
+to ``locked & ~restart`` (keep) or its complement (clear), by the tree net's
+polarity. A gate that reads the tree may feed only the count registers, or
+the plan stops. The resynthesised patched RTL is the reference: the
+sign-off's equivalence check proves the changed netlist against it, and its
+rtl check against the patched RTL.
+
+The count logic lies in the north of the west band and the burst loop's
+``restart`` registers in the south band, 2.1 to 2.5 mm of wire apart. The
+first plan fed ``restart`` straight into a spare NOR2 beside the count logic
+(8 spare gates). It routed clean, but the ``restart`` registers, of drive 1,
+then drove 0.34 to 0.35 pF against their 0.30 pF limit (4 capacitance
+violations in the flow's report). A spare gate drives no more, so two spare
+inverters repeat ``restart``, each segment held to 1.1 mm. The plan takes the
+spare NOR2 nearest to the middle of the count logic's moved pins, the spare
+inverter nearest to that NOR2, and for the repeaters the spare inverters
+nearest to the thirds of the wire's way, which runs west along the south
+band and then north up the west band beside the SRAMs.
+
+.. list-table:: Spare gates of the change (``build/eco1/layout/plan.txt``)
+   :header-rows: 1
+
+   * - channel
+     - repeaters
+     - NOR2, inverter
+     - segments (um, Manhattan)
+     - pins moved (keep, clear)
+   * - 0
+     - ``spare_inv_west_band_12``, ``_44``
+     - ``spare_nor2_west_band_67``, ``spare_inv_west_band_69``
+     - 627, 770, 748, 62
+     - 6 (1, 5)
+   * - 1
+     - ``spare_inv_west_band_13``, ``_45``
+     - ``spare_nor2_west_band_66``, ``spare_inv_west_band_68``
+     - 611, 771, 754, 101
+     - 6 (0, 6)
+   * - 2
+     - ``spare_inv_west_band_21``, ``_53``
+     - ``spare_nor2_west_band_75``, ``spare_inv_west_band_77``
+     - 1,071, 511, 981, 335
+     - 7 (2, 5)
+   * - 3
+     - ``spare_inv_west_band_20``, ``_52``
+     - ``spare_nor2_west_band_74``, ``spare_inv_west_band_76``
+     - 1,095, 511, 980, 259
+     - 6 (1, 5)
+
+The change touches 37 nets: 16 new ones, the ``restart`` and locked tree
+nets that gain or lose pins, and the four tie nets of the spares used.
+
+Route
+-----
+
+The router's incremental global route takes off the wires of every net
+whose pins changed, and the detailed route routes them again from what is
+left. Every run below changed all nine masks from Metal1 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plan, route
+     - nets rerouted
+     - of them neighbours
+     - flow setup, slow (ns)
+   * - 8 gates, wires of the 25 touched nets destroyed first
+     - 54
+     - 29
+     - +0.789
+   * - 8 gates, the router's own incremental session
+     - 38
+     - 13
+     - +0.793
+   * - 16 gates, the router's own incremental session
+     - 53
+     - 16
+     - +0.783
+   * - 16 gates, every other net dont_touch
+     - 53
+     - 16
+     - +0.783
+   * - 16 gates, the 37 touched nets held to Metal2 and Metal3
+     - 135
+     - 98
+     - +0.808
+   * - 16 gates, every other net routed first (``-first_nets``), taken
+     - 42
+     - 5
+     - +0.783
+
+dont_touch on nets does not hold the router. Held to Metal2 and Metal3, the
+long ``restart`` runs push 98 neighbours off those layers in the crowded
+west band, and Metal4 and Metal5 still change where the pruned branches of
+the locked tree nets lay. The route taken moves five neighbours by a few
+segments each (``_18159_``, ``net15922``, ``net3599``, ``net873`` and a tie
+net of another cluster), with no marker and no antenna violation (the
+router put two jumpers on two of the new nets). The sign-off's frozen check
+reads ``nets_rerouted=42``, which the configuration bounds at 37 plus these
+five.
+
+.. list-table:: Masks against release 1.0 (``make eco1-masks``)
+   :header-rows: 1
+
+   * - mask
+     - shapes removed
+     - shapes added
+   * - Metal1, Via1
+     - 8, 8
+     - 24, 24
+   * - Metal2, Via2
+     - 240, 44
+     - 413, 166
+   * - Metal3, Via3
+     - 126, 5
+     - 480, 102
+   * - Metal4, Via4
+     - 140, 0
+     - 496, 114
+   * - Metal5
+     - 50
+     - 246
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2, every base layer
+     - 0
+     - 0
+
+Every cell placement of the two GDS files is equal, and a copy with one
+TopMetal1 shape added fails the comparison.
+
+Timing
+------
+
+The flow's slow-corner setup fell from +0.814 to +0.783 ns. The worst path,
+into ``u_resampler.r3_product[3][18]``, is not a path of the change: the slew
+of a NAND3 on it rose from 0.41 to 0.49 ns with the coupling of a new wire
+beside its output net. The paths of the change have 1.6 ns of setup slack.
+The sign-off timing of the changed layout (``signoff run
+signoff/tbc_chip_eco1.toml --only slack,electrical``) gave the margins of
+release 1.0 exactly, because its worst paths lie elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, worst mode and corner
+     - +0.844 ns
+     - +0.844 ns
+   * - hold slack, worst mode and corner
+     - +0.113 ns
+     - +0.113 ns
+   * - electrical
+     - 37 of 37 items
+     - 37 of 37 items
+
+The frozen check passed with 11 of 11 items (placement, base layers, ports,
+pins, pin order, outline, clock tree and the four top-metal layers) and
+``cells_added=0``, ``cells_removed=0``, ``cells_resized=0``,
+``cells_moved=0``, ``nets_rerouted=42``.
+
+Failed on the way
+-----------------
+
+* The 8-gate plan broke the capacitance limit of the four ``restart``
+  registers, as above.
+* The first version of ``make own-checks-eco1`` passed the patched RTL list
+  as ``RTL``, which is also the list that release 1.0's synthesis hashes, so
+  make began to synthesise the patched RTL into release 1.0's build. It was
+  stopped at placement, the stages were restored from the build they came
+  from, and the own checks got a variable of their own (``XCHECK_RTL``).
+* Adding a script under ``scripts/`` changed the input hash of every release
+  1.0 stage and started a rebuild, which gave the same databases byte for
+  byte. The scripts of release 1.1 are kept out of those hashes.
+* The ``window`` run of release 1.0 fails on release 1.1, because its case's
+  tape timing error restarts burst loops before the reads start. Release 1.1
+  has its own window case (*Hollow-TBC verification*, Release 1.1).
