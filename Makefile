@@ -575,7 +575,7 @@ signoff: gds eco1-gds eco1-synth eco1-source
 	  $(MAKE) -k own-checks; checks=$$?; \
 	  $(MAKE) -k own-checks-eco1; eco_checks=$$?; \
 	  wait $$release; verdict=$$?; wait $$eco; eco_verdict=$$?; \
-	  tail -3 build/signoff/$(TOP).log build/signoff/$(TOP)-eco1.log; \
+	  tail -n 3 build/signoff/$(TOP).log build/signoff/$(TOP)-eco1.log; \
 	  echo "sign-off command exit: release 1.0 $$verdict, release 1.1 $$eco_verdict;" \
 	    "own checks exit: release 1.0 $$checks, release 1.1 $$eco_checks"; \
 	  test $$verdict -eq 0 -a $$eco_verdict -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0

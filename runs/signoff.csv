@@ -16,3 +16,20 @@ tbc_chip,setup_slack_ns,0.844259
 tbc_chip,synth_cells,29626
 tbc_chip,timed_endpoints,72170
 tbc_chip,wire_length_um,3.12655e+06
+tbc_chip-eco1,bench_read_to_pin_cycles,10
+tbc_chip-eco1,bench_yc_mpairs_per_s,54.118
+tbc_chip-eco1,cell_area_um2,741600
+tbc_chip-eco1,core_area_um2,4.59354e+06
+tbc_chip-eco1,die_area_um2,8.50563e+06
+tbc_chip-eco1,excepted_endpoints,13921
+tbc_chip-eco1,exceptions,38
+tbc_chip-eco1,hold_slack_ns,0.113195
+tbc_chip-eco1,max_delays_ns,36.992
+tbc_chip-eco1,multicycles,3
+tbc_chip-eco1,period_ns,8.474
+tbc_chip-eco1,power_mw,69.8035
+tbc_chip-eco1,read_to_pin_spread_cycles,0
+tbc_chip-eco1,setup_slack_ns,0.844242
+tbc_chip-eco1,synth_cells,29622
+tbc_chip-eco1,timed_endpoints,72170
+tbc_chip-eco1,wire_length_um,3.13846e+06
