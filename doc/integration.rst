@@ -254,6 +254,13 @@ then makes ``locked & ~restart`` from an inverted copy of ``locked``, and a
 spare inverter its complement. The count logic's 25 inputs that read the
 locked tree move to these two nets.
 
+.. image:: eco1_changes.png
+   :width: 300
+
+The picture (``doc/eco1_changes.png``, made by ``make eco1-picture``) shows
+the change over the die's outline and SRAMs: the new nets in red, the nets
+that gained or lost pins in blue, and the 16 spare gates in green.
+
 .. list-table:: Spare cells of release 1.1
    :header-rows: 1
 
@@ -317,7 +324,10 @@ A user of release 1.0 must, for release 1.1:
 * Take the netlist, SPEF and GDS of ``build/views-1.1``. The pins, outline,
   pad map and port timing do not change, and the abstract, the timing models
   and the SDC files of release 1.1 are written again from its layout in the
-  same way.
+  same way. In ``make views`` on a clean checkout of commit 5ef9bb7 its SDC
+  files, pad map and scan chain order equal release 1.0's, its timing models
+  differ in the fifth digit of a few table values, and its abstract in a few
+  routing obstruction shapes.
 * Generate the scan test patterns again on the netlist of release 1.1. The
   16 gates lie between scan flip-flops of release 1.0, so the captured
   values of the count registers differ from release 1.0's patterns. The

@@ -6,9 +6,9 @@ restarts (*Hollow-TBC specification*, Release 1.1). The change was made on
 release 1.0's finished database with its spare cells and no other cell, by
 ``scripts/eco_spares.py`` (the plan, found by query on the finished DEF) and
 ``flow/eco1.tcl`` (the edit and the route), and signed off with
-``signoff/tbc_chip_eco1.toml``. The figures of this record come from the
-working build of commit 23c5dd6 (the first that made the change as it
-stands) unless a row names another run.
+``signoff/tbc_chip_eco1.toml``. The figures of the first sections come from
+the working build of commit 23c5dd6, the first that made the change as it
+stands, whose layout the clean checkout below repeated byte for byte.
 
 The patch
 ---------
@@ -176,6 +176,117 @@ The frozen check passed with 11 of 11 items (placement, base layers, ports,
 pins, pin order, outline, clock tree and the four top-metal layers) and
 ``cells_added=0``, ``cells_removed=0``, ``cells_resized=0``,
 ``cells_moved=0``, ``nets_rerouted=42``.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff RECORD=--record`` on a clean checkout of commit 5ef9bb7 built
+both layouts in 24 minutes and judged them in 81. Release 1.0's finished DEF
+and netlist equal those of the release build of 2773cba byte for byte, and
+release 1.1's DEF, netlist and resynthesised reference equal those of the
+working build. The run renewed ``runs/signoff.csv`` for both levels::
+
+    SIGNOFF PASS tbc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tbc_chip-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    sign-off command exit: release 1.0 0, release 1.1 0; own checks exit: release 1.0 0, release 1.1 0
+
+The summary of the two sign-off logs that ``make signoff`` prints at its end
+was lost to a wrong ``tail`` option (since mended), so the first two lines
+above are the last lines of ``build/signoff/tbc_chip.log`` and
+``build/signoff/tbc_chip-eco1.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.0
+     - release 1.1
+   * - equiv (against the synthesised netlist)
+     - 6379 of 6379 registers
+     - 6379 of 6379 registers, against the resynthesised patched RTL
+   * - rtl (against the RTL)
+     - 283 of 23,004 points on random cycles
+     - 289 of 23,004 points on random cycles, against the patched RTL
+   * - frozen
+     - not applicable
+     - 11 of 11 items, ``nets_rerouted=42``
+   * - coverage
+     - 99.84% lines, 99.38% branches
+     - 99.84% lines, 99.38% branches
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+   * - setup, hold (worst)
+     - +0.844 ns, +0.113 ns
+     - +0.844 ns, +0.113 ns
+   * - IR drop, functional
+     - 0.223%
+     - 0.223%
+   * - power at the workload
+     - 69.80 mW
+     - 69.80 mW
+   * - wire length
+     - 3,126,548 um
+     - 3,138,464 um
+
+Release 1.1's extra bench catches mutant 107 (the burst loop's start rule
+stuck at measured), which survives release 1.0's benches, in its ``edit525``
+run. The design's own bench catches 17 of 20 control mutants in both
+releases, and the fault bench the ``bist_fail`` one. The survivors of both
+releases, 5, 6 and 102, are those shown equivalent at the pins
+(*Hollow-TBC verification*, Mutants).
+
+The directed tests, from ``make eco1-directed`` in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - ``+test=restart``
+     - ``+test=edit525``
+   * - patched RTL
+     - BENCH PASS
+     - BENCH PASS
+   * - release 1.0 RTL
+     - BENCH FAIL, 2 errors, as required
+     - BENCH PASS
+   * - release 1.0 final netlist
+     - BENCH FAIL, 2 errors, as required
+     - BENCH PASS
+   * - release 1.1 final netlist
+     - BENCH PASS
+     - BENCH PASS
+
+The failing runs give::
+
+    684.534 us ERROR channel 1 is first read with comb line 3, before line 8, the first that its read start may count
+    684.534 us ERROR channel 1 is first read at reference line 9 with input line 5, line 14 with input line 10 expected
+
+``make views`` in the same build wrote both sets of views. Release 1.1's
+netlist, SPEF, GDS, abstract and timing models differ from release 1.0's,
+the models in the fifth digit of a few table values, the abstract in a few
+obstruction shapes; its SDC files, pad map and scan chain order are equal,
+and its scan description differs only in the name of the netlist.
+
+After ``make signoff``, ``signoff run signoff/tbc_chip_eco1.toml --release``
+ran on the same build in 65 minutes, with the figures that the run had just
+recorded::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tbc_chip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra DRC rules (``signoff/tbc_chip_eco1_extra.toml``, ``--only
+drc``) and the strict antenna deck (``make antenna-strict
+ANTENNA_STAGE=eco1/layout``, 43 minutes on four threads) ran on the GDS of the
+working build, which differs from the clean checkout's only in 312 date
+records. The strict deck gave ``strict antenna deck: 0 markers on 0 gates``.
+The extra rules were still running, after 2 hours and 40 minutes on one
+core, when this record was written.
+
+Release 1.1 is commit 9674ac3: the code of 5ef9bb7, the figures that this
+run recorded, and a mended ``tail`` option at the end of ``make
+signoff``.
 
 Failed on the way
 -----------------

@@ -198,3 +198,33 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router)
      - 0.742, 55.4%
      - release.rst
+   * - release 1.1, 8-gate plan, working build
+     - (scratch, before 23c5dd6)
+     - layout change on release 1.0's finished database
+     - +0.789 (flow, slow)
+     - 0.00
+     - +0.114 (flow, fast)
+     - (incremental, 54 nets rerouted)
+     - 0 (router); 4 capacitance violations on the restart registers
+     - 0.742, 55.5%
+     - eco1.rst
+   * - release 1.1, working build
+     - 23c5dd6
+     - layout change, GDS, sign-off slack, electrical and frozen, own checks
+     - +0.783 (flow, slow); +0.844 (sign-off)
+     - 0.00
+     - +0.114 (flow, fast); +0.113 (sign-off)
+     - (incremental, 42 nets rerouted)
+     - 0 (router); strict antenna 0
+     - 0.742, 55.5%
+     - eco1.rst
+   * - both releases, clean checkout
+     - 5ef9bb7
+     - GDS of both, whole sign-off of both side by side, own checks of both, release sign-off of release 1.1, views
+     - +0.844 (func, slow, sign-off, both)
+     - 0.00
+     - +0.113 (fast, sign-off, both)
+     - (release 1.0's, unchanged)
+     - 0 (DRC and router, both)
+     - 0.742, 55.5%
+     - eco1.rst
