@@ -234,6 +234,40 @@ kit's deck passes it. The strict copy must mark both gates of the first
 inverter at every level from Metal2 up (12 markers), and must pass the same
 pair joined on Metal2.
 
+Release 1.1
+-----------
+
+``make own-checks-eco1`` runs every check above on release 1.1's layout
+(``CHECK_STAGE=eco1/layout``, outputs in ``build/eco1/owncheck``), with the
+patched copy's RTL in ``xcheck`` and its bench and cases in ``scan-exit``,
+and then three checks of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - input that must fail
+   * - ``eco1-masks``
+     - ``scripts/gds_masks.py`` on the GDS of both releases: every cell
+       placement of the top cell must be equal, and only Metal1 to Metal5 and
+       Via1 to Via4 may differ, counting the top cell's shapes and its via and
+       fill placements by layer
+     - release 1.1's GDS with one TopMetal1 shape added
+   * - ``eco1-spares``
+     - the spare cells of release 1.1's finished DEF by kind, used and free;
+       the used ones must be the 16 of the change
+     - release 1.0's finished DEF, with none used
+   * - ``eco1-directed``
+     - the directed tests on the patched RTL and release 1.1's final netlist,
+       which must pass
+     - the release 1.0 RTL and final netlist, on which the restart run must
+       fail with the first read of channel 1
+
+CI adds release 1.1's sign-off checks ``lock``, ``design`` and ``bench`` on
+the patched copy, the directed tests on both RTL versions, and a copy of the
+patch with one hunk damaged, which must stop ``make eco1-source``.
+
 Not checked
 -----------
 
