@@ -281,12 +281,56 @@ drc``) and the strict antenna deck (``make antenna-strict
 ANTENNA_STAGE=eco1/layout``, 43 minutes on four threads) ran on the GDS of the
 working build, which differs from the clean checkout's only in 312 date
 records. The strict deck gave ``strict antenna deck: 0 markers on 0 gates``.
-The extra rules were still running, after 2 hours and 40 minutes on one
-core, when this record was written.
+The extra rules, started then with ``-j 1``, had not ended after 2 hours
+and 40 minutes when that machine stopped, and left no result. They ran again
+with ``-j 4`` on the GDS of a working build of commit 09b47e3 (the code of
+9674ac3 and its records), whose release 1.1 DEF and netlist equal those of
+the clean checkout of 9674ac3 below byte for byte and whose GDS differs from
+that checkout's only in 312 date records (``BGNLIB`` and ``BGNSTR``)::
+
+    signoff run -j 4 signoff/tbc_chip_eco1_extra.toml --only drc --out build/signoff/eco1_extra
+    PASS  drc          3 of 3 items passed, 2458 s
+            note: not counted: 798 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    SIGNOFF PARTIAL tbc_chip-eco1-extra (not signed off): 1 passed; not run: lock, design, [...]
+
+``SIGNOFF PARTIAL`` is what a run ``--only drc`` gives. The 798 markers are
+those of release 1.0, inside the kit's pad cells, which neither release's
+sign-off counts.
 
 Release 1.1 is commit 9674ac3: the code of 5ef9bb7, the figures that this
 run recorded, and a mended ``tail`` option at the end of ``make
 signoff``.
+
+Repeat on the release commit
+----------------------------
+
+A clean checkout of 9674ac3 itself ran ``make signoff`` (without
+``RECORD``, so the record was compared at both levels) and then ``signoff
+run signoff/tbc_chip_eco1.toml --release`` on the same build::
+
+    make signoff                                      55 minutes
+    SIGNOFF PASS tbc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tbc_chip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    sign-off command exit: release 1.0 0, release 1.1 0; own checks exit: release 1.0 0, release 1.1 0
+    signoff run signoff/tbc_chip_eco1.toml --release  33 minutes
+    SIGNOFF PASS tbc_chip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure of ``runs/signoff.csv`` came out equal at the precision of the
+log, and so did every figure of the own checks in the tables above (hold
+buffers, utilization, scan chains, group spacing, duty ends, shift drop,
+spare cells, masks, directed tests). Only the rtl check differs: it left
+120 (release 1.0) and 129 (release 1.1) of 23,004 compare points to random
+cycles, and 129 again in the ``--release`` run, against 283 and 289 in the
+run of 5ef9bb7. Those points are the burst loop's CORDIC table index in
+both runs; how many of them the check proves before it turns to random
+cycles differs from run to run, although both runs built their netlists
+from the same RTL and scripts. Coverage by the
+design's own bench alone, which the sign-off notes beside the figures
+above, was 99.7% of lines and 99.2% of branches at both levels.
+
+The finished DEF and netlist of both releases (sha256 ``f33f6bd2...`` and
+``df26b0f9...`` for release 1.0, ``b4c1c860...`` and ``fb44a0e6...`` for
+release 1.1) equal those of the working build that ran the extra rules.
 
 Failed on the way
 -----------------

@@ -228,3 +228,23 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router, both)
      - 0.742, 55.5%
      - eco1.rst
+   * - release 1.1, extra DRC rules, working build
+     - 09b47e3
+     - GDS of both, extra DRC rules on release 1.1's GDS
+     - (not run)
+     - (not run)
+     - (not run)
+     - (release 1.0's, unchanged)
+     - 0 (DRC with the extra rules)
+     - 0.742, 55.5%
+     - eco1.rst
+   * - both releases, clean checkout of the release commit
+     - 9674ac3
+     - GDS of both, whole sign-off of both side by side with the record compared, own checks of both, release sign-off of release 1.1
+     - +0.844 (func, slow, sign-off, both)
+     - 0.00
+     - +0.113 (fast, sign-off, both)
+     - (release 1.0's, unchanged)
+     - 0 (DRC and router, both)
+     - 0.742, 55.5%
+     - eco1.rst
