@@ -39,6 +39,20 @@ build/eco1/synth/$(TOP).v: build/eco1/synth/inputs.sha256
 	  gatesyn tools/synth.tcl > build/eco1/synth/log.txt 2>&1 || { tail -20 build/eco1/synth/log.txt; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" build/eco1/synth/log.txt
 
+# synthesis of release 1.2: every unit apart with its clock gates, and the top with the units as black boxes
+LP_SYNTH = SYNTH_UNITS="$(LP_UNITS)" SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_UNIT_SDC=$(LP_UNIT_SDC) \
+  SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) SYNTH_MACROS="$(MACROS)"
+
+build/lp/synth/inputs.sha256: FORCE build/eco1/design.json
+	$(call hash_inputs,tools/synth_lp.tcl $(SYNTH_SDC) $(LP_UNIT_SDC) $(ECO1_RTL),$(TOP) $(MACROS) $(LP_UNITS) $(LP_GATE_MIN_BITS) $(TOOL_VERSIONS))
+
+build/lp/synth/parts/%/done: build/lp/synth/inputs.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) $(LP_SYNTH) gatesyn tools/synth_lp.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@grep -E "SEQ-011|FLOW-040" $(@D)/log.txt
+	touch $@
+
 # simulation
 # $(call simulate,ARGS,TOP,LOG) runs a bench in four states; it fails on $error or a failed assertion.
 # $(1) holds the file list and plusargs; the bench's last word must be BENCH PASS.
@@ -61,6 +75,12 @@ endef
 define run_stage
 BUILD_DIR=build NETLIST=build/synth/$(TOP).v SDC_FILE=$(SYNTH_SDC) THREADS=4 \
   laypnr -exit flow/$(1).tcl > build/$(1)/log.txt 2>&1 || { tail -20 build/$(1)/log.txt; exit 1; }
+endef
+
+# the stages of release 1.2 in build/lp, on its joined netlist
+define run_lp_stage
+FLOW_LEVEL=lp BUILD_DIR=$(LP) NETLIST=$(LP)/synth/$(TOP).v SDC_FILE=$(SYNTH_SDC) THREADS=4 \
+  laypnr -exit flow/$(1).tcl > $(LP)/$(1)/log.txt 2>&1 || { tail -20 $(LP)/$(1)/log.txt; exit 1; }
 endef
 
 # equivalence of a netlist with the RTL
