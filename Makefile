@@ -8,7 +8,9 @@ STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco f
 # scripts that only measure or check a layout are no input of its stages
 # the release 1.1 change of the finished layout is no input of release 1.0's stages
 ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py scripts/gds_masks.py scripts/eco_picture.py scripts/eco_design.py
-MEASURING := $(ECO1_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
+# nor are the scripts that only release 1.2 runs
+LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py
+MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
 # timing reports and extraction, shared by the stages from the clock tree on
 BACK_END := flow/timing.tcl
@@ -649,6 +651,56 @@ eco1-bench: $(ECO1_BENCH_RUNS)
 
 $(ECO1_BENCH_RUNS): eco1-bench-%: eco1-source
 	$(call simulate,-f tests/xcheck/rtl.f $(ECO1_RTL) $(ECO1_BENCH) +test=$*,tbc_tb,$(ECO1)/bench/$*.log)
+
+# release 1.2: release 1.1's function laid out again for power
+# Each unit of the patched copy is synthesized on its own with clock gates on its enables, the top with
+# the units as black boxes, and scripts/lp_netlist.py joins them into one flat netlist whose gates take
+# scan_en as their test enable. The layout then runs every stage of release 1.0 in build/lp, on the same
+# floorplan, pads, macros and power grid.
+LP := build/lp
+LP_UNITS := adc_capture resampler line_writer sync_separator line_timing burst_loop memory_bist line_memory \
+  register_ring read_timing comb yc_output
+LP_UNIT_SDC := constraints/release-1.2/unit.sdc
+LP_GATE_MIN_BITS := 4
+LP_PARTS := $(TOP) $(LP_UNITS)
+
+.PHONY: lp-synth lp-gds $(STAGES:%=lp-%)
+lp-synth: $(LP)/synth/$(TOP).v
+
+$(LP)/synth/$(TOP).v: $(LP_PARTS:%=$(LP)/synth/parts/%/done) scripts/lp_netlist.py
+	python3 scripts/lp_netlist.py --top $(LP)/synth/parts/$(TOP)/$(TOP).v \
+	  $(foreach unit,$(LP_UNITS),--unit $(unit)=$(LP)/synth/parts/$(unit)/$(unit).v) \
+	  --out $@.new --report $(LP)/synth/gates.txt
+	mv $@.new $@
+
+define lp_stage_rules
+$(LP)/$(1)/inputs.sha256: FORCE $(2)
+	$$(call hash_inputs,flow/$(1).tcl $$(FLOW_SHARED) $(2),$$(TOOL_VERSIONS) lp)
+
+$(LP)/$(1)/$(TOP).odb: $(LP)/$(1)/inputs.sha256
+	$$(call run_lp_stage,$(1))
+
+lp-$(1): $(LP)/$(1)/$(TOP).odb
+endef
+
+$(eval $(call lp_stage_rules,floorplan,$(LP)/synth/$(TOP).v))
+$(eval $(call lp_stage_rules,scan_swap,$(LP)/floorplan/$(TOP).odb))
+$(eval $(call lp_stage_rules,pdn,$(LP)/scan_swap/$(TOP).odb))
+$(eval $(call lp_stage_rules,global_place,$(LP)/pdn/$(TOP).odb))
+$(eval $(call lp_stage_rules,scan_stitch,$(LP)/global_place/$(TOP).odb))
+$(eval $(call lp_stage_rules,place,$(LP)/scan_stitch/$(TOP).odb))
+$(eval $(call lp_stage_rules,cts,$(LP)/place/$(TOP).odb $(BACK_END)))
+$(eval $(call lp_stage_rules,route,$(LP)/cts/$(TOP).odb $(BACK_END)))
+$(eval $(call lp_stage_rules,eco,$(LP)/route/$(TOP).odb $(BACK_END)))
+$(eval $(call lp_stage_rules,finish,$(LP)/eco/$(TOP).odb $(BACK_END)))
+
+lp-gds: $(LP)/finish/$(TOP).gds
+
+$(LP)/finish/gds.sha256: FORCE $(LP)/finish/$(TOP).odb
+	$(call hash_inputs,$(LP)/finish/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(GDS_LEFS) $(GDS_CELLS),gds)
+
+$(LP)/finish/$(TOP).gds: $(LP)/finish/gds.sha256 floorplan
+	$(call layout_gds,$(LP)/finish)
 
 clean:
 	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff $(ECO1) build/eco1-damaged

@@ -21,16 +21,31 @@ proc read_kit_lef {} {
   read_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
 }
 
+# Level lp times as sign-off does, with the platform's cell and pad libraries and at its RC corners.
+# Release 1.0 is built without it, so that it rebuilds unchanged.
+set signoff_timing [expr { [info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "lp" }]
+
 # slow and fast corners of cells, pads and SRAM
 proc read_kit_liberty {} {
-  global kit_ref sram_master
+  global kit_ref sram_master platform signoff_timing
+  set cells $kit_ref/sg13g2_stdcell/lib
+  if { $signoff_timing } {
+    set cells $platform/lib
+  }
   define_corners slow fast
-  read_liberty -corner slow $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $cells/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty -corner slow $kit_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   read_liberty -corner slow $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty -corner fast $kit_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
   read_liberty -corner fast $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
+
+  # Sign-off reads the platform's pad library after the kit's, and the one read last times the pads.
+  # The falling delay of the clk pad is then 0.46 ns instead of 0.71 ns.
+  if { $signoff_timing } {
+    read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p35V_3p0V_125C.lib
+    read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p65V_3p6V_m40C.lib
+  }
 }
 
 proc stage_dir { stage } {

@@ -100,7 +100,32 @@ proc extract_spef { file } {
     $iterm connect $net
   }
   write_spef $file
-  read_spef $file
+  if { !$::signoff_timing } {
+    read_spef $file
+    return
+  }
+
+  # Sign-off times the slow corner at maximum and the fast corner at minimum RC, the nominal capacitance
+  # times 1.12 and 0.88. Each scene reads the copy of its corner.
+  set root [file rootname $file]
+  foreach {rc scale} {max 1.12 min 0.88} {
+    set in [open $file]
+    set out [open ${root}_$rc.spef w]
+    while { [gets $in line] >= 0 && $line ne "*C_UNIT 1 PF" } {
+      puts $out $line
+    }
+    if { [eof $in] } {
+      error "$file has no *C_UNIT 1 PF line"
+    }
+    puts $out "*C_UNIT $scale PF"
+    fcopy $in $out
+    close $in
+    close $out
+  }
+  foreach scene [sta::scenes] {
+    set rc [expr { [string match *fast [$scene name]] ? "min" : "max" }]
+    read_spef -corner [$scene name] ${root}_$rc.spef
+  }
 }
 
 # The router's markers in its report and the antenna violations, as lines for report_stage.

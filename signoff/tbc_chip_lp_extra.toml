@@ -1,0 +1,14 @@
+# release 1.2 with the kit's extra DRC rules, run once on its GDS with --only drc and its own --out, as
+# tbc_chip_extra.toml does for release 1.0, with eight times each tool's time-out
+name = "tbc_chip-lp-extra"
+include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml", "signoff/tbc_chip_lp.goals.toml"]
+design = "build/eco1/design.json"
+patience = 8
+
+[decks]
+extra_rules = true
+
+[files]
+synth = "build/lp/synth/tbc_chip.v"
+def = "$build/lp/finish/tbc_chip.def"
+gds = "$build/lp/finish/tbc_chip.gds"
