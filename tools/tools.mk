@@ -43,10 +43,10 @@ build/eco1/synth/$(TOP).v: build/eco1/synth/inputs.sha256
 LP_SYNTH = SYNTH_UNITS="$(LP_UNITS)" SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_UNIT_SDC=$(LP_UNIT_SDC) \
   SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) SYNTH_MACROS="$(MACROS)"
 
-build/lp/synth/inputs.sha256: FORCE build/eco1/design.json
+$(LP)/synth/inputs.sha256: FORCE build/eco1/design.json
 	$(call hash_inputs,tools/synth_lp.tcl $(SYNTH_SDC) $(LP_UNIT_SDC) $(ECO1_RTL),$(TOP) $(MACROS) $(LP_UNITS) $(LP_GATE_MIN_BITS) $(TOOL_VERSIONS))
 
-build/lp/synth/parts/%/done: build/lp/synth/inputs.sha256
+$(LP)/synth/parts/%/done: $(LP)/synth/inputs.sha256
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) $(LP_SYNTH) gatesyn tools/synth_lp.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
@@ -79,7 +79,7 @@ endef
 
 # the stages of release 1.2 in build/lp, on its joined netlist
 define run_lp_stage
-FLOW_LEVEL=lp BUILD_DIR=$(LP) NETLIST=$(LP)/synth/$(TOP).v SDC_FILE=$(SYNTH_SDC) THREADS=4 \
+FLOW_LEVEL=lp FLOW_MEASURES="$(LP_MEASURES)" BUILD_DIR=$(LP) NETLIST=$(LP)/synth/$(TOP).v SDC_FILE=$(SYNTH_SDC) THREADS=4 \
   laypnr -exit flow/$(1).tcl > $(LP)/$(1)/log.txt 2>&1 || { tail -20 $(LP)/$(1)/log.txt; exit 1; }
 endef
 
@@ -147,6 +147,15 @@ define simulate_bad_input
 ! poppy sim --timescale 1ns/1ps -nospecify --seed 1 $(1) --top $(2) > $(3) 2>&1
 @tail -5 $(3) | grep -q "$(4)" || { tail -20 $(3); exit 1; }
 endef
+
+# the workload run of the patched RTL with the activity of every register, unpacked arrays included, over
+# the whole run as the sign-off's power window takes it
+build/eco1/activity/workload.saif: build/eco1/design.json
+	@mkdir -p $(@D)
+	poppy sim --timescale 1ns/1ps --seed 1 --activity $@ --activity-scope tbc_tb.dut --activity-from 0 +vcd_arrays \
+	  -f tests/xcheck/rtl.f $(ECO1_RTL) $(ECO1_BENCH) +test=workload --top tbc_tb > $(@D)/workload.log 2>&1 \
+	  || { tail -20 $(@D)/workload.log; exit 1; }
+	@tail -5 $(@D)/workload.log | grep -q "BENCH PASS" || { tail -20 $(@D)/workload.log; exit 1; }
 
 # $(call simulate_gates_rejected,ARGS,TOP,LOG) is simulate_rejected on a netlist, as simulate_gates runs it.
 define simulate_gates_rejected
