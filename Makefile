@@ -9,7 +9,7 @@ STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco f
 # the release 1.1 change of the finished layout is no input of release 1.0's stages
 ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py scripts/gds_masks.py scripts/eco_picture.py scripts/eco_design.py
 # nor are the scripts that only release 1.2 runs
-LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py
+LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py scripts/lp_spares.py scripts/lp_gates.py
 MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
 # timing reports and extraction, shared by the stages from the clock tree on
@@ -24,11 +24,15 @@ all: gds
 
 # $(call hash_inputs,FILES,WORDS) writes the content hash of FILES and WORDS to the target, and touches
 # it only when the hash changes, so that a step reruns on new content and never on a new date alone.
+# Each call writes a file of its own first, since two makes side by side may hash the same inputs.
 define hash_inputs
 @mkdir -p $(@D)
-@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new.$$PPID || { rm -f $@.new.$$PPID; exit 1; }
+@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
+
+# release 1.2's build folder, which tools/tools.mk reads too
+LP ?= build/lp
 
 include tools/tools.mk
 
@@ -145,6 +149,7 @@ eco1-picture: eco1-layout
 # sign-off does.
 VIEWS := build/views
 VIEWS_ECO1 := build/views-1.1
+VIEWS_LP := build/views-1.2
 
 # $(call hand_off_views,STAGE,FOLDER) writes the views of the layout in build/STAGE to build/FOLDER
 define hand_off_views
@@ -168,11 +173,19 @@ cp doc/padmap.csv build/$(2)/$(TOP)_padmap.csv
 @ls build/$(2)
 endef
 
-.PHONY: views
-views: gds eco1-gds scan-description padmap
+.PHONY: views lp-padmap
+views: gds eco1-gds lp-gds scan-description padmap lp-padmap
 	$(call hand_off_views,finish,views)
 	$(MAKE) scan-description CHECK_STAGE=eco1/layout VIEWS=$(VIEWS_ECO1) OWN=$(ECO1)/owncheck
 	$(call hand_off_views,eco1/layout,views-1.1)
+	$(MAKE) scan-description CHECK_BUILD=$(LP) VIEWS=$(VIEWS_LP) OWN=$(LP)/owncheck
+	$(call hand_off_views,lp/finish,views-1.2)
+
+# release 1.2's pad map from its finished layout, which must equal release 1.0's and 1.1's
+lp-padmap: lp-finish
+	@mkdir -p $(LP)/padmap
+	python3 scripts/pad_map.py --def $(LP)/finish/$(TOP).def --manual doc/interface.rst --out $(LP)/padmap/padmap.csv
+	cmp $(LP)/padmap/padmap.csv doc/padmap.csv
 
 # pad map of the finished layout in bonding order, checked against the interface manual's pad tables; a
 # manual with two pads of the west edge swapped must fail
@@ -302,7 +315,7 @@ early: build/synth/$(TOP).v
 FUNCTION_CORES ?= 4
 
 .PHONY: test-function test-layout
-test: test-function test-layout unit test-eco1
+test: test-function test-layout unit test-eco1 test-lp
 
 test-function:
 	signoff run -j $(FUNCTION_CORES) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -320,6 +333,14 @@ test-eco1: eco1-source
 	! $(MAKE) eco1-source ECO1=build/eco1-damaged ECO1_PATCH=build/eco1-damaged/release-1.1.patch \
 	  > build/eco1-damaged/log.txt 2>&1
 	grep -q "FAILED" build/eco1-damaged/patch.log
+
+# release 1.2 through global placement and the scan stitch, the early sign-off of that layout, and the proof
+# of its stitched netlist against the patched RTL
+.PHONY: test-lp
+test-lp: eco1-source
+	$(MAKE) lp-scan_stitch
+	signoff run -j 2 signoff/$(TOP)_lp.toml --early $(LP)/scan_stitch/$(TOP).def --out build/signoff/ci_lp_early
+	$(MAKE) lp-equiv
 
 test-layout: floorplan-check
 	$(SIGNOFF) --early build/place/$(TOP).def --out build/signoff/ci_early
@@ -565,22 +586,29 @@ eco1-masks: gds eco1-gds
 	grep -q "^FAIL       TopMetal1  0 shapes removed, 1 added" $(ECO1)/masks/top_metal.txt
 
 # full sign-off from a clean build
-# Both releases are built and judged: the whole sign-off of each finished layout, the two side by side,
-# and meanwhile the project's own checks of release 1.0 and then of release 1.1. No own check reads the
+# All three releases are built and judged: the whole sign-off of each finished layout and the project's
+# own checks of each. The sign-offs of release 1.0 and 1.1 run side by side, and release 1.2's starts
+# when release 1.0's ends, so that no more than two share the machine's memory. No own check reads the
 # sign-off's reports. RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ECO1 := signoff run -j 4 signoff/$(TOP)_eco1.toml
+SIGNOFF_LP := signoff run -j 4 signoff/$(TOP)_lp.toml
 
-signoff: gds eco1-gds eco1-synth eco1-source
+signoff: gds eco1-gds eco1-synth eco1-source lp-gds
 	@mkdir -p build/signoff
 	$(SIGNOFF) $(RECORD) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
 	  $(SIGNOFF_ECO1) $(RECORD) > build/signoff/$(TOP)-eco1.log 2>&1 & eco=$$!; \
+	  { wait $$release; echo $$? > build/signoff/$(TOP).exit; \
+	    $(SIGNOFF_LP) $(RECORD) > build/signoff/$(TOP)-lp.log 2>&1; echo $$? > build/signoff/$(TOP)-lp.exit; } & chain=$$!; \
 	  $(MAKE) -k own-checks; checks=$$?; \
 	  $(MAKE) -k own-checks-eco1; eco_checks=$$?; \
-	  wait $$release; verdict=$$?; wait $$eco; eco_verdict=$$?; \
-	  tail -n 3 build/signoff/$(TOP).log build/signoff/$(TOP)-eco1.log; \
-	  echo "sign-off command exit: release 1.0 $$verdict, release 1.1 $$eco_verdict;" \
-	    "own checks exit: release 1.0 $$checks, release 1.1 $$eco_checks"; \
-	  test $$verdict -eq 0 -a $$eco_verdict -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0
+	  $(MAKE) -k own-checks-lp; lp_checks=$$?; \
+	  wait $$eco; eco_verdict=$$?; wait $$chain; \
+	  verdict=$$(cat build/signoff/$(TOP).exit); lp_verdict=$$(cat build/signoff/$(TOP)-lp.exit); \
+	  tail -n 3 build/signoff/$(TOP).log build/signoff/$(TOP)-eco1.log build/signoff/$(TOP)-lp.log; \
+	  echo "sign-off command exit: release 1.0 $$verdict, release 1.1 $$eco_verdict, release 1.2 $$lp_verdict;" \
+	    "own checks exit: release 1.0 $$checks, release 1.1 $$eco_checks, release 1.2 $$lp_checks"; \
+	  test $$verdict -eq 0 -a $$eco_verdict -eq 0 -a $$lp_verdict -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0 \
+	    -a $$lp_checks -eq 0
 
 # release 1.1: the patched copy
 # Release 1.0 stays as it is, so that it rebuilds unchanged. eco/release-1.1.patch holds the change of
@@ -657,11 +685,13 @@ $(ECO1_BENCH_RUNS): eco1-bench-%: eco1-source
 # the units as black boxes, and scripts/lp_netlist.py joins them into one flat netlist whose gates take
 # scan_en as their test enable. The layout then runs every stage of release 1.0 in build/lp, on the same
 # floorplan, pads, macros and power grid.
-LP := build/lp
 LP_UNITS := adc_capture resampler line_writer sync_separator line_timing burst_loop memory_bist line_memory \
   register_ring read_timing comb yc_output
 LP_UNIT_SDC := constraints/release-1.2/unit.sdc
-LP_GATE_MIN_BITS := 4
+# the measures beyond the clock gates, each of which a run can leave out: the gates' least fan-out, the
+# tree built for power and cell sizing recovered down to the setup margin
+LP_MEASURES ?= fanout tree sizing
+LP_GATE_MIN_BITS = $(if $(filter fanout,$(LP_MEASURES)),2,4)
 LP_PARTS := $(TOP) $(LP_UNITS)
 
 .PHONY: lp-synth lp-gds $(STAGES:%=lp-%)
@@ -675,7 +705,7 @@ $(LP)/synth/$(TOP).v: $(LP_PARTS:%=$(LP)/synth/parts/%/done) scripts/lp_netlist.
 
 define lp_stage_rules
 $(LP)/$(1)/inputs.sha256: FORCE $(2)
-	$$(call hash_inputs,flow/$(1).tcl $$(FLOW_SHARED) $(2),$$(TOOL_VERSIONS) lp)
+	$$(call hash_inputs,flow/$(1).tcl $$(FLOW_SHARED) $(2),$$(TOOL_VERSIONS) lp $$(LP_MEASURES))
 
 $(LP)/$(1)/$(TOP).odb: $(LP)/$(1)/inputs.sha256
 	$$(call run_lp_stage,$(1))
@@ -701,6 +731,60 @@ $(LP)/finish/gds.sha256: FORCE $(LP)/finish/$(TOP).odb
 
 $(LP)/finish/$(TOP).gds: $(LP)/finish/gds.sha256 floorplan
 	$(call layout_gds,$(LP)/finish)
+
+# own checks of release 1.2's layout and netlist, on the patched copy's RTL and bench, and its spare cells
+.PHONY: own-checks-lp lp-spares lp-picture
+own-checks-lp: lp-finish eco1-source
+	$(MAKE) -k own-checks CHECK_BUILD=$(LP) OWN=$(LP)/owncheck XCHECK_RTL="$(ECO1_RTL)" \
+	  BENCH_TB=$(ECO1)/src/tb/tbc_tb.sv BENCH_CASES=$(ECO1)/src/tests/cases; checks=$$?; \
+	  $(MAKE) -k lp-spares lp-gates; lp=$$?; \
+	  test $$checks -eq 0 -a $$lp -eq 0
+
+# every clock gate of release 1.2's final netlist opened by scan_en and clocking rising-edge flip-flops and
+# lockup latches alone; a copy with one gate's test enable on rst_n must fail
+.PHONY: lp-gates
+lp-gates: lp-finish
+	@mkdir -p $(LP)/gates
+	python3 scripts/lp_gates.py $(LP)/finish/$(TOP).v > $(LP)/gates/gates.txt; status=$$?; cat $(LP)/gates/gates.txt; exit $$status
+	perl -0pe 's/(sg13g2_slgcp_1[^;]*?\.SCE\()[^)]*\)/$${1}rst_n)/' $(LP)/finish/$(TOP).v > $(LP)/gates/rst_n.v
+	! python3 scripts/lp_gates.py $(LP)/gates/rst_n.v > $(LP)/gates/rst_n.txt
+	grep -q "test enable comes from rst_n" $(LP)/gates/rst_n.txt
+
+# spare cells of release 1.2 by kind and band against release 1.0's, none in a chain; a copy of the layout
+# without one spare inverter must fail
+lp-spares: finish lp-finish
+	@mkdir -p $(LP)/spares
+	python3 scripts/lp_spares.py --release build/finish/$(TOP).def --def $(LP)/finish/$(TOP).def \
+	  --chains $(LP)/scan_stitch/chains.json > $(LP)/spares/spares.txt; status=$$?; tail -3 $(LP)/spares/spares.txt; exit $$status
+	sed '0,/^ *- spare_inv_/{/^ *- spare_inv_/d}' $(LP)/finish/$(TOP).def > $(LP)/spares/one_less.def
+	! python3 scripts/lp_spares.py --release build/finish/$(TOP).def --def $(LP)/spares/one_less.def \
+	  --chains $(LP)/scan_stitch/chains.json > $(LP)/spares/one_less.txt
+	grep -q "^FAIL inv" $(LP)/spares/one_less.txt
+
+# the picture of release 1.2's finished layout
+lp-picture: lp-finish
+	BUILD_DIR=$(LP) PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+	convert $(LP)/finish/$(TOP).png -resize 480x -colors 64 PNG8:doc/layout_1.2.png
+
+# breakdown of the functional power at the workload of release 1.1 and 1.2, from their sign-off runs, by
+# class and unit, with the registers by how often they change; a cut instance table must fail
+POWER_REPORT = python3 scripts/power_breakdown.py --activity build/eco1/activity/workload.saif
+
+.PHONY: power-report
+power-report: build/eco1/activity/workload.saif
+	@mkdir -p build/power
+	$(POWER_REPORT) build/power/1.1 --instances build/signoff/$(TOP)-eco1/power/instances.tsv \
+	  --report build/signoff/$(TOP)-eco1/report.json --groups build/signoff/$(TOP)-eco1/power/clocks.log \
+	  --netlist $(ECO1)/layout/$(TOP).v > build/power/1.1.log
+	$(POWER_REPORT) build/power/1.2 --instances build/signoff/$(TOP)-lp/power/instances.tsv \
+	  --report build/signoff/$(TOP)-lp/report.json --groups build/signoff/$(TOP)-lp/power/clocks.log \
+	  --netlist $(LP)/finish/$(TOP).v > build/power/1.2.log
+	head -c 5000000 build/signoff/$(TOP)-lp/power/instances.tsv > build/power/cut.tsv
+	! $(POWER_REPORT) build/power/cut --instances build/power/cut.tsv \
+	  --report build/signoff/$(TOP)-lp/report.json --groups build/signoff/$(TOP)-lp/power/clocks.log \
+	  --netlist $(LP)/finish/$(TOP).v > build/power/cut.log 2>&1
+	grep -q "fields, expected 6" build/power/cut.log
+	@sed -n '/^Power by unit/,/^$$/p' build/power/1.1/report.txt build/power/1.2/report.txt
 
 clean:
 	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff $(ECO1) build/eco1-damaged

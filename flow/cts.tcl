@@ -159,9 +159,16 @@ foreach inst $clock_cells {
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks. Each
 # group tree starts at its mux, and the SRAM clock pins are sinks of the group 2 tree like its
 # registers, so no separate macro tree clocks them early.
+# Level lp builds the tree for power: its leaves aim at 0.15 ns of slew at the slow corner, where the
+# tree builder's own aim is about 0.09 ns. The sign-off allows 150 ps at the typical corner, which is
+# faster, so the limit holds with fewer and smaller buffers.
+set tree_options {}
+if { [lp_measure tree] } {
+  lappend tree_options -max_slew 0.15
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_skew 0.15
+  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_skew 0.15 {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # yc_clk divider feed
@@ -243,6 +250,11 @@ read_modes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
+
+# Level lp makes cells smaller again on paths with more setup slack than the ECO stage's margin.
+if { [lp_measure sizing] } {
+  repair_timing -recover_power 100 -setup_margin 0.5
+}
 
 detailed_placement
 check_placement -verbose

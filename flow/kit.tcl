@@ -25,6 +25,14 @@ proc read_kit_lef {} {
 # Release 1.0 is built without it, so that it rebuilds unchanged.
 set signoff_timing [expr { [info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "lp" }]
 
+# power measures of level lp, which FLOW_MEASURES names
+proc lp_measure { name } {
+  if { !$::signoff_timing || ![info exists ::env(FLOW_MEASURES)] } {
+    return 0
+  }
+  return [expr { [lsearch -exact $::env(FLOW_MEASURES) $name] >= 0 }]
+}
+
 # slow and fast corners of cells, pads and SRAM
 proc read_kit_liberty {} {
   global kit_ref sram_master platform signoff_timing

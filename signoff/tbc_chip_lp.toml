@@ -9,7 +9,7 @@ design = "build/eco1/design.json"
 extra_rules = false
 
 [files]
-synth = "build/lp/synth/tbc_chip.v"
+synth = "$build/lp/synth/tbc_chip.v"
 def = "$build/lp/finish/tbc_chip.def"
 gds = "$build/lp/finish/tbc_chip.gds"
 

@@ -9,6 +9,6 @@ patience = 8
 extra_rules = true
 
 [files]
-synth = "build/lp/synth/tbc_chip.v"
+synth = "$build/lp/synth/tbc_chip.v"
 def = "$build/lp/finish/tbc_chip.def"
 gds = "$build/lp/finish/tbc_chip.gds"
