@@ -288,21 +288,30 @@ loaded with random bits (``+seed=N``) for the length of the longest chain plus
      - stopped high
 
 The bench counts the rising edges of each group clock at the output of its
-scan clock mux and at the probe register, in five windows: load, first drain,
-capture, second drain and unload. It expects the shift count in the load and
-unload, none in either drain and exactly one in capture. A change of any group
+scan clock mux and at the probe register, in six windows: flush, load, first
+drain, capture, second drain and unload. It expects the length of the longest
+chain in the flush, the shift count in the load and unload, none in either
+drain and exactly one in capture. A change of any group
 clock while test_clk is stopped fails the run, since the group clocks may
 move only on test_clk edges. The states of all scan flip-flops are read just
 before the capture edge, just after it and after the capture pulse. The state
 before the edge must equal the loaded pattern for every scan flip-flop, the
 falling-edge one included. The unloaded stream must equal the state after the
 edge (for the falling-edge flip-flop, after the pulse), and an unknown bit in
-either fails the run. The SRAM read registers capture the macros' outputs,
-which are defined only once the macros have been written and read, so the
-bench starts with every word and both read outputs of each macro at 0, as the
-memory BIST run before the scan test leaves them defined (*Hollow-TBC
-interface*, Scan test). The bench ends with ``MODES PASS``, or with an error
-and ``MODES FAIL``.
+either fails the run. Every load clocks the group 2 macros with enables taken
+from the chains, so it writes them at the addresses and with the data that the
+chains carry. Registers without a reset, the read registers among them, start
+unknown in simulation, and a first load would shift their unknowns into the
+line writer's addresses and leave macro words unknown. The bench therefore
+begins with a flush, one load of zeros through every chain for the length of
+the longest chain. Only then does it set every word and both read outputs of
+each macro to 0, as the memory BIST run before the scan test leaves them
+(*Hollow-TBC interface*, Scan test), so that the measured load writes the
+macros only at known addresses with known data, whatever the order of the
+chains. Without the flush, the final netlist of release 1.2 fails with 10 read
+registers of one macro capturing an unknown (design review G1), and releases
+1.0 and 1.1 pass only because of their chain order. The bench ends with
+``MODES PASS``, or with an error and ``MODES FAIL``.
 
 The copy of the netlist that ``prepare.py --bypass-mode`` writes drives the
 selects of the four scan clock muxes from the inverse of scan_en, as if the

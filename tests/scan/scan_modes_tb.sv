@@ -13,7 +13,7 @@ module scan_modes_tb;
   localparam realtime DRIVE_DELAY = 8.0;
   localparam realtime STROBE_DELAY = 12.0;
 
-  typedef enum int {LOAD, FIRST_DRAIN, CAPTURE, SECOND_DRAIN, UNLOAD, DONE} window_t;
+  typedef enum int {FLUSH, LOAD, FIRST_DRAIN, CAPTURE, SECOND_DRAIN, UNLOAD, DONE} window_t;
 
   logic clk = 1'b0;
   logic adc_clk = 1'b0;
@@ -46,7 +46,7 @@ module scan_modes_tb;
   int extra_shifts = 0;
   int shifts;
   int failures = 0;
-  window_t window = LOAD;
+  window_t window = FLUSH;
   realtime last_test_edge = -1.0;
   bit load_bits [CHAINS][];
   bit unload_bits [CHAINS][];
@@ -72,6 +72,13 @@ module scan_modes_tb;
       adc_b_data[chain - 10] = value;
     end
   endtask
+
+  function automatic bit pattern(window_t kind, int chain, int cycle);
+    if (kind == FLUSH) begin
+      return 1'b0;
+    end
+    return kind == UNLOAD ? unload_bits[chain][cycle] : load_bits[chain][cycle];
+  endfunction
 
   task automatic fail(string message);
     failures++;
@@ -118,8 +125,9 @@ module scan_modes_tb;
   endtask
 
   // tester of one shift group: each pin changes 5 ns after the previous group's
-  task automatic group_tester(int group, realtime start, int cycles, bit unloading);
+  task automatic group_tester(int group, realtime start, int cycles, window_t kind);
     realtime origin;
+    bit unloading = kind == UNLOAD;
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       origin = start + cycle * SHIFT_PERIOD + group * GROUP_STEP;
       if (unloading) begin
@@ -136,21 +144,21 @@ module scan_modes_tb;
       #(origin + DRIVE_DELAY - $realtime);
       for (int chain = 4 * group; chain < 4 * group + 4; chain++) begin
         if (cycle + 1 < cycles) begin
-          drive(chain, unloading ? unload_bits[chain][cycle + 1] : load_bits[chain][cycle + 1]);
+          drive(chain, pattern(kind, chain, cycle + 1));
         end
       end
     end
   endtask
 
-  task automatic shift(realtime start, int cycles, bit unloading);
+  task automatic shift(realtime start, int cycles, window_t kind);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      drive(chain, unloading ? unload_bits[chain][0] : load_bits[chain][0]);
+      drive(chain, pattern(kind, chain, 0));
     end
     fork
-      group_tester(0, start, cycles, unloading);
-      group_tester(1, start, cycles, unloading);
-      group_tester(2, start, cycles, unloading);
-      group_tester(3, start, cycles, unloading);
+      group_tester(0, start, cycles, kind);
+      group_tester(1, start, cycles, kind);
+      group_tester(2, start, cycles, kind);
+      group_tester(3, start, cycles, kind);
       begin
         #(start - $realtime);
         periods(2 * cycles);
@@ -181,9 +189,6 @@ module scan_modes_tb;
     void'($value$plusargs("stop=%s", stop));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("extra_shifts=%d", extra_shifts));
-    if (!$test$plusargs("unwritten")) begin
-      write_macros('0);
-    end
     shifts = LONGEST + extra_shifts;
     void'($urandom(seed));
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -195,7 +200,7 @@ module scan_modes_tb;
         unload_bits[chain][cycle] = 1'($urandom);
       end
     end
-    $display("stop %s, %0d shift cycles in load and unload", stop, shifts);
+    $display("stop %s, %0d shift cycles in the flush, %0d in load and unload", stop, LONGEST, shifts);
 
     // test mode and reset settle with test_clk stopped, scan_en high
     #1;
@@ -205,10 +210,22 @@ module scan_modes_tb;
     #20 test_mode = 1'b1;
     #20 rst_n = 1'b1;
 
+    // flush
+    // every load writes the group 2 macros at the addresses the chains carry, and registers without a reset
+    // would shift unknowns into those addresses, so zeros go through every chain first
+    window = FLUSH;
+    watching = 1'b1;
+    shift(100.0, LONGEST, FLUSH);
+
+    // macros written as the memory BIST leaves them
+    #15;
+    if (!$test$plusargs("unwritten")) begin
+      write_macros('0);
+    end
+
     // load: whole shift cycles, test_clk stopped low after group 3's last edge
     window = LOAD;
-    watching = 1'b1;
-    shift(100.0, shifts, 1'b0);
+    shift($realtime + 2 * SHIFT_PERIOD, shifts, LOAD);
     #17;
 
     // capture: two drain periods, then one whole capture pulse
@@ -254,10 +271,11 @@ module scan_modes_tb;
         window = UNLOAD;
       end
     join_none
-    shift(start, shifts, 1'b1);
+    shift(start, shifts, UNLOAD);
     #5;
     window = DONE;
 
+    check_counts(FLUSH, LONGEST);
     check_counts(LOAD, shifts);
     check_counts(FIRST_DRAIN, 0);
     check_counts(CAPTURE, 1);
