@@ -73,7 +73,8 @@ GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $
   $(PLATFORM)/lef/bondpad_70x70.lef $(KIT)/sg13g2_sram/lef/$(MACROS).lef
 GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
   $(KIT)/sg13g2_sram/gds/$(MACROS).gds
-DIE = $(shell python3 -c 'import json; x0, y0, x1, y1 = json.load(open("build/floorplan/floorplan.json"))["die"]; print(x1 - x0, y1 - y0)')
+DIE_PLAN = build/floorplan/floorplan.json
+DIE = $(shell python3 -c 'import json; x0, y0, x1, y1 = json.load(open("$(DIE_PLAN)"))["die"]; print(x1 - x0, y1 - y0)')
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 
 gds: build/finish/$(TOP).gds
@@ -688,9 +689,12 @@ $(ECO1_BENCH_RUNS): eco1-bench-%: eco1-source
 LP_UNITS := adc_capture resampler line_writer sync_separator line_timing burst_loop memory_bist line_memory \
   register_ring read_timing comb yc_output
 LP_UNIT_SDC := constraints/release-1.2/unit.sdc
-# the measures beyond the clock gates, each of which a run can leave out: the gates' least fan-out, the
-# tree built for power and cell sizing recovered down to the setup margin
-LP_MEASURES ?= fanout tree sizing
+
+include tools/equiv_lp.mk
+# the measures beyond the clock gates: the tree built for power (tree) is taken; gates from two bits up
+# (fanout) and cell sizing recovered down to the setup margin (sizing) saved nothing that the layouts
+# showed, and a run can name them to repeat that (runs record, Release 1.2 power recovery)
+LP_MEASURES ?= tree
 LP_GATE_MIN_BITS = $(if $(filter fanout,$(LP_MEASURES)),2,4)
 LP_PARTS := $(TOP) $(LP_UNITS)
 
@@ -729,7 +733,8 @@ lp-gds: $(LP)/finish/$(TOP).gds
 $(LP)/finish/gds.sha256: FORCE $(LP)/finish/$(TOP).odb
 	$(call hash_inputs,$(LP)/finish/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(GDS_LEFS) $(GDS_CELLS),gds)
 
-$(LP)/finish/$(TOP).gds: $(LP)/finish/gds.sha256 floorplan
+$(LP)/finish/$(TOP).gds: DIE_PLAN = $(LP)/floorplan/floorplan.json
+$(LP)/finish/$(TOP).gds: $(LP)/finish/gds.sha256
 	$(call layout_gds,$(LP)/finish)
 
 # own checks of release 1.2's layout and netlist, on the patched copy's RTL and bench, and its spare cells

@@ -672,3 +672,96 @@ changes the rule.
      - minor
      - That paragraph now begins "In 625".
      - The ``edit525`` run, whose generator stops if a 525 loop restarts.
+
+Review of the release 1.2 clock gates
+-------------------------------------
+
+The plan of release 1.2's clock gates (*Hollow-TBC power*, Clock gates) was
+read against the requirements, the specification and the joined netlist by a
+reviewer who had no part in it, after the first layout. The reviewer traced
+every gate of that layout to one group mux (117 on clk_g0, 236 on clk_g1, 67
+on clk_g3, 34 on adc_clk_g0, 16 on ring_clk_g3, none on clk_g2), every test
+enable to the scan_en pad with an even number of inversions, and found the
+gating checks timed and met in func, shift and capture, gated and ungated
+registers of a group within 0.04 ns of each other, and no gated register seeing
+a rising edge in the drains around a change of scan_en.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The mode-change simulation fails on release 1.2's final netlist: 10
+       read registers of one macro capture an unknown. Every load writes the
+       group 2 macros at addresses that the line writer's registers carry,
+       and these hold unknowns shifted in from registers without a reset
+       further up their chains. Releases 1.0 and 1.1 pass only by their chain
+       order.
+     - serious (the check)
+     - The bench flushes zeros through every chain before the macros are set
+       and the measured load runs (*Hollow-TBC scan*, Mode-change
+       simulation). The interface manual says that loads write the macros.
+     - ``make scan-modes`` on all three final netlists, both stops; the
+       bypassed mode register and the unwritten macros still fail.
+   * - P2
+     - No check with scan_en or test_mode high was wired for release 1.2,
+       and the equivalence checks hold both low, so a gate whose test enable
+       went to another net would pass them.
+     - moderate
+     - ``make own-checks-lp`` runs every own check on release 1.2's layout,
+       and ``scripts/lp_gates.py`` traces every gate's test enable to the
+       scan_en pad and every gated clock to rising-edge flip-flops and
+       lockup latches.
+     - ``make lp-gates``, whose copy with one test enable on rst_n fails;
+       ``make signoff`` runs both.
+   * - P3
+     - scan_en is constant in every mode's constraints, so its wire to the
+       scan enables is not timed. On the first release 1.2 layout it reaches
+       a gate 12.9 ns after the pad and a flip-flop 13.5 ns after it at the
+       slow corner (12.6 and 13.5 ns in release 1.0), against 20 ns from a
+       change of scan_en to the first edge of the next mode. The gates add
+       470 pins that depend on it.
+     - moderate (not new)
+     - The interface manual gives a settle time of two test_clk periods
+       between a change of scan_en and the next test_clk edge, as the
+       benches apply it.
+     - Open: no check times the scan_en wire (README, open items).
+   * - P4
+     - The plan said that every gated register is reset by the chip reset.
+       648 gated registers have no reset (480 comb history registers and 168
+       capture FIFO entries), and 91 gates take ``bist_en``, which is known
+       only after three clk edges of reset.
+     - minor
+     - The plan states both. rst_n is held for at least three clk cycles in
+       every sequence of the interface manual.
+     - ``make xcheck`` and ``make scan-exit`` on release 1.2's netlist.
+   * - P5
+     - The plan said that sets of fewer than four bits stay ungated; eight
+       gates of the first layout drive three.
+     - minor
+     - Gates now start at two bits (*Hollow-TBC power*, Clock gates), and
+       the plan gives the figures behind that.
+     - The synthesis report of each unit.
+   * - P6
+     - Neither the interface manual nor the specification said that 52% of
+       the scan flip-flops stand behind gates, which a pattern generator must
+       model in capture: each loads only if its gate's enable, latched while
+       the group clock is low, is high.
+     - moderate
+     - Both documents say so for release 1.2, with the scan description of
+       its final netlist.
+     - None: no pattern generator runs here.
+   * - P7
+     - The shift constraints cut the data paths between groups but not those
+       into the gates' enables, so about 170 paths into gates of another
+       group stay timed at 5 ns in shift, where the test enable opens the
+       gate anyway. The worst has 0.99 ns of slack.
+     - minor
+     - None: the paths are met, and the constraints are shared with
+       releases 1.0 and 1.1, which must rebuild unchanged.
+     - Sign-off ``slack`` in shift.

@@ -660,7 +660,11 @@ otherwise only while test_clk is stopped.
      - scan_en changes only while test_clk is stopped after a load, an
        unload or a capture as above. The first two test_clk periods after
        the change give no rising edge of a group clock, and the tester counts
-       its shift or capture cycles from the third rising edge.
+       its shift or capture cycles from the third rising edge. The first
+       test_clk edge comes at least 10 ns after the change, and scan_en
+       reaches the last scan enable of the core some 13.5 ns after its pad
+       at the slow corner, so every scan enable has settled before the first
+       group clock edge of the new mode.
    * - leave
      - With test_clk stopped and the functional clocks still low, lower
        rst_n, then lower test_mode and scan_en in either order. Start the functional clocks and hold rst_n low for at
@@ -671,6 +675,17 @@ but the generator's mode (*Hollow-TBC specification*, Scan). It shifts on the
 falls of ``scan_clk3``, and its last load shift falls in the first drain
 period, so it loads the pattern's bit like every other scan flip-flop. A
 pattern generator must model this enable, not scan_en, for that flip-flop.
+
+Every load and unload clocks the group 2 macros with the enables, addresses
+and data that the chains carry, so it writes words of the macros. A pattern
+generator must model these writes, or mask the read registers in capture.
+In release 1.2 about half of the scan flip-flops stand behind clock gates
+(*Hollow-TBC power*, Clock gates), whose test enable is scan_en. They shift
+like every other scan flip-flop. In capture each of them loads only if its
+gate's enable, which the gate's latch holds while the group clock is low, is
+high before the capture edge, and a pattern generator must model the gates
+for that. The scan description of release 1.2 names the chains of its own
+netlist, whose order differs from that of releases 1.0 and 1.1.
 
 Test mode is left through a chip reset. An unload ends with ``scan_clk2`` and
 ``scan_clk3`` high, and test_mode low clears the scan clock generator at once,

@@ -309,7 +309,7 @@ each macro to 0, as the memory BIST run before the scan test leaves them
 (*Hollow-TBC interface*, Scan test), so that the measured load writes the
 macros only at known addresses with known data, whatever the order of the
 chains. Without the flush, the final netlist of release 1.2 fails with 10 read
-registers of one macro capturing an unknown (design review G1), and releases
+registers of one macro capturing an unknown (design review P1), and releases
 1.0 and 1.1 pass only because of their chain order. The bench ends with
 ``MODES PASS``, or with an error and ``MODES FAIL``.
 

@@ -1367,3 +1367,18 @@ lines are counted again. The consequences are:
 The C3 rule (a read starts only on lines stored after the mean is set) and
 the C10 rule (four misses in a row restart the loop) hold unchanged in both
 releases. The rule above only keeps the C3 guarantee across a restart.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and is laid out again for power:
+its functional power at the workload (the design bench's ``workload`` run in
+func mode at the typical corner, with the loads and drivers above and
+extracted wires) is at most 62.8 mW, with setup slack of at least +0.42 ns and
+hold slack of at least +0.10 ns at sign-off. Die, pads and pad map, macros,
+power grid, clock structure and scan architecture are those of release 1.0,
+and every other target above holds. Clock gates stand on the enables of the
+registers (*Hollow-TBC power*, Clock gates). Their test enable is scan_en, so
+shift clocks every scan flip-flop, and in capture a gated flip-flop loads only
+when its enable is high. The chains keep their count, groups and length rule
+and take a new order.
