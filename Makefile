@@ -182,11 +182,15 @@ views: gds eco1-gds lp-gds scan-description padmap lp-padmap
 	$(MAKE) scan-description CHECK_BUILD=$(LP) VIEWS=$(VIEWS_LP) OWN=$(LP)/owncheck
 	$(call hand_off_views,lp/finish,views-1.2)
 
-# release 1.2's pad map from its finished layout, which must equal release 1.0's and 1.1's
+# release 1.2's pad map from its finished layout, which must equal release 1.0's and 1.1's below the line
+# that names its source
 lp-padmap: lp-finish
 	@mkdir -p $(LP)/padmap
 	python3 scripts/pad_map.py --def $(LP)/finish/$(TOP).def --manual doc/interface.rst --out $(LP)/padmap/padmap.csv
-	cmp $(LP)/padmap/padmap.csv doc/padmap.csv
+	tail -n +2 $(LP)/padmap/padmap.csv > $(LP)/padmap/lp.rows
+	tail -n +2 doc/padmap.csv > $(LP)/padmap/release.rows
+	cmp $(LP)/padmap/lp.rows $(LP)/padmap/release.rows
+	@echo "lp-padmap: the $$(wc -l < $(LP)/padmap/lp.rows) rows of release 1.2's pad map equal release 1.0's and 1.1's"
 
 # pad map of the finished layout in bonding order, checked against the interface manual's pad tables; a
 # manual with two pads of the west edge swapped must fail
@@ -433,8 +437,8 @@ xcheck: $(CHECK_LAYOUT)
 
 # BIST on the netlist passes with the kit's macro model and fails with a faulty copy of it
 bist-sim: $(CHECK_LAYOUT)
-	@mkdir -p $(OWN)/bist
-	python3 tests/unit/infra/make_fault_macro.py $(OWN)/bist/sram_2p_core_fault.v
+	@mkdir -p $(OWN)/bist build/owncheck/bist
+	python3 tests/unit/infra/make_fault_macro.py build/owncheck/bist/sram_2p_core_fault.v
 	$(call simulate_gates,-f tests/bist/netlist.f $(CHECK_NETLIST) tests/bist/bist_tb.sv,bist_tb,$(OWN)/bist/pass.log,BENCH PASS)
 	$(call simulate_gates,-f tests/bist/netlist_fault.f $(CHECK_NETLIST) tests/bist/bist_tb.sv +fault=stuck +fault_macro=7 +expect_fail,bist_tb,$(OWN)/bist/stuck.log,BENCH PASS)
 	$(call simulate_bad_input,-f tests/bist/netlist_fault.f $(CHECK_NETLIST) tests/bist/bist_tb.sv +fault=decoder +fault_macro=2,bist_tb,$(OWN)/bist/decoder.log,BENCH FAIL)
@@ -454,7 +458,7 @@ targets-check: $(CHECK_LAYOUT)
 	  --placed $(CHECK_BUILD)/place/$(TOP).def --plan $(CHECK_BUILD)/floorplan/floorplan.json --chains $(CHAINS) \
 	  --arrivals $(CHECK_BUILD)/scan_clocks --trees $(CHECK_DIR) > $(OWN)/targets/targets.txt; \
 	  status=$$?; cat $(OWN)/targets/targets.txt; exit $$status
-	sed -E 's/^( *- )_([0-9]+)_ /\1hold\2 /' $(CHECK_DIR)/$(TOP).def > $(OWN)/targets/renamed.def
+	sed -E 's/^( *- )([A-Za-z0-9_.]*\.)?_([0-9]+)_ /\1hold\3 /' $(CHECK_DIR)/$(TOP).def > $(OWN)/targets/renamed.def
 	! python3 tests/targets/check_targets.py --stage $(CHECK_STAGE) --def $(OWN)/targets/renamed.def \
 	  --placed $(CHECK_BUILD)/place/$(TOP).def --plan $(CHECK_BUILD)/floorplan/floorplan.json --chains $(CHAINS) \
 	  --arrivals $(CHECK_BUILD)/scan_clocks --trees $(CHECK_DIR) > $(OWN)/targets/renamed.txt

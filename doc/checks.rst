@@ -268,6 +268,45 @@ CI adds release 1.1's sign-off checks ``lock``, ``design`` and ``bench`` on
 the patched copy, the directed tests on both RTL versions, and a copy of the
 patch with one hunk damaged, which must stop ``make eco1-source``.
 
+Release 1.2
+-----------
+
+``make own-checks-lp`` runs every check above on release 1.2's layout
+(``CHECK_BUILD=build/lp``, outputs in ``build/lp/owncheck``), with the patched
+copy's RTL in ``xcheck`` and its bench and cases in ``scan-exit``, and then
+two checks of its own. Two more compare its pad map and its power with the
+releases before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - input that must fail
+   * - ``lp-gates``
+     - ``scripts/lp_gates.py`` on the final netlist: every clock gate's test
+       enable comes from the scan_en pad through buffers and an even number
+       of inverters, and every gate clocks only rising-edge flip-flops and
+       lockup latches, through buffers alone
+     - a copy with one gate's test enable on rst_n
+   * - ``lp-spares``
+     - ``scripts/lp_spares.py``: the spare cells of the finished DEF by kind
+       and band must equal release 1.0's, and none may stand in a chain
+     - a copy of the DEF without one spare inverter
+   * - ``lp-padmap``
+     - the pad map of the finished DEF, which must equal ``doc/padmap.csv``
+       of releases 1.0 and 1.1
+     - (the pad map's own check, under ``padmap``)
+   * - ``power-report``
+     - ``scripts/power_breakdown.py`` on the sign-off's power check of
+       releases 1.1 and 1.2: the classes must add up to the sign-off's
+       figures within 1%, and every register of the workload run must be read
+     - a copy of release 1.2's instance table cut in the middle of a line
+
+CI adds release 1.2's flow through the scan stitch, its early sign-off on
+that layout, and the proof of its stitched netlist against the patched RTL
+(``make lp-equiv``, *Tools*).
+
 Not checked
 -----------
 

@@ -337,3 +337,35 @@ A user of release 1.0 must, for release 1.1:
   start. The register ring, its map and every other function are
   unchanged.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function laid out again for power, a drop-in
+replacement for release 1.1 on the same die, pads, pad map, SRAM places and
+power grid (*Hollow-TBC specification*, Release 1.2; *Hollow-TBC power*).
+``make lp-gds`` builds it in ``build/lp`` from the units' netlists with their
+clock gates, and ``make views`` writes its views to ``build/views-1.2``,
+beside those of releases 1.0 and 1.1. It is signed off by
+``signoff/tbc_chip_lp.toml`` against the patched RTL.
+
+Every cell, the clock tree and every wire are new, so release 1.2 is a new
+mask set of every layer, base layers included. The pad map that ``make
+lp-padmap`` writes from its finished layout equals release 1.0's and 1.1's
+(``doc/padmap.csv``) row for row: every pad, its cell, edge, position, bond
+pad and port. The outline, the bond pads, the port timing budgets, the
+register ring and the reset and test sequences are unchanged.
+
+A user of release 1.1 must, for release 1.2:
+
+* Order a new mask set of every layer.
+* Take the GDS, abstract, timing models, netlist, SPEF and SDC files of
+  ``build/views-1.2``. The functional power at the workload falls from 69.8
+  to 59.9 mW, of which the pads draw 23.0 mW as before, so a supply budget
+  made for release 1.1 holds.
+* Generate the scan test patterns again on the netlist of release 1.2, with
+  the scan description of ``build/views-1.2``: the 16 chains keep their scan
+  pins, groups and tester timing, but their order is new, and about half of
+  the scan flip-flops stand behind clock gates, which a pattern generator
+  must model in capture (*Hollow-TBC interface*, Scan test).
+* Expect the same function as release 1.1 at every pin.
