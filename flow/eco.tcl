@@ -156,6 +156,26 @@ global_route -end_incremental
 # incremental route
 detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -droute_end_iter 64 -verbose 1
+
+# Level lp repairs the routed and extracted wires once more. A buffer that the repair above added was
+# routed 2 mm round the congested spine in the layout of a022570, and the inverter it drove saw 2.14 ns of
+# slew in the flow and 3.83 ns at sign-off, against the library's 2.5 ns.
+if { $::signoff_timing } {
+  extract_spef $dir/routed.spef
+  report_check_types -max_slew -violators > $dir/routed_limits.rpt
+  set placed {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      lappend placed $inst [$inst getMaster]
+    }
+  }
+  global_route -start_incremental
+  repair_design -cap_margin 20 -slew_margin 10
+  place_changes
+  global_route -end_incremental
+  detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -droute_end_iter 64 -verbose 1
+}
 set checks [route_checks $dir/drc.rpt [check_antennas -report_file $dir/antenna.rpt]]
 write_stage eco
 
