@@ -248,3 +248,93 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router, both)
      - 0.742, 55.5%
      - eco1.rst
+   * - release 1.2, first gated layout, working build
+     - (before 66d4425)
+     - synthesis by units to finish, power check
+     - +0.738 (flow, slow)
+     - 0.00
+     - +0.118 (flow, fast)
+     - (final global route: over-track wires, as release 1.0)
+     - 0 (router)
+     - 0.719, 55.0%; 60.35 mW
+     - lp.rst
+   * - release 1.2, flow timed as sign-off, working build
+     - 66d4425
+     - finish, power check
+     - +0.632 (flow, slow)
+     - 0.00
+     - +0.117 (flow, fast)
+     - (as above)
+     - 0 (router)
+     - 0.724, 55.1%; 61.63 mW
+     - lp.rst
+   * - release 1.2, no measure, working build
+     - a022570
+     - finish, power check
+     - +0.758 (flow, slow)
+     - 0.00
+     - +0.132 (flow, fast)
+     - (as above)
+     - 0 (router)
+     - 0.717, 55.0%; 61.33 mW
+     - lp.rst
+   * - release 1.2, tree built for power, working build
+     - a022570
+     - finish, GDS, whole sign-off, own checks, strict antenna, extra DRC rules
+     - +0.747 (flow, slow)
+     - 0.00
+     - +0.137 (flow, fast)
+     - (as above)
+     - 0 (router); strict antenna 0
+     - 0.729, 55.2%; 59.92 mW
+     - lp.rst
+   * - release 1.2, gates from two bits, working build
+     - a022570
+     - finish, power check
+     - -0.120 (flow, slow)
+     - -0.355
+     - +0.134 (flow, fast)
+     - (as above)
+     - 0 (router)
+     - 0.721, 55.0%; 60.91 mW
+     - lp.rst
+   * - release 1.2, cells made smaller after the tree, working build
+     - a022570
+     - finish, power check
+     - +0.757 (flow, slow)
+     - 0.00
+     - +0.132 (flow, fast)
+     - (as above)
+     - 0 (router)
+     - 0.723, 55.1%; 61.48 mW
+     - lp.rst
+   * - release 1.2, tree and gates from two bits, working build
+     - a022570
+     - finish, power check
+     - +0.601 (flow, slow)
+     - 0.00
+     - +0.134 (flow, fast)
+     - (as above)
+     - 0 (router)
+     - 0.731, 55.3%; 60.45 mW
+     - lp.rst
+   * - release 1.2, all three measures, working build
+     - a022570
+     - finish, power check
+     - +0.587 (flow, slow)
+     - 0.00
+     - +0.133 (flow, fast)
+     - (as above)
+     - 0 (router)
+     - 0.730, 55.3%; 60.44 mW
+     - lp.rst
+   * - release 1.2, all three with an ECO setup margin of 0.5 ns, working build
+     - (before a022570)
+     - finish, power check
+     - -0.282 (flow, slow)
+     - -0.714
+     - +0.140 (flow, fast)
+     - (as above)
+     - 0 (router)
+     - 0.724, 55.1%; 60.88 mW
+     - lp.rst
