@@ -138,10 +138,14 @@ strengthen_divider_paths
 # repair therefore holds data nets to 1.0 ns here. Hold into the SRAMs' inputs came out 12 ps under the
 # flow's figure at sign-off, so hold is repaired to 0.1 ns. Setup is repaired to 0.8 ns, since the
 # routed wires leave the read multiplexer at -0.41 ns and a repair that stops at 0 gave back +0.58 ns.
+# Level lp holds hold to 0.15 ns: the goal is +0.10 ns at sign-off, whose extraction gave a long clock
+# net of the comb's capture branch 0.07 ns more delay than the flow's, and left 0.099 ns where the flow
+# read 0.159 ns (layout of 8db5069).
+set hold_margin [expr { $::signoff_timing ? 0.15 : 0.1 }]
 set_max_transition 1.0 [current_design]
 repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin 0.8 -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
 place_changes
 global_route -end_incremental
 
@@ -157,9 +161,9 @@ global_route -end_incremental
 detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -droute_end_iter 64 -verbose 1
 
-# Level lp repairs the routed and extracted wires once more. A buffer that the repair above added was
-# routed 2 mm round the congested spine in the layout of a022570, and the inverter it drove saw 2.14 ns of
-# slew in the flow and 3.83 ns at sign-off, against the library's 2.5 ns.
+# Level lp repairs slew and hold on the routed and extracted wires once more. A buffer that the repair
+# above added was routed 2 mm round the congested spine in the layout of a022570, and the inverter it drove
+# saw 2.14 ns of slew in the flow and 3.83 ns at sign-off, against the library's 2.5 ns.
 if { $::signoff_timing } {
   extract_spef $dir/routed.spef
   report_check_types -max_slew -violators > $dir/routed_limits.rpt
@@ -171,6 +175,7 @@ if { $::signoff_timing } {
   }
   global_route -start_incremental
   repair_design -cap_margin 20 -slew_margin 10
+  repair_timing -hold -hold_margin $hold_margin
   place_changes
   global_route -end_incremental
   detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \

@@ -258,6 +258,22 @@ The hold margin of 0.1 ns at the fast corner is what the goal of +0.10 ns
 needs, so fewer hold cells would gain at most 0.27 mW, below the spread
 between layouts, and no measure was taken for them.
 
+Slew after routing
+------------------
+
+The whole sign-off of the tree layout (working build of a022570) failed one
+item group, ``electrical``: one pin over the library's slew limit of 2.5 ns
+in every mode and corner, ``rebuffer4335/A`` at 3.83 ns at the slow corner.
+The ECO stage's repair had split a long net with a buffer
+(``load_slew15117``, sg13g2_buf_2) whose output net to that inverter, some
+650 um apart in the column gap, was routed round the congested spine to
+x = 505 um and back. The flow saw 2.14 ns there, under the library's limit
+and over the 1.0 ns to which the ECO stage holds data nets. At level lp the
+ECO stage therefore extracts its routed wires, repairs them once more to that
+1.0 ns and routes the changes: on the same netlist and tree the second pass
+found 37 violations, resized 41 cells and added 21 buffers, and no data pin of
+the extracted layout is then over 1.0 ns in the flow (commit 8db5069).
+
 Result
 ------
 
