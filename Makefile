@@ -591,10 +591,9 @@ eco1-masks: gds eco1-gds
 	grep -q "^FAIL       TopMetal1  0 shapes removed, 1 added" $(ECO1)/masks/top_metal.txt
 
 # full sign-off from a clean build
-# All three releases are built and judged: the whole sign-off of each finished layout and the project's
-# own checks of each. The sign-offs of release 1.0 and 1.1 run side by side, and release 1.2's starts
-# when release 1.0's ends, so that no more than two share the machine's memory. No own check reads the
-# sign-off's reports. RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
+# All three releases are built and judged: the whole sign-off of each finished layout, side by side, and
+# meanwhile the project's own checks of each in turn. No own check reads the sign-off's reports.
+# RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ECO1 := signoff run -j 4 signoff/$(TOP)_eco1.toml
 SIGNOFF_LP := signoff run -j 4 signoff/$(TOP)_lp.toml
 
@@ -602,13 +601,11 @@ signoff: gds eco1-gds eco1-synth eco1-source lp-gds
 	@mkdir -p build/signoff
 	$(SIGNOFF) $(RECORD) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
 	  $(SIGNOFF_ECO1) $(RECORD) > build/signoff/$(TOP)-eco1.log 2>&1 & eco=$$!; \
-	  { wait $$release; echo $$? > build/signoff/$(TOP).exit; \
-	    $(SIGNOFF_LP) $(RECORD) > build/signoff/$(TOP)-lp.log 2>&1; echo $$? > build/signoff/$(TOP)-lp.exit; } & chain=$$!; \
+	  $(SIGNOFF_LP) $(RECORD) > build/signoff/$(TOP)-lp.log 2>&1 & lp=$$!; \
 	  $(MAKE) -k own-checks; checks=$$?; \
 	  $(MAKE) -k own-checks-eco1; eco_checks=$$?; \
 	  $(MAKE) -k own-checks-lp; lp_checks=$$?; \
-	  wait $$eco; eco_verdict=$$?; wait $$chain; \
-	  verdict=$$(cat build/signoff/$(TOP).exit); lp_verdict=$$(cat build/signoff/$(TOP)-lp.exit); \
+	  wait $$release; verdict=$$?; wait $$eco; eco_verdict=$$?; wait $$lp; lp_verdict=$$?; \
 	  tail -n 3 build/signoff/$(TOP).log build/signoff/$(TOP)-eco1.log build/signoff/$(TOP)-lp.log; \
 	  echo "sign-off command exit: release 1.0 $$verdict, release 1.1 $$eco_verdict, release 1.2 $$lp_verdict;" \
 	    "own checks exit: release 1.0 $$checks, release 1.1 $$eco_checks, release 1.2 $$lp_checks"; \

@@ -119,6 +119,42 @@ proc strengthen_divider_paths {} {
   puts "divider paths: $count cells made stronger"
 }
 
+# A routed net over 500 um that runs more than two and a half times the span of its pins has gone round
+# the congested spine: in the layout of 559003a a repair buffer's net of 408 um span took 3.7 mm, and the
+# sign-off's extraction gave its load 3.7 ns of slew. Such nets get a length bound, which the routers keep
+# to first, and are routed again, their pins touched so that the incremental global route takes them.
+proc reroute_detours {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set length [expr { [[$net getWire] getLength] / 1000.0 }]
+    set box [$net getTermBBox]
+    set span [expr { ([$box dx] + [$box dy]) / 1000.0 }]
+    if { $length <= 500 || $length <= 2.5 * $span + 100 } {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if { $sta_net eq "NULL" } {
+      error "net [$net getName] is not found by its name"
+    }
+    set_net_routing -max_length [expr { round(1.5 * $span + 200) }] $sta_net
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    incr count
+  }
+  puts "detoured nets: $count routed again under a length bound"
+  return $count
+}
+
 # incremental repair
 set block [ord::get_db_block]
 set placed {}
@@ -174,6 +210,7 @@ if { $::signoff_timing } {
     }
   }
   global_route -start_incremental
+  reroute_detours
   repair_design -cap_margin 20 -slew_margin 10
   repair_timing -hold -hold_margin $hold_margin
   place_changes
