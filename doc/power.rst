@@ -169,13 +169,13 @@ Result
      - release 1.2
    * - flip-flops
      - 28.02
-     - 20.10
+     - 20.09
    * - clock tree
      - 12.00
      - 10.15
    * - combinational
      - 5.51
-     - 5.38
+     - 5.49
    * - SRAM macros
      - 1.28
      - 1.28
@@ -184,9 +184,13 @@ Result
      - 23.01
    * - total
      - 69.80
-     - 59.92
+     - 60.02
 
-What remains beyond the pads is set by the RTL. The line memories' 1,513
+The ECO stage of release 1.2 routes again every net that the detailed route
+took far round the congested spine, and repairs hold to 0.15 ns, for the
+sign-off's slew limit and hold goal (runs record *Release 1.2 power
+recovery*, Slew and hold after routing). What remains beyond the pads is set
+by the RTL. The line memories' 1,513
 registers draw 7.3 mW, and 1,092 of them never change in the workload (the
 BIST stage's and the SRAM wrappers' BIST registers) but have no enable to
 gate. An enable on those registers would take most of that, and is an RTL

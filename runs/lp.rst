@@ -258,22 +258,67 @@ The hold margin of 0.1 ns at the fast corner is what the goal of +0.10 ns
 needs, so fewer hold cells would gain at most 0.27 mW, below the spread
 between layouts, and no measure was taken for them.
 
-Slew after routing
-------------------
+Slew and hold after routing
+---------------------------
 
-The whole sign-off of the tree layout (working build of a022570) failed one
-item group, ``electrical``: one pin over the library's slew limit of 2.5 ns
-in every mode and corner, ``rebuffer4335/A`` at 3.83 ns at the slow corner.
-The ECO stage's repair had split a long net with a buffer
-(``load_slew15117``, sg13g2_buf_2) whose output net to that inverter, some
-650 um apart in the column gap, was routed round the congested spine to
-x = 505 um and back. The flow saw 2.14 ns there, under the library's limit
-and over the 1.0 ns to which the ECO stage holds data nets. At level lp the
-ECO stage therefore extracts its routed wires, repairs them once more to that
-1.0 ns and routes the changes: on the same netlist and tree the second pass
-found 37 violations, resized 41 cells and added 21 buffers, and no data pin of
-the extracted layout is then over 1.0 ns in the flow (commit 8db5069).
+The whole sign-off of the tree layout (working build of a022570) failed two
+items. ``electrical``: one pin over the library's slew limit of 2.5 ns in
+every mode and corner, ``rebuffer4335/A`` at 3.83 ns at the slow corner. The
+ECO stage's repair had split a long net with a buffer (``load_slew15117``,
+sg13g2_buf_2) whose net to that inverter, 408 um of span in the column gap,
+was routed 3.7 mm round the congested spine, by x = 505 um and back. The flow
+read 2.14 ns there. ``goals``: hold slack +0.0986 ns against +0.10, on a scan
+input of the comb (``alpha_e[2]/SCD``), where the flow read +0.159 ns: the
+sign-off's extraction gave a long clock net of the capture branch 0.07 ns more
+delay than the flow's. Setup (+0.432 ns) ran through the same detoured net.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layout (working build)
+     - ECO stage at level lp
+     - worst slew (sign-off)
+     - hold (ns)
+     - setup (ns)
+     - power (mW)
+   * - a022570
+     - as release 1.0
+     - 3.83 ns, fail
+     - +0.099, fail
+     - +0.432
+     - 59.92
+   * - 8db5069
+     - slew repaired once more on the extracted wires
+     - pass
+     - +0.0996, fail
+     - +0.600
+     - (not run)
+   * - 559003a
+     - the same, hold to 0.15 ns before and after the route
+     - 3.69 ns, fail
+     - +0.148
+     - +0.613
+     - 60.01
+   * - e917b11
+     - detoured nets routed again under a length bound, then slew and hold
+     - pass
+     - +0.132
+     - +0.576
+     - 60.02
+
+The repair of the extracted wires alone did not hold: with the hold repair
+beside it the same net came back routed round the spine. The ECO stage of
+level lp therefore finds every routed net of over 500 um that runs more than
+two and a half times the span of its pins (162 in that layout), gives it a
+length bound of one and a half times its span and 200 um
+(``set_net_routing -max_length``), which the routers keep to first, and
+routes it again before the second repair. The net of ``rebuffer4335`` then
+ran 2.1 mm for a span of 653 um, and no pin is over the sign-off's limit.
+Hold is repaired to 0.15 ns (0.1 ns in release 1.0), which took the hold
+cells from 4.0% to 6.1% of the cell area and from 0.27 to 0.37 mW.
+
+Result
+------
 Result
 ------
 
@@ -285,13 +330,13 @@ Result
      - release 1.2
    * - flip-flops
      - 28.02
-     - 20.10
+     - 20.09
    * - clock tree
      - 12.00
      - 10.15
    * - combinational
      - 5.51
-     - 5.38
+     - 5.49
    * - SRAM macros
      - 1.28
      - 1.28
@@ -300,10 +345,10 @@ Result
      - 23.01
    * - total
      - 69.80
-     - 59.92
+     - 60.02
    * - internal, switching, leakage
      - 38.25, 31.54, 0.013
-     - 29.81, 30.09, 0.014
+     - 29.88, 30.12, 0.014
 
 .. list-table:: Functional power by unit (mW)
    :header-rows: 1
@@ -316,19 +361,19 @@ Result
      - 11.30
    * - resampler
      - 7.32
-     - 6.69
+     - 6.72
    * - burst loop
      - 5.28
-     - 2.74
+     - 2.75
    * - sync separator
      - 4.65
-     - 3.61
+     - 3.62
    * - comb
      - 3.86
-     - 3.63
+     - 3.65
    * - line writer
      - 3.12
-     - 1.89
+     - 1.88
    * - read timing
      - 1.88
      - 1.01
@@ -343,10 +388,10 @@ Result
      - 0.89
    * - tree shared by units
      - 4.11
-     - 3.36
+     - 3.37
    * - pads and top level
      - 23.37
      - 23.34
 
-The figures of release 1.2 in this section come from the layout of the tree
-measure above (working build of a022570), before the clean-checkout run.
+The figures of release 1.2 in this section come from the working build of
+e917b11, whose layout the clean-checkout run below repeats.
