@@ -338,3 +338,43 @@ are ideal and parasitics come from placement.
      - 0 (router)
      - 0.724, 55.1%; 60.88 mW
      - lp.rst
+   * - release 1.2, tree layout, whole sign-off, working build
+     - a022570
+     - whole sign-off, own checks, strict antenna, extra DRC rules
+     - +0.747 (flow, slow); +0.432 (sign-off)
+     - 0.00
+     - +0.137 (flow, fast); +0.0986 (sign-off, under the goal)
+     - (as above)
+     - 0 (router); sign-off electrical: 1 pin over the slew limit; strict antenna 0; extra rules clean
+     - 0.729, 55.2%; 59.92 mW
+     - lp.rst
+   * - release 1.2, slew repaired on routed wires, working build
+     - 8db5069
+     - finish, sign-off electrical, slack, clocks, power
+     - +0.723 (flow, slow); +0.600 (sign-off)
+     - 0.00
+     - +0.137 (flow, fast); +0.0996 (sign-off, under the goal)
+     - (as above)
+     - 0 (router); electrical clean
+     - (not recorded)
+     - lp.rst
+   * - release 1.2, hold to 0.15 ns, working build
+     - 559003a
+     - finish, sign-off electrical, slack, power
+     - +0.732 (flow, slow); +0.613 (sign-off)
+     - 0.00
+     - +0.167 (flow, fast); +0.148 (sign-off)
+     - (as above)
+     - 0 (router); electrical: 1 pin over the slew limit
+     - 0.745, 55.6%; 60.01 mW
+     - lp.rst
+   * - release 1.2, detoured nets routed again, working build
+     - e917b11
+     - finish, GDS, sign-off electrical, slack, power
+     - +0.710 (flow, slow); +0.576 (sign-off)
+     - 0.00
+     - +0.165 (flow, fast); +0.132 (sign-off)
+     - (as above)
+     - 0 (router); electrical clean
+     - 0.745, 55.6%; 60.02 mW
+     - lp.rst
