@@ -154,7 +154,7 @@ Clock tree
 The tree builder aims at about 0.09 ns of slew at the registers' clock pins
 at the slow corner. The sign-off allows 150 ps at the typical corner, which
 is faster, so the tree of release 1.2 is built to 0.15 ns at the slow corner.
-It takes 1,263 buffers for clk instead of 1,665 and draws 1.2 mW less. The
+It takes 1,258 buffers for clk instead of 1,581 and draws 1.5 mW less. The
 group muxes, feeds, skew bound and the yc_clk divider's feed are those of
 release 1.0 (*Hollow-TBC clock structure*).
 

@@ -239,9 +239,9 @@ sign-off's power check.
 The tree builder aimed at about 0.09 ns of slew at the registers' clock pins
 at the slow corner, while the sign-off allows 150 ps at the typical corner,
 which is faster. Built to 0.15 ns at the slow corner (``clock_tree_synthesis
--max_slew 0.15``), the clk tree takes 1,263 buffers instead of 1,665 and
+-max_slew 0.15``), the clk tree takes 1,263 buffers instead of 1,581 and
 its largest slew at a register is 149 ps at the slow corner by the tree
-builder's estimate. The tree's class fell from 11.3 to 10.1 mW. This is the
+builder's estimate. The tree's class fell from 11.65 to 10.15 mW. This is the
 measure that release 1.2 takes.
 
 Cell sizing recovered down to the ECO stage's margin
