@@ -3,7 +3,7 @@ Hollow-TBC power
 
 Release 1.2 is the function of release 1.1 laid out again for power, on the
 same die, pads, macros, power grid, clock structure and scan architecture
-(*Hollow-TBC specification*, Release 1.1). Its functional power at the workload
+(*Hollow-TBC specification*, Release 1.2). Its functional power at the workload
 (four channels of full-scale noise video, func mode, typical corner) must be at
 most 62.8 mW, 10% below release 1.1, with setup slack of at least +0.42 ns and
 hold slack of at least +0.10 ns at sign-off. Nearly all of the saving comes

@@ -27,10 +27,11 @@ them with an enable.
 Clock gates
 -----------
 
-Synthesis of the whole chip put no gate on any enable, whichever of its
-settings was tried: with the units kept as modules, with the clock muxes of
-test_control or the reset bypass muxes taken as buffers, with more relaxed
-clocks and with fewer constraints. Each unit built as a top of its own took
+Synthesis of the whole chip put no gate on any enable. With the clock muxes
+of test_control taken as buffers it gated the register ring's 94 bits and no
+other, and so it did with the units kept as modules, with the reset bypass
+muxes taken as buffers too, with more relaxed clocks and with fewer
+constraints. Each unit built as a top of its own took
 gates on most of its enables, so the units are built apart and joined
 (``scripts/lp_netlist.py``). The first layout of the joined netlist carried 462
 gates on 2,427 registers, beside the RTL's 8 gates on 880.
