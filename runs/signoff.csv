@@ -33,3 +33,20 @@ tbc_chip-eco1,setup_slack_ns,0.844242
 tbc_chip-eco1,synth_cells,29622
 tbc_chip-eco1,timed_endpoints,72170
 tbc_chip-eco1,wire_length_um,3.13846e+06
+tbc_chip-lp,bench_read_to_pin_cycles,10
+tbc_chip-lp,bench_yc_mpairs_per_s,54.118
+tbc_chip-lp,cell_area_um2,744557
+tbc_chip-lp,core_area_um2,4.59354e+06
+tbc_chip-lp,die_area_um2,8.50563e+06
+tbc_chip-lp,excepted_endpoints,13432
+tbc_chip-lp,exceptions,38
+tbc_chip-lp,hold_slack_ns,0.131869
+tbc_chip-lp,max_delays_ns,36.992
+tbc_chip-lp,multicycles,3
+tbc_chip-lp,period_ns,8.474
+tbc_chip-lp,power_mw,60.0193
+tbc_chip-lp,read_to_pin_spread_cycles,0
+tbc_chip-lp,setup_slack_ns,0.576289
+tbc_chip-lp,synth_cells,24443
+tbc_chip-lp,timed_endpoints,73922
+tbc_chip-lp,wire_length_um,3.16107e+06
