@@ -361,8 +361,12 @@ A user of release 1.1 must, for release 1.2:
 * Order a new mask set of every layer.
 * Take the GDS, abstract, timing models, netlist, SPEF and SDC files of
   ``build/views-1.2``. The functional power at the workload falls from 69.8
-  to 59.9 mW, of which the pads draw 23.0 mW as before, so a supply budget
-  made for release 1.1 holds.
+  to 60.0 mW, of which the pads draw 23.0 mW as before, and the static drop
+  of the core at that power from 0.223% to 0.172% of VDD, so a supply budget
+  made for release 1.1 holds. Shift draws more than before, 63.6 mW against
+  59.3 mW at the fast corner, because every clock gate is open in shift; its
+  static drop at 1.25 times that power is 0.289%, against 0.389% in release
+  1.1 (*Hollow-TBC floorplan*, Static IR drop).
 * Generate the scan test patterns again on the netlist of release 1.2, with
   the scan description of ``build/views-1.2``: the 16 chains keep their scan
   pins, groups and tester timing, but their order is new, and about half of

@@ -396,3 +396,66 @@ Result
 
 The figures of release 1.2 in this section come from the working build of
 e917b11, whose layout the clean-checkout run below repeats.
+
+Clean-checkout run
+------------------
+
+``make signoff RECORD=--record`` on a clean checkout of e917b11 built the three
+releases and ran the three sign-offs side by side and the own checks of each
+in turn, in 90 minutes. The finished DEF of release 1.2 equals that of the
+working build above byte for byte (sha256 ``edee2b96...``), and those of
+releases 1.0 and 1.1 equal their release builds (``f33f6bd2...`` and
+``b4c1c860...``, netlists ``df26b0f9...`` and ``fb44a0e6...``).
+
+::
+
+    SIGNOFF PASS tbc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tbc_chip-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS tbc_chip-lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    sign-off command exit: release 1.0 0, release 1.1 0, release 1.2 0; own checks exit: release 1.0 0, release 1.1 0, release 1.2 0
+
+``signoff run signoff/tbc_chip_lp.toml --release`` then passed on the same
+build in 36 minutes with the record compared (``SIGNOFF PASS tbc_chip-lp: 30
+passed``). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power at the workload
+     - 69.80 mW
+     - 60.02 mW
+   * - setup slack, slow corner (func, shift, capture)
+     - +0.844, +1.046, +1.075 ns
+     - +0.576, +0.780, +0.719 ns
+   * - hold slack, fast and slow corners
+     - +0.113, +0.315 ns
+     - +0.132, +0.453 ns
+   * - static IR drop at the workload (VDD, VSS)
+     - 0.223%, 0.170%
+     - 0.172%, 0.156%
+   * - static IR drop in shift at 1.25 times its power (worst)
+     - 0.389% (fast, VDD)
+     - 0.289% (fast, VSS)
+   * - shift power (fast corner, own check)
+     - 59.3 mW
+     - 63.6 mW
+   * - standard cells placed, hold cells
+     - 41,349, 4.28%
+     - 38,456, 6.00%
+   * - rtl check's compare points on random cycles
+     - 129 of 23,004
+     - 123 of 23,004
+
+Shift draws 4.3 mW more than before, because every gate is open in shift and
+its own clock pin and the buffers behind it toggle at the shift rate. The
+shift drop stays below release 1.1's, since the gates spread the tree's load.
+
+The strict antenna deck (``make antenna-strict ANTENNA_BUILD=build/m-tree2/lp``
+on the working build, 27 minutes) found no marker, and the kit's extra DRC
+rules (``signoff/tbc_chip_lp_extra.toml``, 41 minutes at ``-j 4``) passed 3 of
+3 items, on the GDS of the same DEF. ``make views`` wrote ``build/views-1.2``
+in the clean build: its SDC files and pad map equal release 1.1's, and its
+scan order differs in every chain.

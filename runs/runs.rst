@@ -378,3 +378,13 @@ are ideal and parasitics come from placement.
      - 0 (router); electrical clean
      - 0.745, 55.6%; 60.02 mW
      - lp.rst
+   * - all three releases, clean checkout
+     - e917b11
+     - GDS of the three, whole sign-off of the three side by side with the record written, own checks of the three, release sign-off of release 1.2, views
+     - +0.844 (1.0, 1.1), +0.576 (1.2) (func, slow, sign-off)
+     - 0.00
+     - +0.113 (1.0, 1.1), +0.132 (1.2) (fast, sign-off)
+     - (release 1.2 as the working build of e917b11)
+     - 0 (DRC and router, all three)
+     - 0.742, 55.5% (1.0, 1.1); 0.745, 55.6%, 60.02 mW (1.2)
+     - lp.rst
