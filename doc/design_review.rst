@@ -727,9 +727,10 @@ a rising edge in the drains around a change of scan_en.
        change of scan_en to the first edge of the next mode. The gates add
        470 pins that depend on it.
      - moderate (not new)
-     - The interface manual gives a settle time of two test_clk periods
-       between a change of scan_en and the next test_clk edge, as the
-       benches apply it.
+     - The interface manual asks for 10 ns from a change of scan_en to the
+       next test_clk edge, so that with the two drain periods every scan
+       enable has 30 ns to settle before the first group clock edge of the
+       new mode, as the benches apply it.
      - Open: no check times the scan_en wire (README, open items).
    * - P4
      - The plan said that every gated register is reset by the chip reset.
