@@ -745,9 +745,12 @@ a rising edge in the drains around a change of scan_en.
      - The plan said that sets of fewer than four bits stay ungated; eight
        gates of the first layout drive three.
      - minor
-     - Gates now start at two bits (*Hollow-TBC power*, Clock gates), and
-       the plan gives the figures behind that.
-     - The synthesis report of each unit.
+     - The plan states the rule that the build keeps: gates start at four
+       bits (*Hollow-TBC power*, Clock gates). Gates from two bits were laid
+       out once and saved about 0.04 mW for a setup miss of 0.12 ns, so the
+       minimum stayed at four.
+     - The synthesis report of each unit; runs record *Release 1.2 power
+       recovery*, Clock gates.
    * - P6
      - Neither the interface manual nor the specification said that 52% of
        the scan flip-flops stand behind gates, which a pattern generator must
