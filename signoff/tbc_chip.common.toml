@@ -2,9 +2,6 @@
 [vars]
 build = "build"
 
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
 # the pad ring: I/O cells, corners and fillers, and a bond pad on every pad
 [[macro]]
 name = "sg13g2_io"
@@ -27,15 +24,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-
-# A faulty macro cannot be made from the pins, so this bench plants a stuck bit in the kit's model of
-# macro 7 and expects the BIST to report that macro. Reaching into the model keeps it out of the
-# design's own bench.
-[[extra_bench]]
-top = "tbc_macro_fault_tb"
-files = ["tb/tbc_tb.sv", "tb/tbc_macro_fault_tb.sv"]
-plusargs = ["+test=bist +fault_macro=7"]
-timescale = "1ns/1ps"
 
 # modes
 [[mode]]

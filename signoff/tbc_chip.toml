@@ -1,4 +1,4 @@
-include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml"]
+include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml", "signoff/tbc_chip.two_port.toml"]
 design = "design.json"
 
 # The extra rules of the kit's deck take over an hour on a die of this size; a release leaves them

@@ -2,7 +2,7 @@
 # judged on the patched copy of the design that make eco1-source writes, against the resynthesised
 # patched netlist, and the [frozen] table holds it to release 1.0's database.
 name = "tbc_chip-eco1"
-include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml"]
+include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml", "signoff/tbc_chip.two_port.toml"]
 design = "build/eco1/design.json"
 
 [decks]

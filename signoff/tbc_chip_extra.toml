@@ -3,7 +3,7 @@
 # ended after 180 minutes, the time-out that the sign-off gave them, so this configuration allows eight
 # times each tool's time-out.
 name = "tbc_chip-extra"
-include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml"]
+include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml", "signoff/tbc_chip.two_port.toml"]
 design = "design.json"
 patience = 8
 

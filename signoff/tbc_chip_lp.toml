@@ -2,7 +2,7 @@
 # grid. It is judged on the patched copy of the design that make eco1-source writes, against the joined
 # netlist of its units, whose clock gates synthesis put on their enables.
 name = "tbc_chip-lp"
-include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml", "signoff/tbc_chip_lp.goals.toml"]
+include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml", "signoff/tbc_chip.two_port.toml", "signoff/tbc_chip_lp.goals.toml"]
 design = "build/eco1/design.json"
 
 [decks]
