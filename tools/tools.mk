@@ -53,6 +53,20 @@ $(LP)/synth/parts/%/done: $(LP)/synth/inputs.sha256
 	@grep -E "SEQ-011|FLOW-040" $(@D)/log.txt
 	touch $@
 
+# synthesis of release 2.0: as release 1.2's, on the derivative's copy and its single-port macros
+SP_SYNTH = SYNTH_UNITS="$(LP_UNITS)" SYNTH_RTL="$(SP_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_UNIT_SDC=$(LP_UNIT_SDC) \
+  SYNTH_GATE_MIN_BITS=$(SP_GATE_MIN_BITS) SYNTH_MACROS="$(SP_MACROS)"
+
+$(SP)/synth/inputs.sha256: FORCE $(SP)/design.json
+	$(call hash_inputs,tools/synth_lp.tcl $(SYNTH_SDC) $(LP_UNIT_SDC) $(SP_RTL),$(TOP) $(SP_MACROS) $(LP_UNITS) $(SP_GATE_MIN_BITS) $(TOOL_VERSIONS))
+
+$(SP)/synth/parts/%/done: $(SP)/synth/inputs.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) $(SP_SYNTH) gatesyn tools/synth_lp.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@grep -E "SEQ-011|FLOW-040" $(@D)/log.txt
+	touch $@
+
 # simulation
 # $(call simulate,ARGS,TOP,LOG) runs a bench in four states; it fails on $error or a failed assertion.
 # $(1) holds the file list and plusargs; the bench's last word must be BENCH PASS.
@@ -81,6 +95,12 @@ endef
 define run_lp_stage
 FLOW_LEVEL=lp FLOW_MEASURES="$(LP_MEASURES)" BUILD_DIR=$(LP) NETLIST=$(LP)/synth/$(TOP).v SDC_FILE=$(SYNTH_SDC) THREADS=4 \
   laypnr -exit flow/$(1).tcl > $(LP)/$(1)/log.txt 2>&1 || { tail -20 $(LP)/$(1)/log.txt; exit 1; }
+endef
+
+# the stages of release 2.0 in build/sp, on its joined netlist
+define run_sp_stage
+FLOW_LEVEL=sp FLOW_MEASURES="$(SP_MEASURES)" BUILD_DIR=$(SP) NETLIST=$(SP)/synth/$(TOP).v SDC_FILE=$(SYNTH_SDC) \
+  THREADS=$(SP_THREADS) laypnr -exit flow/$(1).tcl > $(SP)/$(1)/log.txt 2>&1 || { tail -20 $(SP)/$(1)/log.txt; exit 1; }
 endef
 
 # equivalence of a netlist with the RTL
