@@ -10,7 +10,9 @@ STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco f
 ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py scripts/gds_masks.py scripts/eco_picture.py scripts/eco_design.py
 # nor are the scripts that only release 1.2 runs
 LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py scripts/lp_spares.py scripts/lp_gates.py
-MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
+# nor those that only measure release 2.0's layout
+SP_SCRIPTS := scripts/channel_nets.py
+MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) $(SP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
 # timing reports and extraction, shared by the stages from the clock tree on
 BACK_END := flow/timing.tcl
@@ -791,6 +793,101 @@ power-report: build/eco1/activity/workload.saif
 	  --netlist $(LP)/finish/$(TOP).v > build/power/cut.log 2>&1
 	grep -q "fields, expected 6" build/power/cut.log
 	@sed -n '/^Power by unit/,/^$$/p' build/power/1.1/report.txt build/power/1.2/report.txt
+
+# release 2.0: the single-port derivative
+# eco/release-2.0.patch holds its change to release 1.1's patched copy (line memories, their wrappers and
+# the memory BIST, with the bench files that name the macro), and sp-source applies it to a copy of that
+# copy in build/sp/src. sp-patch writes the patch again from a working copy (SP_WORK) of the sources.
+SP ?= build/sp
+SP_SRC := $(SP)/src
+SP_PATCH := eco/release-2.0.patch
+SP_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist
+SP_RTL = $(addprefix $(SP_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SP_SRC)/design.json"))["files"]))' 2>/dev/null))
+SP_BENCH = $(SP_SRC)/tb/tbc_tb.sv +cases=$(SP_SRC)/tests/cases
+
+.PHONY: sp-source sp-patch
+sp-source: $(SP)/design.json
+
+$(SP)/inputs.sha256: FORCE $(ECO1)/design.json
+	$(call hash_inputs,$(SP_PATCH) scripts/eco_design.py $(ECO1)/inputs.sha256,sp)
+
+$(SP)/design.json: $(SP)/inputs.sha256
+	rm -rf $(SP_SRC)
+	mkdir -p $(SP_SRC)
+	cp -r $(ECO1_SRC)/. $(SP_SRC)/
+	patch -p1 -E -d $(SP_SRC) --no-backup-if-mismatch < $(SP_PATCH) > $(SP)/patch.log || { cat $(SP)/patch.log; exit 1; }
+	python3 scripts/eco_design.py --source $(SP_SRC) --out $@
+
+sp-patch: eco1-source
+	@test -d "$(SP_WORK)" || { echo "sp-patch: SP_WORK names no folder"; exit 1; }
+	rm -rf $(SP)/diff
+	mkdir -p $(SP)/diff
+	cp -r $(ECO1_SRC) $(SP)/diff/a
+	cp -r $(SP_WORK) $(SP)/diff/b
+	cd $(SP)/diff && diff -ruN -x __pycache__ a b | grep -v '^diff ' | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > patch.new; \
+	  test -s patch.new
+	mv $(SP)/diff/patch.new $(SP_PATCH)
+
+# The derivative is synthesized unit by unit with clock gates and joined, as release 1.2, and laid out at
+# level sp on its own floorplan. Its stages take eight threads.
+SP_MEASURES := tree
+SP_GATE_MIN_BITS := 4
+SP_THREADS := 8
+SP_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
+  $(PLATFORM)/lef/bondpad_70x70.lef $(KIT)/sg13g2_sram/lef/$(SP_MACROS).lef
+SP_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+  $(KIT)/sg13g2_sram/gds/$(SP_MACROS).gds
+
+.PHONY: sp-synth sp-gds $(STAGES:%=sp-%)
+sp-synth: $(SP)/synth/$(TOP).v
+
+$(SP)/synth/$(TOP).v: $(LP_PARTS:%=$(SP)/synth/parts/%/done) scripts/lp_netlist.py
+	python3 scripts/lp_netlist.py --top $(SP)/synth/parts/$(TOP)/$(TOP).v \
+	  $(foreach unit,$(LP_UNITS),--unit $(unit)=$(SP)/synth/parts/$(unit)/$(unit).v) \
+	  --out $@.new --report $(SP)/synth/gates.txt
+	mv $@.new $@
+
+define sp_stage_rules
+$(SP)/$(1)/inputs.sha256: FORCE $(2)
+	$$(call hash_inputs,flow/$(1).tcl $$(FLOW_SHARED) $(2),$$(TOOL_VERSIONS) sp $$(SP_MEASURES) $$(SP_THREADS))
+
+$(SP)/$(1)/$(TOP).odb: $(SP)/$(1)/inputs.sha256
+	$$(call run_sp_stage,$(1))
+
+sp-$(1): $(SP)/$(1)/$(TOP).odb
+endef
+
+$(eval $(call sp_stage_rules,floorplan,$(SP)/synth/$(TOP).v))
+$(eval $(call sp_stage_rules,scan_swap,$(SP)/floorplan/$(TOP).odb))
+$(eval $(call sp_stage_rules,pdn,$(SP)/scan_swap/$(TOP).odb))
+$(eval $(call sp_stage_rules,global_place,$(SP)/pdn/$(TOP).odb))
+$(eval $(call sp_stage_rules,scan_stitch,$(SP)/global_place/$(TOP).odb))
+$(eval $(call sp_stage_rules,place,$(SP)/scan_stitch/$(TOP).odb))
+$(eval $(call sp_stage_rules,cts,$(SP)/place/$(TOP).odb $(BACK_END)))
+$(eval $(call sp_stage_rules,route,$(SP)/cts/$(TOP).odb $(BACK_END)))
+$(eval $(call sp_stage_rules,eco,$(SP)/route/$(TOP).odb $(BACK_END)))
+$(eval $(call sp_stage_rules,finish,$(SP)/eco/$(TOP).odb $(BACK_END)))
+
+sp-gds: $(SP)/finish/$(TOP).gds
+
+# nets that cross the macro array by channel, on the placed and the finished layout of release 2.0, and
+# on release 1.2's finished layout, whose counts sized the derivative's channels
+.PHONY: sp-channels
+sp-channels: sp-place sp-finish lp-finish
+	@mkdir -p $(SP)/channels
+	python3 scripts/channel_nets.py $(LP)/finish/$(TOP).def $(LP)/floorplan/floorplan.json > $(SP)/channels/release_1.2.txt
+	python3 scripts/channel_nets.py $(SP)/place/$(TOP).def $(SP)/floorplan/floorplan.json > $(SP)/channels/place.txt
+	python3 scripts/channel_nets.py $(SP)/finish/$(TOP).def $(SP)/floorplan/floorplan.json > $(SP)/channels/finish.txt
+	tail -n 4 $(SP)/channels/*.txt
+
+$(SP)/finish/gds.sha256: FORCE $(SP)/finish/$(TOP).odb
+	$(call hash_inputs,$(SP)/finish/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(SP_LEFS) $(SP_CELLS),gds)
+
+$(SP)/finish/$(TOP).gds: DIE_PLAN = $(SP)/floorplan/floorplan.json
+$(SP)/finish/$(TOP).gds: GDS_LEFS = $(SP_LEFS)
+$(SP)/finish/$(TOP).gds: GDS_CELLS = $(SP_CELLS)
+$(SP)/finish/$(TOP).gds: $(SP)/finish/gds.sha256
+	$(call layout_gds,$(SP)/finish)
 
 clean:
 	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff $(ECO1) build/eco1-damaged

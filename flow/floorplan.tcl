@@ -7,7 +7,7 @@ link_design $design
 set block [ord::get_db_block]
 
 exec python3 [file dirname [info script]]/../scripts/floorplan.py \
-  [stage_dir floorplan]/floorplan.json --rtl rtl
+  [stage_dir floorplan]/floorplan.json --rtl rtl --level [expr { $flow_level eq "sp" ? "sp" : "release" }]
 set geometry [floorplan_geometry]
 
 # die, core and rows

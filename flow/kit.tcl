@@ -1,7 +1,13 @@
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set design tbc_chip
+
+# Level sp, the derivative of release 2.0, is built with single-port macros on a floorplan of its own.
+set flow_level [expr { [info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "release" }]
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if { $flow_level eq "sp" } {
+  set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+}
 
 foreach {name default} {BUILD_DIR build THREADS 4 SDC_FILE constraints/func.sdc} {
   if { ![info exists ::env($name)] } {
@@ -21,9 +27,9 @@ proc read_kit_lef {} {
   read_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
 }
 
-# Level lp times as sign-off does, with the platform's cell and pad libraries and at its RC corners.
-# Release 1.0 is built without it, so that it rebuilds unchanged.
-set signoff_timing [expr { [info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "lp" }]
+# Levels lp and sp time as sign-off does, with the platform's cell and pad libraries and at its RC
+# corners. Release 1.0 is built without it, so that it rebuilds unchanged.
+set signoff_timing [expr { $flow_level in {lp sp} }]
 
 # power measures of level lp, which FLOW_MEASURES names
 proc lp_measure { name } {

@@ -11,7 +11,6 @@ from pathlib import Path
 KIT_LEFS = [
     "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
     "sg13g2_io/lef/sg13g2_io.lef",
-    "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
 ]
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 MACRO_NAME = re.compile(r"g_pair\\?\[(\d+)\\?\]\.g_macro\\?\[(\d+)\\?\]")
@@ -136,7 +135,8 @@ class Report:
 def check(args):
     plan = json.loads(Path(args.plan).read_text())
     targets = plan["targets"]
-    sizes = read_lef_sizes([os.path.join(args.kit, lef) for lef in KIT_LEFS])
+    lefs = KIT_LEFS + [f"sg13g2_sram/lef/{plan['macro_master']}.lef"]
+    sizes = read_lef_sizes([os.path.join(args.kit, lef) for lef in lefs])
     design = read_def(args.def_file)
     report = Report()
     components = design["components"]

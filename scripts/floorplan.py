@@ -17,18 +17,16 @@ CORNER = 180.0
 BOND_AND_SEAL = 140.0
 CORE_GAP = 60.0
 
-MACRO_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-MACRO_WIDTH = 685.49
-MACRO_HEIGHT = 219.77
-
-WEST_BAND_SITES = 355
-COLUMN_GAP = 40.0
-CORE_SITES = 3648
-PIN_CHANNEL = 150.0
-BACK_TO_BACK = 20.0
-SOUTH_BAND_ROWS = 108
-CORE_ROWS = 694
-SOUTH_SPLIT_SITES = 1944
+# sizes of each level: the two-port releases, and the single-port derivative (sp), whose outline is
+# derived in the floorplan manual
+LEVELS = {
+    "release": {"macro_master": "RM_IHPSG13_2P_512x32_c2_bm_bist", "macro_width": 685.49, "macro_height": 219.77,
+                "west_band_sites": 355, "column_gap": 40.0, "core_sites": 3648, "pin_channel": 150.0,
+                "back_to_back": 20.0, "south_band_rows": 108, "core_rows": 694, "south_split_sites": 1944},
+    "sp": {"macro_master": "RM_IHPSG13_1P_512x32_c2_bm_bist", "macro_width": 416.64, "macro_height": 191.34,
+           "west_band_sites": 396, "column_gap": 246.8, "core_sites": 2917, "pin_channel": 140.0,
+           "back_to_back": 20.0, "south_band_rows": 90, "core_rows": 569, "south_split_sites": 2479},
+}
 
 HALO = 10.0
 RING_WIDTH = 20.0
@@ -84,6 +82,11 @@ def pad_locations(edge, length):
     pitch = int((length / 2 - PAD_WIDTH / 2 - 10) / max(before, after))
     centre = length / 2
     start = int(round(centre - PAD_WIDTH / 2 - clock * pitch))
+
+    # an edge too short for the clock pad in its centre takes its pads at the even pitch that fills it
+    if pitch < PAD_WIDTH:
+        pitch = int(length / count)
+        start = int((length - (count - 1) * pitch - PAD_WIDTH) / 2)
     return [(name, start + i * pitch) for i, name in enumerate(names)], pitch
 
 
@@ -101,9 +104,14 @@ def unit_instances(rtl_dir):
     return names
 
 
-def geometry(rtl_dir="rtl"):
-    core_width = CORE_SITES * SITE_WIDTH
-    core_height = CORE_ROWS * ROW_HEIGHT
+def geometry(rtl_dir="rtl", level="release"):
+    size = LEVELS[level]
+    macro_width = size["macro_width"]
+    macro_height = size["macro_height"]
+    pin_channel = size["pin_channel"]
+    back_to_back = size["back_to_back"]
+    core_width = size["core_sites"] * SITE_WIDTH
+    core_height = size["core_rows"] * ROW_HEIGHT
     margin = BOND_AND_SEAL + PAD_DEPTH + CORE_GAP
     core_x = snap(margin, SITE_WIDTH)
     core_y = round(math.ceil(margin / ROW_HEIGHT) * ROW_HEIGHT, 3)
@@ -113,29 +121,29 @@ def geometry(rtl_dir="rtl"):
     die = [0.0, 0.0, die_width, die_height]
 
     # macro array: two columns of three pairs, pins facing the pin channel of each pair
-    west_x = round(core_x + WEST_BAND_SITES * SITE_WIDTH, 3)
-    east_sites = math.ceil((west_x + MACRO_WIDTH + COLUMN_GAP - core_x) / SITE_WIDTH - 1e-6)
+    west_x = round(core_x + size["west_band_sites"] * SITE_WIDTH, 3)
+    east_sites = math.ceil((west_x + macro_width + size["column_gap"] - core_x) / SITE_WIDTH - 1e-6)
     east_x = round(core_x + east_sites * SITE_WIDTH, 3)
-    array_y = round(core_y + SOUTH_BAND_ROWS * ROW_HEIGHT, 3)
-    pair_height = 2 * MACRO_HEIGHT + PIN_CHANNEL
+    array_y = round(core_y + size["south_band_rows"] * ROW_HEIGHT, 3)
+    pair_height = 2 * macro_height + pin_channel
     macros = []
     channels = []
     for column, x in enumerate((west_x, east_x)):
         for pair in range(3):
-            base = round(array_y + pair * (pair_height + BACK_TO_BACK), 3)
+            base = round(array_y + pair * (pair_height + back_to_back), 3)
             for upper in (0, 1):
                 row = 2 * pair + upper
-                y = round(base + upper * (MACRO_HEIGHT + PIN_CHANNEL), 3)
+                y = round(base + upper * (macro_height + pin_channel), 3)
                 macros.append({
                     "channel": 2 * column + row // 3, "index": row % 3, "column": column, "row": row,
                     "orient": "R0" if upper else "MX",
-                    "box": [x, y, round(x + MACRO_WIDTH, 3), round(y + MACRO_HEIGHT, 3)],
+                    "box": [x, y, round(x + macro_width, 3), round(y + macro_height, 3)],
                 })
             channels.append({"column": column, "pair": pair,
-                             "box": [x, round(base + MACRO_HEIGHT, 3), round(x + MACRO_WIDTH, 3),
-                                     round(base + MACRO_HEIGHT + PIN_CHANNEL, 3)]})
-    array_top = round(array_y + 3 * pair_height + 2 * BACK_TO_BACK, 3)
-    east_band_x = round(east_x + MACRO_WIDTH, 3)
+                             "box": [x, round(base + macro_height, 3), round(x + macro_width, 3),
+                                     round(base + macro_height + pin_channel, 3)]})
+    array_top = round(array_y + 3 * pair_height + 2 * back_to_back, 3)
+    east_band_x = round(east_x + macro_width, 3)
 
     # keep-outs: halos and the back-to-back gaps
     keepouts = []
@@ -145,14 +153,14 @@ def geometry(rtl_dir="rtl"):
                          "box": [round(x0 - HALO, 3), round(y0 - HALO, 3), round(x1 + HALO, 3), round(y1 + HALO, 3)]})
     for column, x in enumerate((west_x, east_x)):
         for pair in range(2):
-            y0 = round(array_y + (pair + 1) * pair_height + pair * BACK_TO_BACK, 3)
+            y0 = round(array_y + (pair + 1) * pair_height + pair * back_to_back, 3)
             keepouts.append({"name": f"gap_c{column}_p{pair}",
-                             "box": [x, y0, round(x + MACRO_WIDTH, 3), round(y0 + BACK_TO_BACK, 3)]})
-    spine = [round(west_x + MACRO_WIDTH + HALO, 3), array_y, round(east_x - HALO, 3), array_top]
+                             "box": [x, y0, round(x + macro_width, 3), round(y0 + back_to_back, 3)]})
+    spine = [round(west_x + macro_width + HALO, 3), array_y, round(east_x - HALO, 3), array_top]
 
     # placement regions, kept one micron clear of the halos; the pin channels and the spine stay open
     # to the macro wrappers and to every cell outside the units
-    south_split = round(core_x + SOUTH_SPLIT_SITES * SITE_WIDTH, 3)
+    south_split = round(core_x + size["south_split_sites"] * SITE_WIDTH, 3)
     clear = HALO + 1.0
     west_edge = round(west_x - clear, 3)
     east_edge = round(east_band_x + clear, 3)
@@ -187,7 +195,7 @@ def geometry(rtl_dir="rtl"):
                        "pads": [{"name": n, "offset": o, "supply": SUPPLY_MASTERS.get(n)} for n, o in placed]}
 
     # supply grid: Metal5 straps midway between rails, a TopMetal1 pair inside the column gap
-    gap_centre = (west_x + MACRO_WIDTH + east_x) / 2
+    gap_centre = (west_x + macro_width + east_x) / 2
     top1_offset = round((gap_centre - TOP1_PITCH / 4 - core_x) % TOP1_PITCH, 3)
     grid = {
         "ring": {"width": RING_WIDTH, "spacing": RING_SPACING, "core_offset": RING_OFFSET},
@@ -204,10 +212,10 @@ def geometry(rtl_dir="rtl"):
         "pad_ring": {"offset": BOND_AND_SEAL, "pad_depth": PAD_DEPTH, "corner": CORNER, "edges": edges,
                      "fillers": ["sg13g2_Filler10000", "sg13g2_Filler4000", "sg13g2_Filler2000",
                                  "sg13g2_Filler1000", "sg13g2_Filler400", "sg13g2_Filler200"]},
-        "macro_master": MACRO_MASTER, "macros": macros, "halo": HALO, "channels": channels,
+        "macro_master": size["macro_master"], "macros": macros, "halo": HALO, "channels": channels,
         "bands": {"west": round(west_x - core_x, 3), "east": round(core[2] - east_band_x, 3),
                   "south": round(array_y - core_y, 3), "north": round(core[3] - array_top, 3),
-                  "column_gap": round(east_x - west_x - MACRO_WIDTH, 3)},
+                  "column_gap": round(east_x - west_x - macro_width, 3)},
         "keepouts": keepouts, "regions": regions, "density_areas": density_areas, "grid": grid,
         "targets": {"utilization": UTILIZATION, "utilization_tolerance": UTILIZATION_TOLERANCE,
                     "max_region_density": MAX_REGION_DENSITY, "unit_share": UNIT_SHARE, "global_density": GLOBAL_DENSITY,
@@ -232,9 +240,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output", help="JSON file to write; a Tcl dict of the same goes beside it")
     parser.add_argument("--rtl", default="rtl", help="RTL folder holding tbc_core.sv")
+    parser.add_argument("--level", default="release", choices=sorted(LEVELS), help="floorplan sizes of this level")
     args = parser.parse_args()
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
-    plan = geometry(args.rtl)
+    plan = geometry(args.rtl, args.level)
     Path(args.output).write_text(json.dumps(plan, indent=1) + "\n")
     Path(args.output).with_suffix(".tcl").write_text(tcl_value(plan)[1:-1] + "\n")
 
