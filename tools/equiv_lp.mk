@@ -1,4 +1,5 @@
-# equivalence of release 1.2's stitched netlist with the patched RTL
+# equivalence of release 1.2's stitched netlist with the patched RTL, and of release 2.0's with the
+# derivative's RTL (sp-equiv in the Makefile sets the folders, the RTL and the macros)
 # The hints of a unit name the unit's own ports, so a job on the whole chip reads none of them ("ladder left
 # out") and ran out of 15 minutes. The proof is split instead: each unit's netlist against its RTL with its
 # hints, the top's netlist against the RTL with the units as black boxes, and the stitched netlist against
@@ -9,6 +10,7 @@ LP_EQUIV ?= $(LP)/equiv
 LP_EQUIV_THREADS ?= 4
 LP_EQUIV_BUDGET ?= 600
 LP_PART_DIR = $(LP)/synth/parts
+LP_EQUIV_RTL = $(ECO1_RTL)
 LP_EQUIV_LIBS = [$(subst $(space),$(comma) ,$(foreach lib,$(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)),'$(lib)'))]
 LP_EQUIV_CLOCKS := clk write_clk adc_clk ring_clk test_clk
 LP_EQUIV_JOBS := $(LP_UNITS:%=lp-equiv-%) lp-equiv-top lp-equiv-join
@@ -54,7 +56,7 @@ $(LP_UNITS:%=lp-equiv-%): lp-equiv-%:
 	rm -rf $(LP_EQUIV)/$*
 	mkdir -p $(LP_EQUIV)/$*/in
 	gatesyn ref --top $* $(addprefix --lib ,$(SLOW_LIBS)) --findings $(LP_EQUIV)/$*/in/ref.findings \
-	  -o $(LP_EQUIV)/$*/in/ref.v $(ECO1_RTL) > $(LP_EQUIV)/$*/ref.log 2>&1 || { tail -20 $(LP_EQUIV)/$*/ref.log; exit 1; }
+	  -o $(LP_EQUIV)/$*/in/ref.v $(LP_EQUIV_RTL) > $(LP_EQUIV)/$*/ref.log 2>&1 || { tail -20 $(LP_EQUIV)/$*/ref.log; exit 1; }
 	cp $(LP_PART_DIR)/$*/$*.v $(LP_EQUIV)/$*/in/$*.v
 	cp -r $(LP_PART_DIR)/$*/hints $(LP_EQUIV)/$*/in/hints
 	$(call lp_equiv_job,$(LP_EQUIV)/$*,'in/ref.v'$(comma) 'in/ref.v.boxes',\
@@ -70,7 +72,7 @@ lp-equiv-top:
 	rm -rf $(LP_EQUIV)/top
 	mkdir -p $(LP_EQUIV)/top/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(LP_UNITS)) \
-	  --findings $(LP_EQUIV)/top/in/ref.findings -o $(LP_EQUIV)/top/in/ref.v $(ECO1_RTL) \
+	  --findings $(LP_EQUIV)/top/in/ref.findings -o $(LP_EQUIV)/top/in/ref.v $(LP_EQUIV_RTL) \
 	  > $(LP_EQUIV)/top/ref.log 2>&1 || { tail -20 $(LP_EQUIV)/top/ref.log; exit 1; }
 	cp $(LP_PART_DIR)/$(TOP)/$(TOP).v $(LP_EQUIV)/top/in/$(TOP).v
 	cp tools/pad_models.v $(LP_EQUIV)/top/in/pads.v
