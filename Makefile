@@ -11,7 +11,7 @@ ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py scripts/gds_masks.py scripts
 # nor are the scripts that only release 1.2 runs
 LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py scripts/lp_spares.py scripts/lp_gates.py
 # nor those that only measure release 2.0's layout
-SP_SCRIPTS := scripts/channel_nets.py
+SP_SCRIPTS := scripts/channel_nets.py scripts/densest_window.py
 MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) $(SP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
 # timing reports and extraction, shared by the stages from the clock tree on
@@ -869,6 +869,24 @@ $(eval $(call sp_stage_rules,eco,$(SP)/route/$(TOP).odb $(BACK_END)))
 $(eval $(call sp_stage_rules,finish,$(SP)/eco/$(TOP).odb $(BACK_END)))
 
 sp-gds: $(SP)/finish/$(TOP).gds
+
+# pictures of release 2.0's finished layout: the whole die with its cells, 1,600 pixels wide, and the routed
+# window of 200 um with the most cell area
+.PHONY: sp-picture
+sp-picture: sp-finish
+	BUILD_DIR=$(SP) FLOW_LEVEL=sp PICTURE_STAGE=finish PICTURE_WIDTH=1600 PICTURE_CELLS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl
+	convert $(SP)/finish/$(TOP)_cells.png -colors 64 PNG8:doc/layout_2.0.png
+	window="$$(python3 scripts/densest_window.py $(SP)/finish/$(TOP).def $(PLATFORM)/lef/sg13g2_stdcell.lef)" && \
+	  BUILD_DIR=$(SP) FLOW_LEVEL=sp PICTURE_STAGE=finish PICTURE_WIDTH=1600 PICTURE_AREA="$$window" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl && echo "close-up of $$window um"
+	convert $(SP)/finish/$(TOP)_window.png -colors 128 PNG8:doc/layout_2.0_window.png
+
+# proof of release 2.0's stitched netlist against the derivative's RTL, in the jobs that prove release 1.2's
+.PHONY: sp-equiv
+sp-equiv: sp-scan_stitch
+	$(MAKE) lp-equiv LP_PART_DIR=$(SP)/synth/parts LP_EQUIV=$(SP)/equiv LP_EQUIV_NETLIST=$(SP)/scan_stitch/$(TOP).v \
+	  LP_EQUIV_RTL="$(SP_RTL)" MACROS=$(SP_MACROS)
 
 # nets that cross the macro array by channel, on the placed and the finished layout of release 2.0, and
 # on release 1.2's finished layout, whose counts sized the derivative's channels
