@@ -168,6 +168,26 @@ define simulate_bad_input
 @tail -5 $(3) | grep -q "$(4)" || { tail -20 $(3); exit 1; }
 endef
 
+# $(call simulate_timed,ARGS,TOP,LOG,WORD,SDF) runs a bench on a netlist with the cells' timing, SDF given as
+# CORNER:SCOPE=FILE (max or min), negative limits in force and every violated check turning its register
+# unknown; it passes when the run ends well with WORD in its last lines. The violations go to LOG's stem
+# with .tchk, for tests/timed/check_violations.py to judge.
+define simulate_timed
+@mkdir -p $(dir $(3))
+poppy sim --timescale 1ns/1ps --seed 1 --threads 4 -sdf $(5) -neg_tchk -tchk_xgen -tchk_report $(basename $(3)).tchk \
+  $(1) --top $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+@tail -5 $(3) | grep -q "$(4)" || { tail -20 $(3); exit 1; }
+endef
+
+# $(call simulate_timed_bad_input,ARGS,TOP,LOG,WORD,SDF) is simulate_timed on an input it must reject; it passes
+# only when the run fails with WORD in its last lines.
+define simulate_timed_bad_input
+@mkdir -p $(dir $(3))
+! poppy sim --timescale 1ns/1ps --seed 1 --threads 4 -sdf $(5) -neg_tchk -tchk_xgen -tchk_report $(basename $(3)).tchk \
+  $(1) --top $(2) > $(3) 2>&1
+@tail -5 $(3) | grep -q "$(4)" || { tail -20 $(3); exit 1; }
+endef
+
 # the workload run of the patched RTL with the activity of every register, unpacked arrays included, over
 # the whole run as the sign-off's power window takes it
 build/eco1/activity/workload.saif: build/eco1/design.json
