@@ -13,7 +13,8 @@ LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py scripts/lp_spares
 # nor those that only measure release 2.0's layout
 SP_SCRIPTS := scripts/channel_nets.py scripts/densest_window.py
 MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) $(SP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
-  scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py
+  scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py \
+  flow/scan_en_timing.tcl flow/timed_sdf.tcl
 # timing reports and extraction, shared by the stages from the clock tree on
 BACK_END := flow/timing.tcl
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(MEASURING) $(BACK_END),$(wildcard flow/*.tcl) $(wildcard scripts/*.py)) \
@@ -559,6 +560,85 @@ antenna-strict: $(if $(filter build,$(ANTENNA_BUILD)),$(if $(filter finish,$(ANT
 	python3 tests/antenna/report.py $(ANTENNA_OUT)/markers.lyrdb --def $(ANTENNA_BUILD)/$(ANTENNA_STAGE)/$(TOP).def \
 	  > $(ANTENNA_OUT)/report.txt; status=$$?; head -12 $(ANTENNA_OUT)/report.txt; tail -1 $(ANTENNA_OUT)/report.txt; exit $$status
 
+# scan_en from its pad to every scan enable, clock gate test enable and scan clock generator register, at the
+# slow and fast corners with the layout's parasitics, against the settle window of the interface manual (Scan
+# test): the first test_clk edge comes at least 10 ns after a change of scan_en, and the first group clock edge
+# of the new mode comes two drain periods later. A window 0.5 ns shorter than the latest arrival must fail.
+SCAN_EN_LEAD := 10.0
+SCAN_EN_DRAINS := 2
+TEST_CLK_PERIOD := 10.0
+# the derivative's layouts read its single-port macros
+CHECK_FLOW_LEVEL = $(if $(filter %/sp,$(CHECK_BUILD)),FLOW_LEVEL=sp)
+SCAN_EN_SETTINGS = $(CHECK_FLOW_LEVEL) BUILD_DIR=$(CHECK_BUILD) SCAN_EN_STAGE=$(CHECK_STAGE) SCAN_EN_CHAINS=$(CHAINS) \
+  SCAN_EN_LEAD=$(SCAN_EN_LEAD) SCAN_EN_DRAINS=$(SCAN_EN_DRAINS) SCAN_EN_PERIOD=$(TEST_CLK_PERIOD)
+
+.PHONY: scan-en-timing
+scan-en-timing: $(CHECK_LAYOUT)
+	rm -rf $(OWN)/scan_en
+	$(call check_layout,flow/scan_en_timing.tcl,$(SCAN_EN_SETTINGS) SCAN_EN_OUT=$(OWN)/scan_en SCAN_EN_CORNER=slow,$(OWN)/scan_en/slow.log)
+	$(call check_layout,flow/scan_en_timing.tcl,$(SCAN_EN_SETTINGS) SCAN_EN_OUT=$(OWN)/scan_en SCAN_EN_CORNER=fast,$(OWN)/scan_en/fast.log)
+	window=$$(awk -F'\t' '$$1 == "flop" || $$1 == "gate" { if ($$3 > worst) worst = $$3 } END { printf "%.3f", worst - 0.5 }' \
+	  $(OWN)/scan_en/scan_en_slow.tsv); \
+	! THREADS=4 $(SCAN_EN_SETTINGS) SCAN_EN_OUT=$(OWN)/scan_en/short SCAN_EN_CORNER=slow SCAN_EN_WINDOW=$$window \
+	  $(ROUTER) -exit flow/scan_en_timing.tcl > $(OWN)/scan_en/short.log 2>&1
+	grep -q "^FAIL flop" $(OWN)/scan_en/short/scan_en_slow.txt
+	@cat $(OWN)/scan_en/scan_en_slow.txt $(OWN)/scan_en/scan_en_fast.txt
+	@echo "scan-en-timing: every scan enable of $(CHECK_DIR) settles in the window; a window 0.5 ns short of the latest arrival fails:"
+	@grep -m 1 "^window" $(OWN)/scan_en/short/scan_en_slow.txt
+
+# timed gate-level simulation of the final netlist with SDF of the layout at the slow (max delays) and fast
+# (min delays) corners: a flush, load, capture and unload of every chain with the tester's staggered groups,
+# every unloaded bit checked against the untimed run of the same patterns, and the memory BIST to bist_done.
+# Run it with -k to see every run, as own-checks. A copy with chain 9 cut must fail at the fast corner.
+# The kit's scan flip-flops check D whatever SCE selects, so a false path into D from another group (shift
+# constraints, staggered groups) would turn a shifting register unknown. A run-time copy of the cell models
+# checks D and a gate's GATE only with SCE low and SCD only with SCE high.
+# Violations before the benches release the chip reset at power-up (40 ns in the BIST bench, 41 ns in the
+# scan bench) and on first synchronizer stages are listed, and any other fails.
+TIMED = $(OWN)/timed
+TIMED_MODELS = $(TIMED)/models/sg13g2_stdcell.v
+TIMED_SCAN = -f $(TIMED)/scan/timed.f $(BOND_MODEL) +reference=$(TIMED)/reference.mem
+TIMED_BIST = -f $(TIMED)/bist.f $(CHECK_NETLIST) tests/bist/bist_tb.sv
+
+.PHONY: timed-sim timed-prepare timed-cut timed-scan-fast timed-scan-slow timed-bist-fast timed-bist-slow
+timed-sim: timed-cut timed-scan-fast timed-scan-slow timed-bist-fast timed-bist-slow
+
+timed-prepare: $(CHECK_LAYOUT)
+	rm -rf $(TIMED)
+	$(call check_layout,flow/timed_sdf.tcl,$(CHECK_FLOW_LEVEL) BUILD_DIR=$(CHECK_BUILD) SDF_STAGE=$(CHECK_STAGE) SDF_CORNER=slow SDF_OUT=$(TIMED)/slow.sdf,$(TIMED)/sdf_slow.log)
+	$(call check_layout,flow/timed_sdf.tcl,$(CHECK_FLOW_LEVEL) BUILD_DIR=$(CHECK_BUILD) SDF_STAGE=$(CHECK_STAGE) SDF_CORNER=fast SDF_OUT=$(TIMED)/fast.sdf,$(TIMED)/sdf_fast.log)
+	@mkdir -p $(dir $(TIMED_MODELS))
+	sed -E -e '/^module sg13g2_sdf/,/^endmodule/{s/\$$setuphold \(posedge CLK, (pos|neg)edge D,/$$setuphold (posedge CLK \&\&\& ~SCE, \1edge D,/' \
+	  -e 's/\$$setuphold \(posedge CLK, (pos|neg)edge SCD,/$$setuphold (posedge CLK \&\&\& SCE, \1edge SCD,/}' \
+	  -e '/^module sg13g2_slgcp_1/,/^endmodule/s/\$$setuphold \(posedge CLK, (pos|neg)edge GATE,/$$setuphold (posedge CLK \&\&\& ~SCE, \1edge GATE,/' \
+	  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(TIMED_MODELS)
+	test "$$(grep -c '&&&' $(TIMED_MODELS))" = 22
+	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(TIMED)/scan
+	sed -e 's|^-v .*/sg13g2_stdcell/verilog/sg13g2_stdcell.v$$|-v $(abspath $(TIMED_MODELS))|' \
+	  -e 's|^.*/scan_modes_tb.sv$$|$(CURDIR)/tests/timed/timed_scan_tb.sv|' $(TIMED)/scan/modes.f > $(TIMED)/scan/timed.f
+	python3 tests/scan/prepare.py --report $(CHAINS) --netlist $(CHECK_NETLIST) --out $(TIMED)/cut --break-chain 9
+	sed -e 's|^-v .*/sg13g2_stdcell/verilog/sg13g2_stdcell.v$$|-v $(abspath $(TIMED_MODELS))|' \
+	  -e 's|^.*/scan_modes_tb.sv$$|$(CURDIR)/tests/timed/timed_scan_tb.sv|' $(TIMED)/cut/modes.f > $(TIMED)/cut/timed.f
+	grep -v FUNCTIONAL tests/bist/netlist.f | sed 's|^-v .*/sg13g2_stdcell/verilog/sg13g2_stdcell.v$$|-v $(abspath $(TIMED_MODELS))|' \
+	  > $(TIMED)/bist.f
+	test "$$(grep -c -F -e $(abspath $(TIMED_MODELS)) -e /tests/timed/timed_scan_tb.sv $(TIMED)/scan/timed.f)" = 2
+	test "$$(grep -c -F $(abspath $(TIMED_MODELS)) $(TIMED)/bist.f)" = 1
+	$(call simulate_gates,-f $(TIMED)/scan/timed.f $(BOND_MODEL) +write_reference=$(TIMED)/reference.mem,timed_scan_tb,$(TIMED)/scan_untimed.log,SCAN PASS)
+
+timed-scan-fast timed-scan-slow: timed-scan-%: timed-prepare
+	$(call simulate_timed,$(TIMED_SCAN),timed_scan_tb,$(TIMED)/scan_$*.log,SCAN PASS,$(if $(filter fast,$*),min,max):timed_scan_tb.dut=$(TIMED)/$*.sdf)
+	python3 tests/timed/check_violations.py $(TIMED)/scan_$*.tchk --chains $(CHAINS) --reset-end 41
+	@grep "latest scan-out" $(TIMED)/scan_$*.log
+
+timed-bist-fast timed-bist-slow: timed-bist-%: timed-prepare
+	$(call simulate_timed,$(TIMED_BIST),bist_tb,$(TIMED)/bist_$*.log,BENCH PASS,$(if $(filter fast,$*),min,max):bist_tb.dut=$(TIMED)/$*.sdf)
+	python3 tests/timed/check_violations.py $(TIMED)/bist_$*.tchk --chains $(CHAINS) --reset-end 40
+
+# the copy with chain 9 cut, at the fast corner, must fail the unload and its comparison
+timed-cut: timed-prepare
+	$(call simulate_timed_bad_input,-f $(TIMED)/cut/timed.f $(BOND_MODEL) +reference=$(TIMED)/reference.mem,timed_scan_tb,$(TIMED)/cut_fast.log,SCAN FAIL,min:timed_scan_tb.dut=$(TIMED)/fast.sdf)
+	grep -Eq "^FAIL chain 9 position [0-9]+: unloaded" $(TIMED)/cut_fast.log
+
 # own checks of release 1.1's layout and netlist, on the patched copy's RTL and bench, and its masks
 .PHONY: own-checks-eco1
 own-checks-eco1: eco1-layout eco1-source
@@ -743,7 +823,7 @@ $(LP)/finish/$(TOP).gds: $(LP)/finish/gds.sha256
 # own checks of release 1.2's layout and netlist, on the patched copy's RTL and bench, and its spare cells
 .PHONY: own-checks-lp lp-spares lp-picture
 own-checks-lp: lp-finish eco1-source
-	$(MAKE) -k own-checks CHECK_BUILD=$(LP) OWN=$(LP)/owncheck XCHECK_RTL="$(ECO1_RTL)" \
+	$(MAKE) -k own-checks scan-en-timing timed-sim CHECK_BUILD=$(LP) OWN=$(LP)/owncheck XCHECK_RTL="$(ECO1_RTL)" \
 	  BENCH_TB=$(ECO1)/src/tb/tbc_tb.sv BENCH_CASES=$(ECO1)/src/tests/cases; checks=$$?; \
 	  $(MAKE) -k lp-spares lp-gates; lp=$$?; \
 	  test $$checks -eq 0 -a $$lp -eq 0
