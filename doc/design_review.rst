@@ -769,3 +769,90 @@ a rising edge in the drains around a change of scan_en.
      - None: the paths are met, and the constraints are shared with
        releases 1.0 and 1.1, which must rebuild unchanged.
      - Sign-off ``slack`` in shift.
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of the single-port derivative (*Hollow-TBC specification*, Release
+2.0, and *Hollow-TBC floorplan*, Release 2.0) was read before any of its RTL
+was written, against the requirements, release 1.1's patched RTL, the kit's
+single-port macro model and its slow Liberty, release 1.2's final layout and
+a placed stand-in of the derivative. Writes were worked against reads cycle
+by cycle at a line end, a line start, a frame wrap in 525 and 625, a repeat,
+a skip, a BIST_EN change, a lock loss, a loop restart, each reset alone and
+scan capture. The one-cycle wait, the order of each channel's writes, the
+read-after-write argument, the register counts, the BIST's 6,154 cycles, the
+setup figures against the Liberty and the outline's figures were recomputed
+and hold. The faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Group 2 loses 234 scan flip-flops and falls from 1,564 to 1,330
+       (chains of 332 or 333) while groups 0, 1 and 3 keep 1,634, 1,604 and
+       1,569 (chains of up to 409), so the longest chain is 23% longer than
+       the shortest. The plan leaves this to the chain order, but a chain
+       stays within its group and every group has four chains, so no order
+       can meet the 10% rule. The stand-in layout fails the floorplan check
+       already (lengths 290 to 409).
+     - serious
+     - The plan gives the derivative's group counts and moves flip-flops
+       onto clk_g2. The group needs about 100 more with the others
+       levelled. One way is to clock read_timing's 52 read request
+       registers, which now steer port A, from the macros' branch as the
+       write request registers are, together with the split entries of S2
+       (156 more). Group 2 then holds 1,538 and the chains lie between 379
+       and 409.
+     - The floorplan check on the derivative's placed layout (16 chains
+       within 10%, no group over 30%), run in CI from the first layout.
+   * - S2
+     - The specification places channel ``c``'s entry "in the pin channel
+       that its macros face", but every channel's three macros face two pin
+       channels. The floorplan keeps release 1.0's assignment and sizes its
+       channels from release 1.2's counts, which hold none of the 164 entry
+       nets. Channel 0's entry beside macros 0 and 1 sends its nets to macro
+       2 across macro rows 1 and 2, in column 0, where release 1.2 already
+       has its largest count (row 2).
+     - moderate
+     - Give each channel one entry in each pin channel that its macros face
+       (8 entries, 324 flip-flops, all loaded from the write bus that
+       already reaches every pin channel), so that no entry net crosses a
+       macro row. Otherwise the floorplan counts the 41 nets of each entry
+       in the rows that they cross.
+     - ``scripts/channel_nets.py`` on the derivative's placed layout, and
+       the count of nets routed far round a channel before any length
+       bound in its detailed route, which must be 0.
+   * - S3
+     - The interface manual keeps release 1.x's outcomes where the plan
+       changes them. A write and a read of one macro address in one cycle
+       is "not defined", while release 2.0 returns the old word and makes
+       the write one cycle later. BIST commands still name ports A and B.
+       The scan test masks 768 read registers where release 2.0 has 384. A
+       read and a write of one macro at different addresses now meet on
+       one port and have no row.
+     - minor
+     - The interface manual's Release 2.0 text gives these rows: the read
+       goes first and returns the old word, and the write waits one cycle
+       in its channel's entry. The mask count is 384.
+     - A unit bench of the wrapper, still to come, that applies a read and a
+       write of one address in one cycle and of two addresses in one cycle,
+       and checks the old word in the read, the new word in the next read,
+       and the write at the following edge.
+   * - S4
+     - The floorplan manual gives release 1.2's column gap 166 vertical
+       tracks in the 20 um between the keep-outs. At 0.48 um on Metal2 and
+       Metal4 that space holds 83, and 166 is the whole 40 um gap. The
+       derivative's 1,030 tracks also count the keep-outs (946 between
+       them). The conclusion stands, since 508 nets take 54% of 946.
+     - minor
+     - The manual counts both gaps on one basis, the whole gap, since the
+       keep-outs bar cells and not wires, and gives release 1.2's figure
+       between the keep-outs beside it (*Hollow-TBC floorplan*, Release 2.0).
+     - None: a figure of the manual.

@@ -529,3 +529,119 @@ the utilization lands below 53% in the core derived above.
      - 9.7%, 18.0%
    * - density of the pin channels, the spine
      - 25.1% to 29.2%, 5.9%
+
+Release 2.0
+-----------
+
+The single-port derivative keeps the pad ring's order, the clock structure,
+the scan groups and the bands of the layout above, around twelve
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros of 416.64 x 191.34 um (79,720 um2
+each, 0.957 mm2 for twelve). Its outline is derived here from its own cell
+area and from the nets that must cross the macro array. The flow builds it at
+level sp (``scripts/floorplan.py --level sp``).
+
+Core and die
+~~~~~~~~~~~~
+
+The derivative's placed cells take 0.600 mm2, so (0.957 + 0.600) / 0.53 =
+2.94 mm2 of core. The east edge holds 28 pads of 80 um between two 180 um
+corners and inside 140 um of bond pads and seal ring, so the die is at least
+2,240 + 360 + 280 = 2,880 um tall, and the core, 380 um inside the die on
+each side, at least 2,120 um. A core of 1,400 x 2,151 um (1.54 times as tall
+as wide, 3.011 mm2) meets both. The die is 2,161 x 2,913 um, 6.295 mm2, 26%
+below release 1.0's 8.506 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - core
+     - 1,400.16 x 2,150.82 um (3.011 mm2)
+     - 2,917 sites by 569 rows
+   * - core origin
+     - (380.16, 381.78)
+     - as release 1.0
+   * - die
+     - 2,161 x 2,913 um (6.295 mm2)
+     - core, 380 um on each side
+   * - pad rows, west and east
+     - 2,273 um
+     - 28 pads of 80 um on the east edge fill all but 33 um
+   * - pad rows, north and south
+     - 1,521 um
+     -
+
+The east edge cannot centre yc_clk and keep 80 um pads, so its 28 pads stand
+at an even pitch of 81 um. The other three edges keep their clock pad in the
+centre, at pitches of 90 um (west), 118 um (north) and 177 um (south). The
+order of every edge is release 1.0's (*Hollow-TBC interface*, Pad map).
+
+Channels
+~~~~~~~~
+
+Macros block Metal1 to Metal4, so every net with pins both north and south of
+a macro row crosses that row on Metal2 or Metal4 in the west band, the column
+gap or the east band, and every net with pins both west and east of a column
+crosses it in a pin channel, a band or on Metal5 over a macro. The counts of
+release 1.2's final layout (``scripts/channel_nets.py``) size the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - nets in release 1.2
+     - channel in release 2.0
+   * - north-south, between the columns
+     - up to 508 (rows 2 and 4), in a 40 um gap
+     - column gap of 247.2 um: 1,030 tracks on Metal2 and Metal4, half of them
+       for these nets
+   * - north-south, west of the east column
+     - up to 614, in the 170 um west band
+     - west band of 190.08 um
+   * - east-west, per pin channel
+     - 348 to 434, in 150 um channels and on Metal5 over the macros
+     - pin channels of 140 um: 666 tracks on Metal3 and Metal5, and Metal5
+       over the two macros beside each channel
+
+Release 1.2's detailed route took 162 nets far round the column gap, whose
+40 um held 166 vertical tracks on Metal2 and Metal4 (83 between the
+keep-outs, which bar cells, not wires) for up to 508 nets. In
+the derivative the gap is six times as wide, and release 1.2's count of
+crossing nets would take half of its tracks. The gap also holds the clock spine and one
+TopMetal1 pair of the grid.
+
+Macro array and bands
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - west band
+     - 190.08 um
+   * - column gap
+     - 247.20 um
+   * - east band
+     - 129.60 um
+   * - south band
+     - 340.20 um
+   * - pin channel
+     - 140 um
+   * - back-to-back gap
+     - 20 um
+   * - array height, 3 x (191.34 + 140 + 191.34) + 2 x 20
+     - 1,608.04 um
+   * - north band
+     - 202.58 um
+
+The columns start at x = 570.24 and 1,234.08 and the pairs at y = 721.98,
+1,264.66 and 1,807.34, with the macros ordered, mirrored and assigned to
+channels as in release 1.0. The west band holds the input chain (164,000 um2
+of cells in release 1.2) at about 45%, and the south band the sync
+separator, line timing and burst loop (168,000 um2) at about 53% in a south
+west region 1,010 um wide. The south east region holds the memory BIST and
+the scan clock generator, and the north band the ring and read timing at
+about 26%. The comb in the east band stands at about 33%.
