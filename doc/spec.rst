@@ -1382,3 +1382,266 @@ registers (*Hollow-TBC power*, Clock gates). Their test enable is scan_en, so
 shift clocks every scan flip-flop, and in capture a gated flip-flop loads only
 when its enable is high. The chains keep their count, groups and length rule
 and take a new order.
+
+Release 2.0
+-----------
+
+Release 2.0 is the single-port derivative of release 1.1. In func mode its
+pins behave as release 1.1's cycle for cycle: the same Y/C words, yc_valid and
+yc_chan on the same launch edges, the same ring status, a read-to-pin latency
+of 10 cycles on all outputs, and the same bist_done, bist_fail and fail bits
+at the end of a BIST run. Each line memory is an
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um) behind the wrapper
+``tbc_sram_1p``, with the words, addresses and ring indexing of Line memories
+and ring addressing. The change is confined to line_memory, the wrapper,
+memory_bist and bist_stage. Every other section holds for release 2.0 where
+this one does not replace it.
+
+Port A is the macro's only port. A_DLY is tied to 1, A_BM and A_BIST_BM to
+all ones, and A_CLK and A_BIST_CLK to clk. A read raises A_MEN and A_REN and a
+write A_MEN and A_WEN, not both at one edge, so the macro does not write
+through. A_DOUT changes only at a read and holds through writes and idle
+edges, as B_DOUT of the two-port macro does.
+
+Access pattern
+~~~~~~~~~~~~~~
+
+A request at edge ``E`` is one that the macro takes at the A_CLK edge ``E``.
+The read side and the line writer register it at ``E - 1``, as in release 1.1.
+
+.. list-table:: Requests of channel ``c`` (macros ``3c`` to ``3c + 2``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - reads
+     - read ``q`` takes one word of each of the three macros at the launch
+       edge ``F + 2 * (118 * (q div 27) + 4 * (q mod 27) + c)``
+   * - distance between reads
+     - 8 cycles within a group of 27 reads and 28 between groups (27 reads
+       in 236 cycles), at least 6 across a line start, since a frame's last
+       read is at or before ``P`` and the next frame's first at ``F >= P + 6``
+   * - longest run of edges with the three macros read
+     - 1, because reads fall on launch edges only and launch edges alternate
+       with the other clk edges
+   * - writes
+     - one word of one macro, at the edge after its third sample. The
+       writer makes at most one write an edge for all channels.
+   * - distance between writes
+     - at least 3 cycles (three accepted samples a word, one a cycle), at
+       least 12 with the capture block's spacing of a channel's samples, 26.2
+       on average over the 242 words of a line
+
+A write that meets a read of its macro at ``E`` finds the macro free at ``E +
+1``, since no macro is read there, and the next write of its channel comes at
+``E + 3`` at the earliest. A write thus waits one cycle and no longer, a new
+write of a channel never arrives while the previous one waits, and one entry
+per channel is enough. Only the channel read at ``E`` can hold a write back,
+so at most one write waits in the whole chip at any edge. During a frame
+about one write in nine meets a read of its channel (27 read edges in 236, an
+estimate), so the workload exercises the wait on each line.
+
+Write deferral
+~~~~~~~~~~~~~~
+
+Each channel has one pending-write entry in line_memory (``g_channel[c]``).
+
+=================== ==== ==================================
+register            bits content
+=================== ==== ==================================
+``pending_valid``   1    a write of the channel waits
+``pending_macro``   2    macro ``i`` of the channel (0 to 2)
+``pending_address`` 9    slot bit and word
+``pending_data``    30   the three samples
+=================== ==== ==================================
+
+At each edge the wrapper of macro ``k = 3c + i`` serves one request on port A,
+in this order: the read (``read_enable[k]``), the channel's waiting write when
+it is for macro ``i`` (``pending_write``, which is ``pending_valid`` with
+``pending_macro`` equal to ``i``), a new write (``write_enable[k]``).
+A new write that is not served raises ``write_wait``, and the channel's entry
+takes ``write_address``, ``write_data`` and ``i`` at that edge. An entry that
+is not loaded at an edge is empty after it. A waiting write goes before a new
+write of its macro, so the writes of a channel reach a macro in order, and a
+new write to another macro of the channel goes ahead at the same edge on that
+macro's port.
+
+=============== ================= ================ =============== ======================
+``read_enable`` ``pending_write`` ``write_enable`` port A          entry loads
+=============== ================= ================ =============== ======================
+0               0                 1                new write       nothing
+0               1                 0                waiting write   nothing
+1               0                 0                read            nothing
+1               0                 1                read            the new write
+0               1                 1                waiting write   the new write
+1               1                 0 or 1           read            the waiting write is lost
+=============== ================= ================ =============== ======================
+
+The last two rows need a request of the channel at the edge after a write of
+it was held back, which the access pattern excludes, and the wrapper asserts
+both (``pending_overrun``, ``pending_read``). It keeps release 1.1's
+assertions of the BIST_EN rules and asserts that no read addresses the word
+whose write it holds back.
+
+The wrapper drives A_MEN from ``read_enable | pending_write | write_enable``,
+A_REN from ``read_enable`` and A_WEN from ``~read_enable & (pending_write |
+write_enable)``. A_ADDR takes the read address, the entry's address or the
+write address, and A_DIN the entry's data or the write data, in the order
+above, with bits 31:30 at 0. These multiplexers sit beside the input pins and
+are the only logic added ahead of the macro. Release 1.1's sign-off leaves at
+least +3.05 ns of setup slack at the slow corner on the functional macro
+inputs, the worst being the read address from read_timing.
+
+Read after write
+~~~~~~~~~~~~~~~~
+
+The only read that meets a waiting write is the read that holds it back, at
+the same edge, and it returns the words as they stand before the write, as
+release 1.1 does for every address but the one being written. A read of that
+address at that edge is the collision that the window excludes (Read timing
+and window policy), for which release 1.1 defines no data and release 2.0
+returns the old word. The next read of the channel comes at least six edges
+later, after the write, and returns the new word. No bypass is needed, and
+none is built. Should a later change let a read follow a waiting write, the
+bypass belongs in the channel select stage after the read register.
+
+A_DOUT goes straight into the wrapper's 32-bit read register ``read_data``,
+placed beside the pins. A_CLK to A_DOUT is 6.3 to 6.5 ns at the slow corner
+in the kit's Liberty, against 6.6 ns for the two-port macro, whose read
+register had +0.88 ns of setup slack in release 1.1, too little for a
+multiplexer. The read-to-pin table holds with the read at the A_CLK edge with
+A_MEN and A_REN high, and the outputs keep their cycles.
+
+Ordering and loss
+~~~~~~~~~~~~~~~~~
+
+No event but a reset acts on an entry, and the entries are reset with the
+core domain, as the line writer's request registers are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - waiting write
+     - pins against release 1.1
+   * - end of a line
+     - word 241 waits like any other word. The complete-line count comes from
+       the writer's registers, not from the macro.
+     - equal
+   * - lock loss, loop restart, capture domain reset
+     - made at the next edge. Writer and entries are in the core domain and
+       only the count and the read side react.
+     - equal
+   * - BIST_EN change
+     - none, since BIST_EN changes only while the core domain is in reset,
+       which clears the entries
+     - equal
+   * - core domain reset, chip reset
+     - dropped when the reset asserts in the cycle in which it waits, where
+       release 1.1 has made it one edge earlier
+     - equal within the accepted timing error
+
+Both releases drop the request registered at the edge before a reset asserts.
+A waiting write kept through the reset would fall on the first edge in reset,
+at which ``bist_en`` can change, so the entry is cleared instead.
+
+After a core domain or chip reset the channels are unlocked, their
+complete-line counts are 0 and ``ww`` is 242, so the writer stores nothing
+until a line start, and a channel is read again only from ``S + 3`` complete
+lines counted after the reset. Its comb lines are stored after the reset
+with all their words written, so a dropped word is written again before any read
+of its slot. A line stored after the reset that ends early keeps its missing
+words from the slot's previous line (Resampler), and there release 1.1 can
+return the word that release 2.0 dropped. Such a line needs a timing error
+beyond the accepted one (Input timing error). It is the only case found in
+which the pins can differ from release 1.1's.
+
+Memory BIST
+~~~~~~~~~~~
+
+The sequencer, its command order and its timing are release 1.1's (Memory
+BIST), with all elements on port A through the BIST pins. Element 7 reads
+``P(a)`` through port A, which checks the data and address paths of the one
+port. A command carries a write flag, the address and 32 bits of data, and no
+port bit. Each stage registers the command (``valid``, ``bist_write``,
+``bist_address``, ``bist_data``), drives A_BIST_MEN from ``valid``,
+A_BIST_WEN from ``bist_write`` and A_BIST_REN from its inverse on both of its
+macros, and compares the wrapper's ``read_data`` with the expected data one
+cycle after the macro edge. The test has 6,144 commands and takes 6,154 clk
+cycles (52.2 us) from the release of the core domain reset, within the
+bench's 200 us. ``bist_done`` rises nine cycles after the last command, and
+``bist_fail`` and ``bist_macro_fail`` (bit ``3c + i`` for channel ``c``,
+macro ``i``) appear in release 1.1's ring status bits. Every register of a
+stage loads only while ``bist_en`` is high and is cleared by the core domain
+reset.
+
+The datasheet allows no read, write or write-through in the cycle before and
+the cycle after a change of A_BIST_EN. ``bist_en`` changes only while the core
+domain is in reset (Resets), which clears the stages, the entries and the
+functional request registers, and while it is high the writer drops all
+samples and the read side issues no read.
+
+Registers and power
+~~~~~~~~~~~~~~~~~~~
+
+=================================== ============= =========== =====================================
+registers of line_memory            release 1.1   release 2.0 enable in release 2.0
+=================================== ============= =========== =====================================
+request tags and line select        61            61          none
+read registers                      384           384         none, A_DOUT goes straight in
+port A BIST read registers          384           0
+BIST stages                         684           666         ``bist_en``
+pending-write entries               0             168         ``write_wait``, except ``pending_valid``
+total                               1,513         1,279
+=================================== ============= =========== =====================================
+
+The stages lose their port bits (3 each). The 1,092 registers that never
+changed in release 1.2's workload included the stages' 684 and the port A
+BIST read registers' 384. In release 2.0, 830 registers stand behind gates in
+sets of 30 bits or more and 449 are ungated. At release 1.2's figures of 4.41
+uW for an ungated and 1.04 uW for a gated register, the line memories'
+registers draw about 2.9 mW at the workload instead of 7.3 mW (an estimate).
+Scan group 2 loses 234 flip-flops, and the chain order must balance it again.
+
+Scan
+~~~~
+
+Every load and the capture pulse clock the macros with the requests that the
+chains carry (design review P1). The wrapper applies the deferral rule to
+them, so port A makes one access at most: a read where a loaded
+``read_enable`` bit is set, else the loaded entry's write, else a loaded
+write request. The entries capture the write that the rule holds back, or go
+empty, and the read registers capture A_DOUT as the last read before the
+pulse left it. A_REN is raised only for a read, so A_DOUT holds a word of the
+macro and no write data. The gated entry and stage registers load in
+capture only when their enable is high (Release 1.2).
+
+The mode-change bench flushes zeros through all chains and then sets all
+words and the read output of each macro to 0, one read output a macro instead
+of two. Every address, data bit and enable that reaches a macro in the
+measured load and capture then comes from a known pattern bit, the words
+read are known, and so are the captured read registers.
+
+Layout
+~~~~~~
+
+The RTL keeps what the floorplan and the benches rely on:
+
+* one wrapper per macro, with the macro at
+  ``u_core.u_line_memory.g_pair[p].g_macro[s].u_sram.u_macro`` for macro
+  ``k = 2p + s`` (channel ``k div 3``, macro ``k mod 3``), the path by which
+  the floorplan and the fault bench find it
+* ``read_data`` beside A_DOUT with no logic in between, and the port A
+  multiplexers beside the input pins
+* one BIST stage per macro pair (``g_pair[p].u_bist``) in the pair's pin
+  channel
+* the entry of channel ``c`` (``g_channel[c]``) in the pin channel that its
+  macros face
+
+In release 1.0's arrangement macro ``k`` lies in pair ``k div 2``, so
+channels 0 and 1 share the pin channel of pair 1, and channels 2 and 3 that
+of pair 4. An entry placed with two of its macros then sends 41 nets
+(address, data and the drain select) across a macro pair to the third, 164
+nets in all. The derivative's floorplan either faces the three macros of a
+channel into one pin channel or counts those nets in the crossing channels
+that it sizes.
