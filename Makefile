@@ -154,8 +154,10 @@ eco1-picture: eco1-layout
 VIEWS := build/views
 VIEWS_ECO1 := build/views-1.1
 VIEWS_LP := build/views-1.2
+VIEWS_SP := build/views-2.0
 
-# $(call hand_off_views,STAGE,FOLDER) writes the views of the layout in build/STAGE to build/FOLDER
+# $(call hand_off_views,STAGE,FOLDER,SETTINGS,PADMAP) writes the views of the layout in build/STAGE to build/FOLDER,
+# with the router settings SETTINGS and the pad map PADMAP (release 1.0's by default)
 define hand_off_views
 @mkdir -p build/$(2)
 cp build/$(1)/$(TOP).spef build/$(2)/$(TOP)_nom.spef
@@ -164,26 +166,28 @@ sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' build/$(1)/$(TOP).spef > build/$(2)/$(
 grep -q '^\*C_UNIT 1.12 PF$$' build/$(2)/$(TOP)_max.spef
 grep -q '^\*C_UNIT 0.88 PF$$' build/$(2)/$(TOP)_min.spef
 grep -v "^set_driving_cell" constraints/func.sdc > build/$(2)/func_no_drivers.sdc
-$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=slow VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/slow.log)
-$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=typ VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/typ.log)
-$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=fast VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/fast.log)
-$(call check_layout,flow/views.tcl,BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=design,build/$(2)/design.log)
+$(call check_layout,flow/views.tcl,$(3) BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=slow VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/slow.log)
+$(call check_layout,flow/views.tcl,$(3) BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=typ VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/typ.log)
+$(call check_layout,flow/views.tcl,$(3) BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=fast VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/fast.log)
+$(call check_layout,flow/views.tcl,$(3) BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=design,build/$(2)/design.log)
 for mode in func bist shift capture; do \
   { cat constraints/$$mode.sdc; printf '\n# the netlist carries its clock trees\nset_propagated_clock [all_clocks]\n'; } \
     > build/$(2)/$(TOP)_$$mode.sdc; \
 done
 cp build/$(1)/$(TOP).gds build/$(2)/
-cp doc/padmap.csv build/$(2)/$(TOP)_padmap.csv
+cp $(or $(4),doc/padmap.csv) build/$(2)/$(TOP)_padmap.csv
 @ls build/$(2)
 endef
 
 .PHONY: views lp-padmap
-views: gds eco1-gds lp-gds scan-description padmap lp-padmap
+views: gds eco1-gds lp-gds sp-gds scan-description padmap lp-padmap sp-padmap
 	$(call hand_off_views,finish,views)
 	$(MAKE) scan-description CHECK_STAGE=eco1/layout VIEWS=$(VIEWS_ECO1) OWN=$(ECO1)/owncheck
 	$(call hand_off_views,eco1/layout,views-1.1)
 	$(MAKE) scan-description CHECK_BUILD=$(LP) VIEWS=$(VIEWS_LP) OWN=$(LP)/owncheck
 	$(call hand_off_views,lp/finish,views-1.2)
+	$(MAKE) scan-description CHECK_BUILD=$(SP) VIEWS=$(VIEWS_SP) OWN=$(SP)/owncheck
+	$(call hand_off_views,sp/finish,views-2.0,FLOW_LEVEL=sp,$(SP)/padmap/padmap.csv)
 
 # release 1.2's pad map from its finished layout, which must equal release 1.0's and 1.1's below the line
 # that names its source
@@ -323,7 +327,7 @@ early: build/synth/$(TOP).v
 FUNCTION_CORES ?= 4
 
 .PHONY: test-function test-layout
-test: test-function test-layout unit test-eco1 test-lp
+test: test-function test-layout unit test-eco1 test-lp test-sp
 
 test-function:
 	signoff run -j $(FUNCTION_CORES) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -349,6 +353,16 @@ test-lp: eco1-source
 	$(MAKE) lp-scan_stitch
 	signoff run -j 2 signoff/$(TOP)_lp.toml --early $(LP)/scan_stitch/$(TOP).def --out build/signoff/ci_lp_early
 	$(MAKE) lp-equiv
+
+# release 2.0 through placement with its floorplan check, the early sign-off of the stitched layout, the proof
+# of its stitched netlist against the derivative's RTL, and the pin compare with release 1.1 on a short case
+.PHONY: test-sp
+test-sp: sp-source
+	$(MAKE) sp-place
+	python3 scripts/check_floorplan.py $(SP)/place/$(TOP).def
+	signoff run -j 2 signoff/$(TOP)_sp.toml --early $(SP)/scan_stitch/$(TOP).def --out build/signoff/ci_sp_early
+	$(MAKE) sp-equiv
+	$(MAKE) pin-compare-short
 
 test-layout: floorplan-check
 	$(SIGNOFF) --early build/place/$(TOP).def --out build/signoff/ci_early
@@ -438,14 +452,16 @@ xcheck: $(CHECK_LAYOUT)
 	$(call simulate_gates,-f tests/xcheck/netlist.f $(CHECK_NETLIST) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(OWN)/xcheck/netlist.log,BENCH PASS)
 	@echo "xcheck: the RTL and $(CHECK_NETLIST) pass; the RTL without the reset of bist_done fails"
 
-# BIST on the netlist passes with the kit's macro model and fails with a faulty copy of it
+# BIST on the netlist passes with the kit's macro model and fails with a faulty copy of it, two-port or
+# single-port as the netlist instantiates
 bist-sim: $(CHECK_LAYOUT)
 	@mkdir -p $(OWN)/bist build/owncheck/bist
 	python3 tests/unit/infra/make_fault_macro.py build/owncheck/bist/sram_2p_core_fault.v
+	python3 tests/unit/infra/make_fault_macro.py --single-port build/owncheck/bist/sram_1p_core_fault.v
 	$(call simulate_gates,-f tests/bist/netlist.f $(CHECK_NETLIST) tests/bist/bist_tb.sv,bist_tb,$(OWN)/bist/pass.log,BENCH PASS)
 	$(call simulate_gates,-f tests/bist/netlist_fault.f $(CHECK_NETLIST) tests/bist/bist_tb.sv +fault=stuck +fault_macro=7 +expect_fail,bist_tb,$(OWN)/bist/stuck.log,BENCH PASS)
 	$(call simulate_bad_input,-f tests/bist/netlist_fault.f $(CHECK_NETLIST) tests/bist/bist_tb.sv +fault=decoder +fault_macro=2,bist_tb,$(OWN)/bist/decoder.log,BENCH FAIL)
-	@echo "bist-sim: $(CHECK_NETLIST) passes; a stuck bit in macro 7 and a port B decoder fault in macro 2 set bist_fail"
+	@echo "bist-sim: $(CHECK_NETLIST) passes; a stuck bit in macro 7 and a read decoder fault in macro 2 set bist_fail"
 
 # hold buffer area, utilization, chains, group clock spacing at every corner, clock trees; a layout whose
 # logic is named as hold buffers must fail
@@ -673,26 +689,32 @@ eco1-masks: gds eco1-gds
 	grep -q "^FAIL       TopMetal1  0 shapes removed, 1 added" $(ECO1)/masks/top_metal.txt
 
 # full sign-off from a clean build
-# All three releases are built and judged: the whole sign-off of each finished layout, side by side, and
-# meanwhile the project's own checks of each in turn. No own check reads the sign-off's reports.
-# RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
+# All four releases are built and judged: the whole sign-off of each finished layout, two at a time, since
+# two sign-offs of this die take about 25 GB, and meanwhile the project's own checks of each in turn. No
+# own check reads the sign-off's reports. RECORD=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 SIGNOFF_ECO1 := signoff run -j 4 signoff/$(TOP)_eco1.toml
 SIGNOFF_LP := signoff run -j 4 signoff/$(TOP)_lp.toml
+SIGNOFF_SP := signoff run -j 4 signoff/$(TOP)_sp.toml
 
-signoff: gds eco1-gds eco1-synth eco1-source lp-gds
+signoff: gds eco1-gds eco1-synth eco1-source lp-gds sp-gds sp-source
 	@mkdir -p build/signoff
 	$(SIGNOFF) $(RECORD) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
+	  $(SIGNOFF_SP) $(RECORD) > build/signoff/$(TOP)-sp.log 2>&1 & sp=$$!; \
+	  $(MAKE) -k own-checks; checks=$$?; \
+	  $(MAKE) -k own-checks-sp; sp_checks=$$?; \
+	  wait $$release; verdict=$$?; wait $$sp; sp_verdict=$$?; \
 	  $(SIGNOFF_ECO1) $(RECORD) > build/signoff/$(TOP)-eco1.log 2>&1 & eco=$$!; \
 	  $(SIGNOFF_LP) $(RECORD) > build/signoff/$(TOP)-lp.log 2>&1 & lp=$$!; \
-	  $(MAKE) -k own-checks; checks=$$?; \
 	  $(MAKE) -k own-checks-eco1; eco_checks=$$?; \
 	  $(MAKE) -k own-checks-lp; lp_checks=$$?; \
-	  wait $$release; verdict=$$?; wait $$eco; eco_verdict=$$?; wait $$lp; lp_verdict=$$?; \
-	  tail -n 3 build/signoff/$(TOP).log build/signoff/$(TOP)-eco1.log build/signoff/$(TOP)-lp.log; \
-	  echo "sign-off command exit: release 1.0 $$verdict, release 1.1 $$eco_verdict, release 1.2 $$lp_verdict;" \
-	    "own checks exit: release 1.0 $$checks, release 1.1 $$eco_checks, release 1.2 $$lp_checks"; \
-	  test $$verdict -eq 0 -a $$eco_verdict -eq 0 -a $$lp_verdict -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0 \
-	    -a $$lp_checks -eq 0
+	  wait $$eco; eco_verdict=$$?; wait $$lp; lp_verdict=$$?; \
+	  tail -n 3 build/signoff/$(TOP).log build/signoff/$(TOP)-eco1.log build/signoff/$(TOP)-lp.log build/signoff/$(TOP)-sp.log; \
+	  echo "sign-off command exit: release 1.0 $$verdict, release 1.1 $$eco_verdict, release 1.2 $$lp_verdict," \
+	    "release 2.0 $$sp_verdict; own checks exit: release 1.0 $$checks, release 1.1 $$eco_checks, release 1.2 $$lp_checks," \
+	    "release 2.0 $$sp_checks"; \
+	  test $$verdict -eq 0 -a $$eco_verdict -eq 0 -a $$lp_verdict -eq 0 -a $$sp_verdict -eq 0 -a $$checks -eq 0 \
+	    -a $$eco_checks -eq 0 -a $$lp_checks -eq 0 -a $$sp_checks -eq 0
 
 # release 1.1: the patched copy
 # Release 1.0 stays as it is, so that it rebuilds unchanged. eco/release-1.1.patch holds the change of
@@ -854,12 +876,14 @@ lp-picture: lp-finish
 	BUILD_DIR=$(LP) PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 	convert $(LP)/finish/$(TOP).png -resize 480x -colors 64 PNG8:doc/layout_1.2.png
 
-# breakdown of the functional power at the workload of release 1.1 and 1.2, from their sign-off runs, by
+# breakdown of the functional power at the workload of releases 1.1, 1.2 and 2.0, from their sign-off runs, by
 # class and unit, with the registers by how often they change; a cut instance table must fail
 POWER_REPORT = python3 scripts/power_breakdown.py --activity build/eco1/activity/workload.saif
+SP_POWER_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SP_MACROS)_typ_1p20V_25C.lib tests/models/bondpad_70x70.lib
 
 .PHONY: power-report
-power-report: build/eco1/activity/workload.saif
+power-report: build/eco1/activity/workload.saif $(SP)/activity/workload.saif
 	@mkdir -p build/power
 	$(POWER_REPORT) build/power/1.1 --instances build/signoff/$(TOP)-eco1/power/instances.tsv \
 	  --report build/signoff/$(TOP)-eco1/report.json --groups build/signoff/$(TOP)-eco1/power/clocks.log \
@@ -867,12 +891,16 @@ power-report: build/eco1/activity/workload.saif
 	$(POWER_REPORT) build/power/1.2 --instances build/signoff/$(TOP)-lp/power/instances.tsv \
 	  --report build/signoff/$(TOP)-lp/report.json --groups build/signoff/$(TOP)-lp/power/clocks.log \
 	  --netlist $(LP)/finish/$(TOP).v > build/power/1.2.log
+	python3 scripts/power_breakdown.py build/power/2.0 --activity $(SP)/activity/workload.saif \
+	  --instances build/signoff/$(TOP)-sp/power/instances.tsv --report build/signoff/$(TOP)-sp/report.json \
+	  --groups build/signoff/$(TOP)-sp/power/clocks.log --netlist $(SP)/finish/$(TOP).v \
+	  $(addprefix --liberty ,$(SP_POWER_LIBS)) > build/power/2.0.log
 	head -c 5000000 build/signoff/$(TOP)-lp/power/instances.tsv > build/power/cut.tsv
 	! $(POWER_REPORT) build/power/cut --instances build/power/cut.tsv \
 	  --report build/signoff/$(TOP)-lp/report.json --groups build/signoff/$(TOP)-lp/power/clocks.log \
 	  --netlist $(LP)/finish/$(TOP).v > build/power/cut.log 2>&1
 	grep -q "fields, expected 6" build/power/cut.log
-	@sed -n '/^Power by unit/,/^$$/p' build/power/1.1/report.txt build/power/1.2/report.txt
+	@sed -n '/^Power by unit/,/^$$/p' build/power/1.1/report.txt build/power/1.2/report.txt build/power/2.0/report.txt
 
 # release 2.0: the single-port derivative
 # eco/release-2.0.patch holds its change to release 1.1's patched copy (line memories, their wrappers and
@@ -907,6 +935,15 @@ sp-patch: eco1-source
 	cd $(SP)/diff && diff -ruN -x __pycache__ a b | grep -v '^diff ' | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > patch.new; \
 	  test -s patch.new
 	mv $(SP)/diff/patch.new $(SP_PATCH)
+
+# the design bench's runs and release 1.1's directed tests on the derivative's RTL, in the four-state simulator
+SP_BENCH_RUNS = $(ECO1_TESTS:%=sp-bench-%) sp-bench-restart sp-bench-edit525
+
+.PHONY: sp-bench $(SP_BENCH_RUNS)
+sp-bench: $(SP_BENCH_RUNS)
+
+$(SP_BENCH_RUNS): sp-bench-%: sp-source
+	$(call simulate,-f tests/xcheck/rtl.f $(SP_RTL) $(SP_BENCH) +test=$*,tbc_tb,$(SP)/bench/$*.log)
 
 # The derivative is synthesized unit by unit with clock gates and joined, as release 1.2, and laid out at
 # level sp on its own floorplan. Its stages take eight threads.
@@ -961,6 +998,93 @@ sp-picture: sp-finish
 	  BUILD_DIR=$(SP) FLOW_LEVEL=sp PICTURE_STAGE=finish PICTURE_WIDTH=1600 PICTURE_AREA="$$window" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl && echo "close-up of $$window um"
 	convert $(SP)/finish/$(TOP)_window.png -colors 128 PNG8:doc/layout_2.0_window.png
+
+# pin compare of release 1.1's patched RTL and the derivative's RTL
+# Every run of the design's bench and release 1.1's directed tests is simulated on both copies with
+# tests/compare/pin_record.sv binding a recorder into tbc_chip, and the two records of a run must be
+# equal: every Y/C word with its launch cycle, the ring output stream and the BIST outputs.
+COMPARE := $(SP)/compare
+COMPARE_RUNS = $(ECO1_TESTS) restart edit525
+COMPARE_SHORT := bist
+PIN_RECORD := tests/compare/pin_record.sv
+
+SP_SIM = -f $(SP_SRC)/tests/xcheck/rtl.f $(SP_RTL)
+
+# records, named SET/RUN.eco1.pins and SET/RUN.sp.pins; a run takes seconds, so every call runs it again
+$(COMPARE)/%.eco1.pins: FORCE eco1-source
+	$(call simulate,-f tests/xcheck/rtl.f $(ECO1_RTL) $(ECO1_BENCH) $(PIN_RECORD) +test=$(notdir $*) \
+	  +pin_record=$@,pin_record_tb,$(COMPARE)/$*.eco1.log)
+
+$(COMPARE)/%.sp.pins: FORCE sp-source
+	$(call simulate,$(SP_SIM) $(SP_BENCH) $(PIN_RECORD) +test=$(notdir $*) +pin_record=$@,pin_record_tb,$(COMPARE)/$*.sp.log)
+
+# The derivative's record is kept when its bench fails, so that the compare shows the first pin that
+# differs. The bench's verdict is judged after the compare.
+.IGNORE: $(COMPARE_RUNS:%=$(COMPARE)/all/%.sp.pins) $(COMPARE)/short/$(COMPARE_SHORT).sp.pins
+
+# $(call compare_pins,SET/RUN) compares the two records of a run and then wants BENCH PASS of the derivative
+define compare_pins
+python3 tests/compare/compare_pins.py --name $(notdir $(1)) $(COMPARE)/$(1).eco1.pins $(COMPARE)/$(1).sp.pins \
+  > $(COMPARE)/$(1).txt; status=$$?; cat $(COMPARE)/$(1).txt; exit $$status
+@tail -5 $(COMPARE)/$(1).sp.log | grep -q "BENCH PASS" || { echo "the bench fails on the derivative: $(COMPARE)/$(1).sp.log"; exit 1; }
+endef
+
+COMPARE_CHECKS = $(COMPARE_RUNS:%=pin-compare-%)
+
+.PHONY: pin-compare pin-compare-short pin-compare-fault sp-macro-fault $(COMPARE_CHECKS)
+pin-compare: $(COMPARE_CHECKS)
+	@echo "pin-compare: $(words $(COMPARE_CHECKS)) runs give the same pins on both RTL copies"
+
+$(COMPARE_CHECKS): pin-compare-%: $(COMPARE)/all/%.eco1.pins $(COMPARE)/all/%.sp.pins
+	$(call compare_pins,all/$*)
+
+# the run that CI compares
+pin-compare-short: $(COMPARE)/short/$(COMPARE_SHORT).eco1.pins $(COMPARE)/short/$(COMPARE_SHORT).sp.pins
+	$(call compare_pins,short/$(COMPARE_SHORT))
+
+# The planted fault: a deferred write that loses its data. SP_FAULT_SED edits a copy of line_memory.sv,
+# which takes the place of the derivative's own in the file list, and the short run on that copy must then
+# differ from release 1.1 at the pins. The edit drops the load of a channel's pending write data, so the
+# write that waits drains with the data of the channel's previous waiting write. An edit that no longer
+# matches the line fails the rule.
+SP_FAULT_SED ?= s/pending_data <= write_data;/pending_data <= pending_data;/
+COMPARE_FAULT := $(COMPARE)/fault
+
+pin-compare-fault: pin-compare-short $(COMPARE_FAULT)/rejected.txt
+	@echo "pin-compare-fault: the short run compares equal, and the planted fault shows at the pins"
+
+$(COMPARE_FAULT)/line_memory.sv: FORCE sp-source
+	@test -n '$(SP_FAULT_SED)' || { echo "pin-compare-fault: SP_FAULT_SED names no edit of line_memory.sv"; exit 1; }
+	@mkdir -p $(@D)
+	sed -e '$(SP_FAULT_SED)' $(SP_SRC)/rtl/line_memory.sv > $@
+	diff $(SP_SRC)/rtl/line_memory.sv $@ > $(COMPARE_FAULT)/edit.diff; test $$? = 1 \
+	  || { echo "pin-compare-fault: SP_FAULT_SED changes nothing in line_memory.sv"; exit 1; }
+	@cat $(COMPARE_FAULT)/edit.diff
+
+$(COMPARE_FAULT)/$(COMPARE_SHORT).sp.pins: $(COMPARE_FAULT)/line_memory.sv
+	$(call simulate,$(subst $(SP_SRC)/rtl/line_memory.sv,$(COMPARE_FAULT)/line_memory.sv,$(SP_SIM)) $(SP_BENCH) \
+	  $(PIN_RECORD) +test=$(COMPARE_SHORT) +pin_record=$@,pin_record_tb,$(COMPARE_FAULT)/$(COMPARE_SHORT).sp.log)
+
+.IGNORE: $(COMPARE_FAULT)/$(COMPARE_SHORT).sp.pins
+
+# passes when the compare fails on a pin; a record that is missing or cut is no such failure
+$(COMPARE_FAULT)/rejected.txt: $(COMPARE)/short/$(COMPARE_SHORT).eco1.pins $(COMPARE_FAULT)/$(COMPARE_SHORT).sp.pins
+	! python3 tests/compare/compare_pins.py --name "$(COMPARE_SHORT) with the planted fault" $^ > $(COMPARE_FAULT)/compare.txt
+	@cat $(COMPARE_FAULT)/compare.txt
+	grep -q "FAIL, first difference" $(COMPARE_FAULT)/compare.txt
+	cp $(COMPARE_FAULT)/compare.txt $@
+
+# the derivative's BIST run with a bit of macro 7's single-port model stuck at 1, planted by
+# tests/compare/macro_fault_sp_tb.sv; the same fault must fail the run that expects fault-free memories
+MACRO_FAULT := $(SP)/macro_fault
+SP_FAULT_BENCH = $(SP_SIM) $(SP_SRC)/tb/tbc_tb.sv tests/compare/macro_fault_sp_tb.sv +test=bist +cases=$(SP_SRC)/tests/cases
+
+sp-macro-fault: sp-source
+	$(call simulate,$(SP_FAULT_BENCH) +fault_macro=7,macro_fault_sp_tb,$(MACRO_FAULT)/expected.log)
+	test "$$(grep -c '^fault planted in' $(MACRO_FAULT)/expected.log)" = 1
+	$(call simulate_rejected,$(SP_FAULT_BENCH),macro_fault_sp_tb,$(MACRO_FAULT)/unexpected.log)
+	grep -q "bist_fail is high with fault-free memories" $(MACRO_FAULT)/unexpected.log
+	@echo "sp-macro-fault: the BIST reports macro 7; the run that expects no fault fails"
 
 # proof of release 2.0's stitched netlist against the derivative's RTL, in the jobs that prove release 1.2's
 .PHONY: sp-equiv
