@@ -14,7 +14,7 @@ LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py scripts/lp_spares
 SP_SCRIPTS := scripts/channel_nets.py scripts/densest_window.py
 MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) $(SP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py \
-  flow/scan_en_timing.tcl flow/timed_sdf.tcl
+  flow/scan_en_timing.tcl flow/timed_sdf.tcl flow/correlation.tcl scripts/correlation.py
 # timing reports and extraction, shared by the stages from the clock tree on
 BACK_END := flow/timing.tcl
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(MEASURING) $(BACK_END),$(wildcard flow/*.tcl) $(wildcard scripts/*.py)) \
@@ -1085,6 +1085,35 @@ sp-macro-fault: sp-source
 	$(call simulate_rejected,$(SP_FAULT_BENCH),macro_fault_sp_tb,$(MACRO_FAULT)/unexpected.log)
 	grep -q "bist_fail is high with fault-free memories" $(MACRO_FAULT)/unexpected.log
 	@echo "sp-macro-fault: the BIST reports macro 7; the run that expects no fault fails"
+
+# flow against sign-off slack at every endpoint of a finished layout, timed with the settings of each
+# level in CORRELATION_LEVELS; an endpoint without a partner and a missing sign-off report must fail
+CORRELATION_BUILD ?= build/lp
+CORRELATION_SIGNOFF ?= build/signoff/$(TOP)-lp
+CORRELATION_STAGE ?= finish
+CORRELATION_LEVELS ?= lp sp
+CORRELATION_DIR := build/correlation/$(notdir $(abspath $(CORRELATION_BUILD)))
+CORRELATION_LAST := $(CORRELATION_DIR)/$(lastword $(CORRELATION_LEVELS))
+
+.PHONY: correlation $(CORRELATION_LEVELS:%=correlation-%)
+correlation: $(CORRELATION_LEVELS:%=correlation-%)
+	@mkdir -p $(CORRELATION_DIR)/faults
+	sed '2s/\t[^\t]*\t\([^\t]*\)$$/\tno_such_cell\/D\t\1/' $(CORRELATION_LAST)/slack.tsv > $(CORRELATION_DIR)/faults/renamed.tsv
+	! python3 scripts/correlation.py --flow $(CORRELATION_DIR)/faults/renamed.tsv --signoff $(CORRELATION_SIGNOFF) \
+	  > $(CORRELATION_DIR)/faults/renamed.txt
+	grep -q "^FAIL .*no partner" $(CORRELATION_DIR)/faults/renamed.txt
+	! python3 scripts/correlation.py --flow $(CORRELATION_LAST)/slack.tsv --signoff $(CORRELATION_DIR)/faults \
+	  > $(CORRELATION_DIR)/faults/missing.txt
+	grep -q "^FAIL .*timing folders" $(CORRELATION_DIR)/faults/missing.txt
+	@echo "correlation: a renamed endpoint and a missing sign-off report fail"
+
+$(CORRELATION_LEVELS:%=correlation-%): correlation-%:
+	@test -f $(CORRELATION_BUILD)/$(CORRELATION_STAGE)/$(TOP).odb || { echo "correlation: no layout in $(CORRELATION_BUILD)/$(CORRELATION_STAGE)"; exit 1; }
+	rm -rf $(CORRELATION_DIR)/$*
+	$(call check_layout,flow/correlation.tcl,FLOW_LEVEL=$* BUILD_DIR=$(CORRELATION_BUILD) CORRELATION_STAGE=$(CORRELATION_STAGE) CORRELATION_OUT=$(CORRELATION_DIR)/$*,$(CORRELATION_DIR)/$*/log.txt)
+	python3 scripts/correlation.py --flow $(CORRELATION_DIR)/$*/slack.tsv --signoff $(CORRELATION_SIGNOFF) \
+	  --rows $(CORRELATION_DIR)/$*/rows.tsv > $(CORRELATION_DIR)/$*/report.txt; \
+	  status=$$?; echo "level $*"; cat $(CORRELATION_DIR)/$*/report.txt; exit $$status
 
 # proof of release 2.0's stitched netlist against the derivative's RTL, in the jobs that prove release 1.2's
 .PHONY: sp-equiv

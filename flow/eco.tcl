@@ -178,9 +178,20 @@ strengthen_divider_paths
 # net of the comb's capture branch 0.07 ns more delay than the flow's, and left 0.099 ns where the flow
 # read 0.159 ns (layout of 8db5069).
 set hold_margin [expr { $::signoff_timing ? 0.15 : 0.1 }]
+set setup_margin 0.8
+
+# Level sp extracts its vias at the technology's resistance (flow/timing.tcl), and its routed slacks then
+# lie within 0.018 ns of the sign-off's on hold-critical endpoints and 0.098 ns on every setup endpoint of
+# release 1.2's layout, where level lp's were up to 0.094 and 0.50 ns kinder. Its hold margin is the goal
+# of 0.10 ns and 0.02 ns of that spread. Setup is repaired here on global routes, which read up to 0.17 ns
+# kinder than sign-off on setup-critical endpoints, so its margin is the goal of 0.42 ns and 0.18 ns.
+if { $::flow_level eq "sp" } {
+  set hold_margin 0.12
+  set setup_margin 0.6
+}
 set_max_transition 1.0 [current_design]
 repair_design -cap_margin 20 -slew_margin 10
-repair_timing -setup -setup_margin 0.8 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 place_changes
 global_route -end_incremental

@@ -92,6 +92,27 @@ proc extract_spef { file } {
   foreach {iterm net} $bond_pins {
     $iterm disconnect
   }
+
+  # The extraction takes each via's resistance from the database's cut layers, to which the platform's
+  # setRC.tcl gives 2 ohms on Via1 to Via4, where the technology LEF and sign-off have 20. Level sp
+  # extracts the vias at the LEF's values, and the platform's are set again afterwards, so that the
+  # estimates stay as at level lp.
+  set technology_vias [expr { $::flow_level eq "sp" }]
+  if { $technology_vias } {
+    set lef [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    while { [gets $lef line] >= 0 } {
+      regexp {^LAYER\s+(\S+)} $line -> layer
+      if { [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]
+           && $layer in {Via1 Via2 Via3 Via4 TopVia1 TopVia2} } {
+        set_layer_rc -via $layer -resistance [sta::resistance_sta_ui $ohms]
+      }
+      if { [regexp {^END\s} $line] } {
+        set layer ""
+      }
+    }
+    close $lef
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   foreach {bterm net} $ports {
     $bterm connect $net
@@ -100,6 +121,9 @@ proc extract_spef { file } {
     $iterm connect $net
   }
   write_spef $file
+  if { $technology_vias } {
+    source $platform/setRC.tcl
+  }
   if { !$::signoff_timing } {
     read_spef $file
     return
