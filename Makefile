@@ -1115,6 +1115,82 @@ $(CORRELATION_LEVELS:%=correlation-%): correlation-%:
 	  --rows $(CORRELATION_DIR)/$*/rows.tsv > $(CORRELATION_DIR)/$*/report.txt; \
 	  status=$$?; echo "level $*"; cat $(CORRELATION_DIR)/$*/report.txt; exit $$status
 
+# own checks of release 2.0's layout and netlist, on the derivative's RTL and bench, its spare cells, clock
+# gates and pad map
+# No rule here depends on a stage of $(SP), so make takes the layout as it is and never rebuilds it. The
+# layout scripts read the single-port macro's timing at level sp.
+SP_CHECK_INPUTS = $(SP)/floorplan/floorplan.json $(SP)/scan_stitch/chains.json $(SP)/place/$(TOP).def \
+  $(SP)/finish/$(TOP).def $(SP)/finish/$(TOP).v $(SP)/finish/$(TOP).spef $(SP)/finish/$(TOP).odb \
+  $(SP_SRC)/design.json $(SP_SRC)/tb/tbc_tb.sv build/finish/$(TOP).def $(ECO1)/layout/$(TOP).def
+
+.PHONY: own-checks-sp sp-check-inputs sp-spares sp-gates sp-padmap
+own-checks-sp: sp-check-inputs
+	FLOW_LEVEL=sp $(MAKE) -k own-checks scan-en-timing timed-sim CHECK_BUILD=$(SP) OWN=$(SP)/owncheck XCHECK_RTL="$(SP_RTL)" \
+	  BENCH_TB=$(SP_SRC)/tb/tbc_tb.sv BENCH_CASES=$(SP_SRC)/tests/cases; checks=$$?; \
+	  $(MAKE) -k sp-spares sp-gates sp-padmap; sp=$$?; \
+	  echo "own checks of release 2.0 exit: layout and netlist $$checks, spares, gates and pad map $$sp"; \
+	  test $$checks -eq 0 -a $$sp -eq 0
+
+# every input present, the plan's macro the derivative's, and its twelve macros in the final netlist
+sp-check-inputs:
+	@for file in $(SP_CHECK_INPUTS); do \
+	  test -s $$file || { echo "own checks of release 2.0: $$file is missing"; exit 1; }; \
+	done
+	@test -n "$(SP_RTL)" || { echo "own checks of release 2.0: $(SP_SRC)/design.json lists no RTL"; exit 1; }
+	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["macro_master"] != sys.argv[2])' \
+	  $(SP)/floorplan/floorplan.json $(SP_MACROS) \
+	  || { echo "own checks of release 2.0: the plan $(SP)/floorplan/floorplan.json does not place $(SP_MACROS)"; exit 1; }
+	@test "$$(grep -c '^ *$(SP_MACROS) ' $(SP)/finish/$(TOP).v)" = 12 \
+	  || { echo "own checks of release 2.0: $(SP)/finish/$(TOP).v does not hold twelve $(SP_MACROS)"; exit 1; }
+
+# spare cells of release 2.0 by kind and band against release 1.0's, none in a chain; a copy of the layout
+# without one spare inverter must fail
+sp-spares: sp-check-inputs
+	@mkdir -p $(SP)/spares
+	python3 scripts/lp_spares.py --release build/finish/$(TOP).def --def $(SP)/finish/$(TOP).def \
+	  --chains $(SP)/scan_stitch/chains.json > $(SP)/spares/spares.txt; status=$$?; tail -3 $(SP)/spares/spares.txt; exit $$status
+	sed '0,/^ *- spare_inv_/{/^ *- spare_inv_/d}' $(SP)/finish/$(TOP).def > $(SP)/spares/one_less.def
+	! python3 scripts/lp_spares.py --release build/finish/$(TOP).def --def $(SP)/spares/one_less.def \
+	  --chains $(SP)/scan_stitch/chains.json > $(SP)/spares/one_less.txt
+	grep -q "^FAIL inv" $(SP)/spares/one_less.txt
+
+# every clock gate of release 2.0's final netlist opened by scan_en and clocking rising-edge flip-flops and
+# lockup latches alone; a copy with one gate's test enable on rst_n must fail
+sp-gates: sp-check-inputs
+	@mkdir -p $(SP)/gates
+	python3 scripts/lp_gates.py $(SP)/finish/$(TOP).v > $(SP)/gates/gates.txt; status=$$?; cat $(SP)/gates/gates.txt; exit $$status
+	perl -0pe 's/(sg13g2_slgcp_1[^;]*?\.SCE\()[^)]*\)/$${1}rst_n)/' $(SP)/finish/$(TOP).v > $(SP)/gates/rst_n.v
+	! python3 scripts/lp_gates.py $(SP)/gates/rst_n.v > $(SP)/gates/rst_n.txt
+	grep -q "test enable comes from rst_n" $(SP)/gates/rst_n.txt
+
+# release 2.0's pad map from its finished layout, checked against the interface manual and against release
+# 1.1's from its finished layout. Bond number, pad, cell, edge, position along the edge, kind and port must
+# be equal; the bond pad centres differ, since the die is smaller. A copy of the layout with the bond pads
+# of adc_clk and adc_sel exchanged must fail both.
+SP_PADMAP_EQUAL := 1-5,8-9
+SP_PADMAP_CENTRES := 6-7
+
+sp-padmap: sp-check-inputs
+	@mkdir -p $(SP)/padmap
+	python3 scripts/pad_map.py --def $(ECO1)/layout/$(TOP).def --manual doc/interface.rst --out $(SP)/padmap/release_1.1.csv
+	python3 scripts/pad_map.py --def $(SP)/finish/$(TOP).def --manual doc/interface.rst --out $(SP)/padmap/padmap.csv
+	tail -n +2 $(SP)/padmap/release_1.1.csv | cut -d, -f$(SP_PADMAP_EQUAL) > $(SP)/padmap/release_1.1.rows
+	tail -n +2 $(SP)/padmap/padmap.csv | cut -d, -f$(SP_PADMAP_EQUAL) > $(SP)/padmap/sp.rows
+	cmp $(SP)/padmap/sp.rows $(SP)/padmap/release_1.1.rows
+	tail -n +3 $(SP)/padmap/release_1.1.csv | cut -d, -f$(SP_PADMAP_CENTRES) > $(SP)/padmap/release_1.1.centres
+	tail -n +3 $(SP)/padmap/padmap.csv | cut -d, -f$(SP_PADMAP_CENTRES) > $(SP)/padmap/sp.centres
+	@echo "sp-padmap: the $$(tail -n +2 $(SP)/padmap/sp.rows | wc -l) pads of release 2.0 keep release 1.1's bond" \
+	  "numbers, edges, positions and ports; $$(diff $(SP)/padmap/sp.centres $(SP)/padmap/release_1.1.centres | grep -c '^<')" \
+	  "bond pad centres moved"
+	sed -E '/^ *- IO_BOND_u_pad_adc_(clk|sel) bondpad/{s/adc_clk/adc_swap/;s/adc_sel/adc_clk/;s/adc_swap/adc_sel/}' \
+	  $(SP)/finish/$(TOP).def > $(SP)/padmap/exchanged.def
+	! python3 scripts/pad_map.py --def $(SP)/padmap/exchanged.def --manual doc/interface.rst \
+	  --out $(SP)/padmap/exchanged.csv > $(SP)/padmap/exchanged.txt
+	grep -q "FAIL  west  position" $(SP)/padmap/exchanged.txt
+	tail -n +2 $(SP)/padmap/exchanged.csv | cut -d, -f$(SP_PADMAP_EQUAL) > $(SP)/padmap/exchanged.rows
+	! cmp -s $(SP)/padmap/exchanged.rows $(SP)/padmap/release_1.1.rows
+	rm $(SP)/padmap/exchanged.def
+
 # proof of release 2.0's stitched netlist against the derivative's RTL, in the jobs that prove release 1.2's
 .PHONY: sp-equiv
 sp-equiv: sp-scan_stitch

@@ -10,12 +10,11 @@ set corner $::env(CLOCK_CORNER)
 
 # One corner a session, as sign-off times them, so that no latency mixes the corners.
 read_db $::env(BUILD_DIR)/$stage/$design.odb
-set libraries {
-  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-    sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib}
-  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-    sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}
-}
+set libraries [dict create \
+  slow [list sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
 foreach library [dict get $libraries $corner] {
   read_liberty $kit_ref/$library
 }

@@ -7,6 +7,21 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
+# the kit's behavioural core of each macro family: its model file, instance, array and read registers
+MACRO_CORES = {
+    "RM_IHPSG13_2P_": ("RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "i_SRAM_2P_behavioral_bm_bist", "mem_arr",
+                       ("dr_a_r", "dr_b_r")),
+    "RM_IHPSG13_1P_": ("RM_IHPSG13_1P_core_behavioral_bm_bist.v", "i_SRAM_1P_behavioral_bm_bist", "memory",
+                       ("dr_r",)),
+}
+
+
+def macro_core(master):
+    family = next((prefix for prefix in MACRO_CORES if master.startswith(prefix)), None)
+    if family is None:
+        sys.exit(f"prepare: no core model known for {master}")
+    return MACRO_CORES[family]
+
 
 def verilog_name(name):
     name = name.replace("\\", "")
@@ -110,15 +125,16 @@ def flop_probes(report, netlist, handle):
     handle.write(f"  return {terms};\n")
     handle.write("endfunction\n\n")
 
-    # every word and both read outputs of each macro written, as a BIST run before the scan test leaves them
+    # every word and every read output of each macro written, as a BIST run before the scan test leaves them
     with open(netlist) as source:
-        macros = re.findall(r"^\s*RM_IHPSG13_2P_\w+\s+(\\\S+|\w+)\s*\(", source.read(), re.M)
+        macros = re.findall(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(", source.read(), re.M)
     handle.write("task automatic write_macros(logic [31:0] value);\n")
-    for name in macros:
-        core = f"dut.{verilog_name(name.lstrip(chr(92)))}.i_SRAM_2P_behavioral_bm_bist"
-        handle.write(f"  foreach ({core}.mem_arr[address]) {core}.mem_arr[address] = value;\n")
-        handle.write(f"  {core}.dr_a_r = value;\n")
-        handle.write(f"  {core}.dr_b_r = value;\n")
+    for master, name in macros:
+        _, instance, array, outputs = macro_core(master)
+        core = f"dut.{verilog_name(name.lstrip(chr(92)))}.{instance}"
+        handle.write(f"  foreach ({core}.{array}[address]) {core}.{array}[address] = value;\n")
+        for output in outputs:
+            handle.write(f"  {core}.{output} = value;\n")
     handle.write("endtask\n\n")
 
     handle.write("task automatic read_state(output logic [LONGEST-1:0] state [16]);\n")
@@ -171,8 +187,8 @@ def main():
     with open(netlist) as handle:
         macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", handle.read(), re.M)))
     models += [os.path.join(kit, "sg13g2_sram", "verilog", macro + ".v") for macro in macros]
-    if any(macro.startswith("RM_IHPSG13_2P_") for macro in macros):
-        models.append(os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"))
+    for core in sorted({macro_core(macro)[0] for macro in macros}):
+        models.append(os.path.join(kit, "sg13g2_sram", "verilog", core))
 
     for name, bench in (("shift.f", "scan_shift_tb.sv"), ("modes.f", "scan_modes_tb.sv")):
         with open(os.path.join(arguments.out, name), "w") as handle:

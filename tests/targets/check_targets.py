@@ -126,7 +126,7 @@ def main():
     parser.add_argument("--stage", required=True, help="stage of the layout, for the reports")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the final layout")
     parser.add_argument("--placed", required=True, help="DEF after placement, for the utilization target")
-    parser.add_argument("--plan", required=True, help="floorplan JSON, for the core outline")
+    parser.add_argument("--plan", required=True, help="floorplan JSON, for the core outline and the macro")
     parser.add_argument("--chains", required=True, help="chain report of the scan stitch")
     parser.add_argument("--arrivals", required=True, help="folder of the group clock measurements")
     parser.add_argument("--trees", required=True, help="folder of the clock tree measurements")
@@ -137,9 +137,11 @@ def main():
     print(f"targets of {args.def_file} ({args.stage})")
     try:
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
-        sizes = read_lef_sizes([os.path.join(args.kit, lef) for lef in KIT_LEFS]
+        plan = json.loads(Path(args.plan).read_text())
+        lefs = KIT_LEFS + [f"sg13g2_sram/lef/{plan['macro_master']}.lef"]
+        sizes = read_lef_sizes([os.path.join(args.kit, lef) for lef in lefs]
                                + [os.path.join(platform, "lef/bondpad_70x70.lef")])
-        core_box = json.loads(Path(args.plan).read_text())["core"]
+        core_box = plan["core"]
         cells, macros = read_cells(args.def_file, sizes)
         check_hold(report, cells, sizes)
         check_utilization(report, "placed", *read_cells(args.placed, sizes), sizes, core_box, True)
