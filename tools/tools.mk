@@ -197,6 +197,14 @@ build/eco1/activity/workload.saif: build/eco1/design.json
 	  || { tail -20 $(@D)/workload.log; exit 1; }
 	@tail -5 $(@D)/workload.log | grep -q "BENCH PASS" || { tail -20 $(@D)/workload.log; exit 1; }
 
+# the same run of the derivative's RTL, for release 2.0's breakdown
+$(SP)/activity/workload.saif: $(SP)/design.json
+	@mkdir -p $(@D)
+	poppy sim --timescale 1ns/1ps --seed 1 --activity $@ --activity-scope tbc_tb.dut --activity-from 0 +vcd_arrays \
+	  -f tests/xcheck/rtl.f $(SP_RTL) $(SP_BENCH) +test=workload --top tbc_tb > $(@D)/workload.log 2>&1 \
+	  || { tail -20 $(@D)/workload.log; exit 1; }
+	@tail -5 $(@D)/workload.log | grep -q "BENCH PASS" || { tail -20 $(@D)/workload.log; exit 1; }
+
 # $(call simulate_gates_rejected,ARGS,TOP,LOG) is simulate_rejected on a netlist, as simulate_gates runs it.
 define simulate_gates_rejected
 @mkdir -p $(dir $(3))
