@@ -11,7 +11,7 @@ module timed_scan_tb;
   localparam realtime SHIFT_PERIOD = 20.0;
   localparam realtime GROUP_STEP = 5.0;
   localparam realtime DRIVE_DELAY = 8.0;
-  localparam realtime STROBE_DELAY = 12.0;
+  localparam realtime STROBE_DELAY = 15.0;
   // state is read just ahead of the next test_clk edge, when the group clocks and flip-flops have settled
   localparam realtime READ_AHEAD = 0.5;
 
