@@ -12,7 +12,7 @@ LP_EQUIV_BUDGET ?= 600
 LP_PART_DIR = $(LP)/synth/parts
 LP_EQUIV_RTL = $(ECO1_RTL)
 LP_EQUIV_LIBS = [$(subst $(space),$(comma) ,$(foreach lib,$(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)),'$(lib)'))]
-LP_EQUIV_CLOCKS := clk write_clk adc_clk ring_clk test_clk
+LP_EQUIV_CLOCKS := clk write_clk result_clk adc_clk ring_clk test_clk
 LP_EQUIV_JOBS := $(LP_UNITS:%=lp-equiv-%) lp-equiv-top lp-equiv-join
 
 .PHONY: lp-equiv $(LP_EQUIV_JOBS)
