@@ -34,8 +34,9 @@ define hash_inputs
 @if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
 
-# release 1.2's build folder, which tools/tools.mk reads too
+# release 1.2's and release 2.0's build folders, which tools/tools.mk reads too
 LP ?= build/lp
+SP ?= build/sp
 
 include tools/tools.mk
 
@@ -906,7 +907,6 @@ power-report: build/eco1/activity/workload.saif $(SP)/activity/workload.saif
 # eco/release-2.0.patch holds its change to release 1.1's patched copy (line memories, their wrappers and
 # the memory BIST, with the bench files that name the macro), and sp-source applies it to a copy of that
 # copy in build/sp/src. sp-patch writes the patch again from a working copy (SP_WORK) of the sources.
-SP ?= build/sp
 SP_SRC := $(SP)/src
 SP_PATCH := eco/release-2.0.patch
 SP_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist

@@ -803,15 +803,15 @@ and hold. The faults below remain.
        can meet the 10% rule. The stand-in layout fails the floorplan check
        already (lengths 290 to 409).
      - serious
-     - The plan gives the derivative's group counts and moves flip-flops
-       onto clk_g2. The group needs about 100 more with the others
-       levelled. One way is to clock read_timing's 52 read request
-       registers, which now steer port A, from the macros' branch as the
-       write request registers are, together with the split entries of S2
-       (156 more). Group 2 then holds 1,538 and the chains lie between 379
-       and 409.
-     - The floorplan check on the derivative's placed layout (16 chains
-       within 10%, no group over 30%), run in CI from the first layout.
+     - memory_bist (62 flip-flops) and the line writer's word assembly
+       (``writer_words``, ``lane`` and ``held``, 120) move onto clk_g2 by
+       their clock ports. The groups hold 1,514, 1,604, 1,512 and 1,506
+       (*Hollow-TBC specification*, Release 2.0, Scan groups). The word
+       assembly loses its clock gates in synthesis there (112 bits, about
+       0.38 mW, an estimate).
+     - The floorplan check on the derivative's placed layout: 16 chains of
+       376 to 401 flip-flops (6.6%), groups 24.5% to 26.1%. It runs in CI
+       from the first layout.
    * - S2
      - The specification places channel ``c``'s entry "in the pin channel
        that its macros face", but every channel's three macros face two pin
@@ -821,14 +821,16 @@ and hold. The faults below remain.
        2 across macro rows 1 and 2, in column 0, where release 1.2 already
        has its largest count (row 2).
      - moderate
-     - Give each channel one entry in each pin channel that its macros face
-       (8 entries, 324 flip-flops, all loaded from the write bus that
-       already reaches every pin channel), so that no entry net crosses a
-       macro row. Otherwise the floorplan counts the 41 nets of each entry
-       in the rows that they cross.
-     - ``scripts/channel_nets.py`` on the derivative's placed layout, and
-       the count of nets routed far round a channel before any length
-       bound in its detailed route, which must be 0.
+     - Each channel keeps one entry (168 flip-flops, with line_memory in the
+       pin channels) rather than one in each pin channel that its macros
+       face, which would take 324. The floorplan counts the 41 nets of each
+       entry in the macro rows that they cross, and the specification no
+       longer places the entry by the pin channel.
+     - ``scripts/channel_nets.py`` on the derivative's placed layout (on
+       the first placed layout at most 352 nets cross a macro row between
+       the columns), and the count of nets routed far round a channel
+       before any length bound in its detailed route, which must be 0 and
+       is not yet run.
    * - S3
      - The interface manual keeps release 1.x's outcomes where the plan
        changes them. A write and a read of one macro address in one cycle
@@ -838,13 +840,17 @@ and hold. The faults below remain.
        read and a write of one macro at different addresses now meet on
        one port and have no row.
      - minor
-     - The interface manual's Release 2.0 text gives these rows: the read
-       goes first and returns the old word, and the write waits one cycle
-       in its channel's entry. The mask count is 384.
-     - A unit bench of the wrapper, still to come, that applies a read and a
-       write of one address in one cycle and of two addresses in one cycle,
-       and checks the old word in the read, the new word in the next read,
-       and the write at the following edge.
+     - The interface manual's Release 2.0 section gives these rows: the read
+       goes first and returns the old word, the write waits one cycle in its
+       channel's entry, BIST commands all use the one port, and the mask
+       count is 384. The rows of releases 1.0 to 1.2 are marked as theirs.
+     - The design bench's runs on the derivative's RTL (``make sp-bench``),
+       in which writes at other addresses wait behind reads (985 in the
+       workload run) and every output matches the model, with the
+       wrapper's assertions on, and the pin compare with release 1.1 over
+       the same 14 runs (``make pin-compare``). A unit bench of the wrapper
+       that applies a read and a write of one address in one cycle is still
+       to come.
    * - S4
      - The floorplan manual gives release 1.2's column gap 166 vertical
        tracks in the 20 um between the keep-outs. At 0.48 um on Metal2 and

@@ -543,8 +543,8 @@ level sp (``scripts/floorplan.py --level sp``).
 Core and die
 ~~~~~~~~~~~~
 
-The derivative's placed cells take 0.600 mm2, so (0.957 + 0.600) / 0.53 =
-2.94 mm2 of core. The east edge holds 28 pads of 80 um between two 180 um
+The derivative's placed cells take about 0.62 mm2 (0.622 mm2 in the placed
+layout of its RTL freeze), so (0.957 + 0.622) / 0.53 = 2.98 mm2 of core. The east edge holds 28 pads of 80 um between two 180 um
 corners and inside 140 um of bond pads and seal ring, so the die is at least
 2,240 + 360 + 280 = 2,880 um tall, and the core, 380 um inside the die on
 each side, at least 2,120 um. A core of 1,400 x 2,151 um (1.54 times as tall
@@ -602,7 +602,7 @@ release 1.2's final layout (``scripts/channel_nets.py``) size the channels.
      - west band of 190.08 um
    * - east-west, per pin channel
      - 348 to 434, in 150 um channels and on Metal5 over the macros
-     - pin channels of 140 um: 666 tracks on Metal3 and Metal5, and Metal5
+     - pin channels of 150 um: 714 tracks on Metal3 and Metal5, and Metal5
        over the two macros beside each channel
 
 Release 1.2's detailed route took 162 nets far round the column gap, whose
@@ -629,19 +629,47 @@ Macro array and bands
    * - south band
      - 340.20 um
    * - pin channel
-     - 140 um
+     - 150 um
    * - back-to-back gap
      - 20 um
-   * - array height, 3 x (191.34 + 140 + 191.34) + 2 x 20
-     - 1,608.04 um
+   * - array height, 3 x (191.34 + 150 + 191.34) + 2 x 20
+     - 1,638.04 um
    * - north band
-     - 202.58 um
+     - 172.58 um
 
 The columns start at x = 570.24 and 1,234.08 and the pairs at y = 721.98,
-1,264.66 and 1,807.34, with the macros ordered, mirrored and assigned to
-channels as in release 1.0. The west band holds the input chain (164,000 um2
-of cells in release 1.2) at about 45%, and the south band the sync
-separator, line timing and burst loop (168,000 um2) at about 53% in a south
-west region 1,010 um wide. The south east region holds the memory BIST and
-the scan clock generator, and the north band the ring and read timing at
-about 26%. The comb in the east band stands at about 33%.
+1,274.66 and 1,827.34, with the macros ordered, mirrored and assigned to
+channels as in release 1.0. In the placed layout of the RTL freeze the west band, which holds the input
+chain, stands at 45%, the south west region with the sync separator, line
+timing and burst loop at 53%, the south east region with the memory BIST and
+the scan clock generator at 26%, the north band with the ring and read timing
+at 31%, and the comb's east band at 34%. The pin channels stand at 32% to 45%
+and the column gap at 2%, since it is left to wiring.
+
+The pending write entries of channels 0 and 1 serve macros on both sides of
+west pair 1, and those of channels 2 and 3 macros on both sides of east pair
+1, so their 41 address and data nets each run from one pin channel to the
+next across a macro row, 164 nets in all. They are counted in the placed
+layout's crossings below, which the column gap and the bands hold with room
+to spare. The first layout had 140 um pin channels, and its global route
+left 41 tracks of overflow in the mouth of west pair 1's channel, where the
+entries of two channels meet the crossing nets. At 150 um, taken from the
+north band, the overflow fell to 10 tracks on 9 edges and the route closed
+without violations.
+
+.. list-table:: Crossing nets of the derivative's placed layout
+   :header-rows: 1
+
+   * - crossing
+     - nets
+   * - north-south, between the columns
+     - up to 343 (rows 2 and 4), against 1,030 tracks
+   * - north-south, west of the east column
+     - up to 480
+   * - east-west, per pin channel
+     - 278 to 360
+
+Release 1.2's detailed route sent 162 nets far round the column gap, and its
+ECO stage routed them again under a length bound. The derivative's route,
+before any bound, leaves one such net (the ECO stage's count, runs record
+*Release 2.0*).

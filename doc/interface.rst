@@ -586,13 +586,14 @@ Concurrent requests
    * - shifts or loads while the ring is in reset
      - ignored
    * - a write and a read of one macro address in one clk cycle
-     - the read data is not defined; the window policy keeps them apart
-       (*Hollow-TBC specification*, Read timing and window policy)
+     - releases 1.0 to 1.2: the read data is not defined; the window policy
+       keeps them apart (*Hollow-TBC specification*, Read timing and window
+       policy). Release 2.0 is given below.
    * - a BIST_EN change and a functional or BIST access
      - never meet: BIST_EN changes only in the core domain reset, when no
        macro is accessed, and while it is set the line writer and the read
        side are idle
-   * - BIST commands on ports A and B
+   * - BIST commands on ports A and B (releases 1.0 to 1.2)
      - one command a cycle, never both
    * - a capture or core domain reset and ADC words in the FIFO
      - the entries are lost; words at the pads are dropped until the write
@@ -618,10 +619,15 @@ the shift and capture constraints assume. A memory BIST run must come before
 the scan test. The line memories' read registers capture the macros' outputs,
 which are unknown after power-up until every word has been written and read,
 and the BIST leaves them defined. Without it the tester must mask those
-registers (768 flip-flops). test_clk runs at 100 MHz and is high
-for 49% to 55% of its period (4.9 to 5.5 ns). The tester drives and strobes the
-pins of group ``g`` 5g ns after those of group 0, since each group is timed
-against its own clock.
+registers (768 flip-flops, 384 in release 2.0). test_clk runs at 100 MHz and
+is high for 49% to 55% of its period (4.9 to 5.5 ns). The tester drives and
+strobes the pins of group ``g`` 5g ns after those of group 0, since each group is timed
+against its own clock. Within a group's 20 ns shift period its scan inputs
+change 8 ns after the group's test_clk edge at the pin and its scan outputs
+are strobed 15 ns after that edge. The constraints count the 8 ns budgets of
+the scan pins from the group clock at the scan clock generator, which comes up
+to 2.7 ns after the test_clk pin at the slow corner, so a strobe 12 ns after
+the pin's edge can miss a scan output that changes late in the window.
 
 Groups 0 and 2 shift on the rising edge of test_clk and groups 1 and 3 on its
 falling edge, so a high time ``H`` spaces the group clocks by ``H`` from group
@@ -697,3 +703,47 @@ which rst_n low has cleared, so the chip reset stays asserted and is released
 as after power-up, with the configuration at its defaults. The behaviour of
 the scan clock generator at each change of scan_en is given in the
 specification (*Hollow-TBC specification*, Scan).
+
+Release 2.0
+-----------
+
+Release 2.0 has the ports, pad map and port timing of release 1.1 and behaves
+as release 1.1 at its pins, cycle for cycle in func mode. Its die is smaller
+(*Hollow-TBC floorplan*, Release 2.0). Each line memory is a single-port
+macro, so a read and a write of one macro share its one port, and the memory
+BIST runs every element through that port (*Hollow-TBC specification*,
+Release 2.0). These rows replace the line memories' rows of Concurrent
+requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a read and a write of one macro at different addresses in one clk
+       cycle
+     - the read is made. The write waits in its channel's pending entry and
+       is made at the next clk edge, at which no macro is read. Every later
+       read of the address returns the new word.
+   * - a read and a write of one macro address in one clk cycle
+     - the read returns the word from before the write, and the write is
+       made one cycle later. The window policy keeps them apart, and the
+       RTL's wrapper flags the case as an assertion failure in simulation.
+   * - a waiting write and a read or a new write of the same macro
+     - never meet: a channel is read at most every second clk edge and
+       writes at most every third
+   * - a waiting write and a core domain or chip reset
+     - the write is dropped, and the slot is written again before it is
+       read (*Hollow-TBC specification*, Release 2.0)
+   * - BIST commands
+     - all on the one port, one command a cycle
+
+In scan test, the tester masks 384 read registers, one of 32 bits for each
+macro, where no memory BIST run precedes the test. Every load and capture
+clocks the macros with the requests that the chains carry, and the wrapper
+serves them in the same order, so each macro makes one access at most and its
+read register captures a word of the macro, never write data. The pending
+entries and the BIST stages stand behind clock gates (enables ``write_wait``
+and ``bist_en``), and in capture they load only when their enable is high.
+memory_bist and the line writer's word assembly are in scan group 2, so the
+scan description of release 2.0 names chains of its own.

@@ -1394,8 +1394,9 @@ at the end of a BIST run. Each line memory is an
 ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um) behind the wrapper
 ``tbc_sram_1p``, with the words, addresses and ring indexing of Line memories
 and ring addressing. The change is confined to line_memory, the wrapper,
-memory_bist and bist_stage. Every other section holds for release 2.0 where
-this one does not replace it.
+memory_bist and bist_stage, and to the clocks of memory_bist and of part of
+line_writer, which move to scan group 2 (Scan groups). Every other section
+holds for release 2.0 where this one does not replace it.
 
 Port A is the macro's only port. A_DLY is tied to 1, A_BM and A_BIST_BM to
 all ones, and A_CLK and A_BIST_CLK to clk. A read raises A_MEN and A_REN and a
@@ -1438,8 +1439,10 @@ A write that meets a read of its macro at ``E`` finds the macro free at ``E +
 write of a channel never arrives while the previous one waits, and one entry
 per channel is enough. Only the channel read at ``E`` can hold a write back,
 so at most one write waits in the whole chip at any edge. During a frame
-about one write in nine meets a read of its channel (27 read edges in 236, an
-estimate), so the workload exercises the wait on each line.
+about one write in nine meets a read of its channel (27 read edges in 236).
+The design bench's workload run holds back 985 of its 17,088 writes, all
+of them among the 10,789 writes made while every channel is read (9.1%), and
+every macro waits between 59 and 107 times.
 
 Write deferral
 ~~~~~~~~~~~~~~
@@ -1459,9 +1462,12 @@ At each edge the wrapper of macro ``k = 3c + i`` serves one request on port A,
 in this order: the read (``read_enable[k]``), the channel's waiting write when
 it is for macro ``i`` (``pending_write``, which is ``pending_valid`` with
 ``pending_macro`` equal to ``i``), a new write (``write_enable[k]``).
-A new write that is not served raises ``write_wait``, and the channel's entry
-takes ``write_address``, ``write_data`` and ``i`` at that edge. An entry that
-is not loaded at an edge is empty after it. A waiting write goes before a new
+A new write that is not served raises ``write_wait`` (``write_enable &
+(read_enable | pending_write)``), and the channel's entry takes
+``write_address``, ``write_data`` and ``i`` at that edge. An entry that is not
+loaded at an edge is empty after it: ``pending_valid`` loads at every edge,
+and the other 41 bits load only with ``write_wait``, so they stand behind
+clock gates. A waiting write goes before a new
 write of its macro, so the writes of a channel reach a macro in order, and a
 new write to another macro of the channel goes ahead at the same edge on that
 macro's port.
@@ -1479,9 +1485,12 @@ macro's port.
 
 The last two rows need a request of the channel at the edge after a write of
 it was held back, which the access pattern excludes, and the wrapper asserts
-both (``pending_overrun``, ``pending_read``). It keeps release 1.1's
-assertions of the BIST_EN rules and asserts that no read addresses the word
-whose write it holds back.
+both: ``pending_overrun`` fails on a new write of a macro whose write waits,
+and ``pending_read`` on a read of it. The wrapper keeps release 1.1's
+assertions of the BIST_EN rules (``one_request``, ``functional_in_bist``,
+``bist_in_functional``, ``bist_en_quiet``, ``bist_en_settled``), asserts that
+no BIST write raises A_BIST_REN (``bist_write_through``), and asserts that no
+read addresses the word whose write it holds back (``no_collision``).
 
 The wrapper drives A_MEN from ``read_enable | pending_write | write_enable``,
 A_REN from ``read_enable`` and A_WEN from ``~read_enable & (pending_write |
@@ -1563,13 +1572,17 @@ The sequencer, its command order and its timing are release 1.1's (Memory
 BIST), with all elements on port A through the BIST pins. Element 7 reads
 ``P(a)`` through port A, which checks the data and address paths of the one
 port. A command carries a write flag, the address and 32 bits of data, and no
-port bit. Each stage registers the command (``valid``, ``bist_write``,
-``bist_address``, ``bist_data``), drives A_BIST_MEN from ``valid``,
-A_BIST_WEN from ``bist_write`` and A_BIST_REN from its inverse on both of its
-macros, and compares the wrapper's ``read_data`` with the expected data one
-cycle after the macro edge. The test has 6,144 commands and takes 6,154 clk
-cycles (52.2 us) from the release of the core domain reset, within the
-bench's 200 us. ``bist_done`` rises nine cycles after the last command, and
+port bit, so memory_bist has 62 registers, release 1.1's less
+``bist_cmd_port``. Each stage registers the command (``valid``,
+``bist_write``, ``bist_address``, ``bist_data``), drives A_BIST_MEN from
+``valid``, A_BIST_WEN from ``bist_write`` and A_BIST_REN from its inverse on
+both of its macros, and carries the read flag and the expected data along
+in ``check_1``, ``check_2``, ``expected_1`` and ``expected_2``. One cycle
+after the macro edge it compares the wrapper's ``read_data`` with
+``expected_2`` and ORs a mismatch into ``fail``. The test has 6,144 commands
+and takes 6,154 clk cycles (52.1 us) from the release of the core domain
+reset, within the bench's 200 us, as the design bench's bist run reports.
+``bist_done`` rises nine cycles after the last command, and
 ``bist_fail`` and ``bist_macro_fail`` (bit ``3c + i`` for channel ``c``,
 macro ``i``) appear in release 1.1's ring status bits. Every register of a
 stage loads only while ``bist_en`` is high and is cleared by the core domain
@@ -1597,11 +1610,19 @@ total                               1,513         1,279
 
 The stages lose their port bits (3 each). The 1,092 registers that never
 changed in release 1.2's workload included the stages' 684 and the port A
-BIST read registers' 384. In release 2.0, 830 registers stand behind gates in
-sets of 30 bits or more and 449 are ungated. At release 1.2's figures of 4.41
-uW for an ungated and 1.04 uW for a gated register, the line memories'
+BIST read registers' 384. In release 2.0 synthesis puts the 830 registers
+with an enable (666 in the stages, 164 in the entries) behind 139 clock gates
+of five or six bits each, and 449 are ungated. At release 1.2's figures of
+4.41 uW for an ungated and 1.04 uW for a gated register, the line memories'
 registers draw about 2.9 mW at the workload instead of 7.3 mW (an estimate).
-Scan group 2 loses 234 flip-flops, and the chain order must balance it again.
+memory_bist keeps 56 of its 62 registers behind 11 gates, as in release 1.2.
+
+The line writer's held samples and word counters (112 registers) lose their
+gates in group 2 (Scan groups). Synthesis gates no write_clk register whose
+enable comes from a line_writer input, because the unit constraints time
+those inputs to clk only, as the write request registers of release 1.2
+show. line_writer keeps 292 of its 483 registers behind gates, against 404 in
+release 1.2, which costs about 0.38 mW at the figures above (an estimate).
 
 Scan
 ~~~~
@@ -1622,6 +1643,50 @@ of two. Every address, data bit and enable that reaches a macro in the
 measured load and capture then comes from a known pattern bit, the words
 read are known, and so are the captured read registers.
 
+Scan groups
+~~~~~~~~~~~
+
+The line memories lose 234 scan flip-flops and memory_bist one, so group 2
+would fall to 1,330 while the other groups keep up to 1,634. A chain stays
+within its group and every group has four chains, so no chain order can bring
+the lengths within 10% (design review S1). Two sets of registers therefore
+move onto ``clk_g2`` by their clock ports: memory_bist, whose ``clk`` port
+takes ``clk_g2`` in tbc_core, and the line writer's word assembly
+(``writer_words``, ``lane`` and ``held``), which runs on ``write_clk`` beside
+the write request registers. memory_bist's two result registers
+(``bist_done`` and ``bist_fail``) stay in group 3 on a ``result_clk`` port that
+takes ``clk_g3``, because the shift constraints time the bist_done and
+bist_fail pins against group 3's clock, and a launch from group 2 missed them
+by 14.6 ns in the first layout. In func mode every group clock is clk, so the
+paths between the moved registers and their neighbours stay single-clock
+paths. In shift they are cut as every other path between groups (Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units and scan flip-flops
+     - total
+   * - 0
+     - adc_capture 250, resampler 946, line_writer 312 (line counters, line
+       headers, complete-line counts), test_control 6
+     - 1,514
+   * - 1
+     - burst_loop 765, sync_separator 571, line_timing 262, test_control 6
+     - 1,604
+   * - 2
+     - line_memory 1,279, line_writer 171 (word assembly and write request),
+       memory_bist 60
+     - 1,510
+   * - 3
+     - comb 857, read_timing 322, register_ring 301, yc_output 24,
+       memory_bist 2, test_control 2
+     - 1,508
+
+The chains of the placed layout hold 377 to 401 flip-flops, 6.4% apart, and
+the groups 24.6% to 26.1% of the 6,136 scan flip-flops, with three lockup
+latches.
+
 Layout
 ~~~~~~
 
@@ -1635,13 +1700,14 @@ The RTL keeps what the floorplan and the benches rely on:
   multiplexers beside the input pins
 * one BIST stage per macro pair (``g_pair[p].u_bist``) in the pair's pin
   channel
-* the entry of channel ``c`` (``g_channel[c]``) in the pin channel that its
-  macros face
+* one entry per channel (``g_channel[c]``), placed with line_memory in the
+  pin channels
 
-In release 1.0's arrangement macro ``k`` lies in pair ``k div 2``, so
-channels 0 and 1 share the pin channel of pair 1, and channels 2 and 3 that
-of pair 4. An entry placed with two of its macros then sends 41 nets
-(address, data and the drain select) across a macro pair to the third, 164
-nets in all. The derivative's floorplan either faces the three macros of a
-channel into one pin channel or counts those nets in the crossing channels
-that it sizes.
+In release 1.0's arrangement macro ``k`` lies in pair ``k div 2``, so the
+three macros of a channel face two pin channels, and channels 0 and 1 share
+the pin channel of pair 1, and channels 2 and 3 that of pair 4. An entry
+placed with two of its macros then sends 41 nets (address, data and the
+drain select) across a macro pair to the third, 164 nets in all. The
+derivative keeps one entry per channel and release 1.0's arrangement, and the
+floorplan counts those nets in the crossing channels that it sizes (design
+review S2).

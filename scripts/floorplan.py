@@ -24,7 +24,7 @@ LEVELS = {
                 "west_band_sites": 355, "column_gap": 40.0, "core_sites": 3648, "pin_channel": 150.0,
                 "back_to_back": 20.0, "south_band_rows": 108, "core_rows": 694, "south_split_sites": 1944},
     "sp": {"macro_master": "RM_IHPSG13_1P_512x32_c2_bm_bist", "macro_width": 416.64, "macro_height": 191.34,
-           "west_band_sites": 396, "column_gap": 246.8, "core_sites": 2917, "pin_channel": 140.0,
+           "west_band_sites": 396, "column_gap": 246.8, "core_sites": 2917, "pin_channel": 150.0,
            "back_to_back": 20.0, "south_band_rows": 90, "core_rows": 569, "south_split_sites": 2479},
 }
 

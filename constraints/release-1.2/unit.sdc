@@ -1,7 +1,7 @@
 # units of release 1.2, each synthesized on its own for its clock gates
 # Unit ports are budgeted at a quarter of the clock period on each side, since nearly every path between
 # units starts or ends at a register.
-set unit_clocks {clk 8.474 write_clk 8.474 adc_clk 18.518 ring_clk 100.0}
+set unit_clocks {clk 8.474 write_clk 8.474 result_clk 8.474 adc_clk 18.518 ring_clk 100.0}
 set budget 2.0
 
 foreach {port period} $unit_clocks {
@@ -17,7 +17,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # inputs and outputs by the domain they belong to
-set clocks [get_ports -quiet {clk write_clk adc_clk ring_clk}]
+set clocks [get_ports -quiet {clk write_clk result_clk adc_clk ring_clk}]
 set adc_ports [get_ports -quiet {adc_sel adc_a_data* adc_b_data* capture_rst_n write_rst_n}]
 set ring_inputs [get_ports -quiet {ring_din ring_load ring_rst_n}]
 set ring_outputs [get_ports -quiet {ring_dout capture_reset core_reset input_reset}]
