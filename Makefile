@@ -1191,6 +1191,40 @@ sp-padmap: sp-check-inputs
 	! cmp -s $(SP)/padmap/exchanged.rows $(SP)/padmap/release_1.1.rows
 	rm $(SP)/padmap/exchanged.def
 
+# directed tests for the mutants that release 2.0's sign-off draw left: each runs on the derivative's RTL
+# and on release 1.1's, which must pass, and on a copy of the derivative's RTL with the mutant made by
+# tests/mutants/make_mutant.py, which must fail on the test's own check
+MUTANTS_SP = $(SP)/mutants
+MUTANT_BENCH := tests/mutants/test_mode_reset_tb.sv
+
+# $(call mutant_sim,MUTANT,UNIT) is the derivative's file list with UNIT taken from the mutant's copy
+mutant_sim = $(subst $(SP_SRC)/rtl/$(2).sv,$(MUTANTS_SP)/$(1)/$(2).sv,$(SP_SIM))
+
+$(MUTANTS_SP)/locked/register_ring.sv: FORCE sp-source
+	python3 tests/mutants/make_mutant.py locked --rtl $(SP_SRC)/rtl --out $(@D)
+
+$(MUTANTS_SP)/bist_valid/bist_stage.sv: FORCE sp-source
+	python3 tests/mutants/make_mutant.py bist_valid --rtl $(SP_SRC)/rtl --out $(@D)
+
+.PHONY: sp-mutants sp-mutants-locked sp-mutants-bist
+sp-mutants: sp-mutants-locked sp-mutants-bist
+
+# register_ring.locked without its reset keeps the lock of the channels through rst_n in test mode
+sp-mutants-locked: sp-source eco1-source $(MUTANTS_SP)/locked/register_ring.sv
+	$(call simulate,$(SP_SIM) $(MUTANT_BENCH) +test=locked +cases=$(SP_SRC)/tests/cases,test_mode_reset_tb,$(MUTANTS_SP)/locked/derivative.log)
+	$(call simulate,-f tests/xcheck/rtl.f $(ECO1_RTL) $(MUTANT_BENCH) +test=locked +cases=$(ECO1_SRC)/tests/cases,test_mode_reset_tb,$(MUTANTS_SP)/locked/release_1.1.log)
+	$(call simulate_rejected,$(call mutant_sim,locked,register_ring) $(MUTANT_BENCH) +test=locked +cases=$(SP_SRC)/tests/cases,test_mode_reset_tb,$(MUTANTS_SP)/locked/mutant.log)
+	grep -q "ERROR locked 1111 in the status captured" $(MUTANTS_SP)/locked/mutant.log
+	@echo "sp-mutants-locked: the status after rst_n in test mode is clear, and the mutant shows the old lock"
+
+# bist_stage.valid of pair 3 without its reset makes a compare of word 0 in the first capture pulses
+sp-mutants-bist: sp-source eco1-source $(MUTANTS_SP)/bist_valid/bist_stage.sv
+	$(call simulate,$(SP_SIM) $(MUTANT_BENCH) +test=bist +cases=$(SP_SRC)/tests/cases,test_mode_reset_tb,$(MUTANTS_SP)/bist_valid/derivative.log)
+	$(call simulate,-f tests/xcheck/rtl.f $(ECO1_RTL) $(MUTANT_BENCH) +test=bist +cases=$(ECO1_SRC)/tests/cases,test_mode_reset_tb,$(MUTANTS_SP)/bist_valid/release_1.1.log)
+	$(call simulate_rejected,$(call mutant_sim,bist_valid,bist_stage) $(MUTANT_BENCH) +test=bist +cases=$(SP_SRC)/tests/cases,test_mode_reset_tb,$(MUTANTS_SP)/bist_valid/mutant.log)
+	grep -q "macros 0c0 in the status after rst_n in test mode" $(MUTANTS_SP)/bist_valid/mutant.log
+	@echo "sp-mutants-bist: the BIST restarted in test mode finds no fault, and the mutant fails macros 6 and 7"
+
 # proof of release 2.0's stitched netlist against the derivative's RTL, in the jobs that prove release 1.2's
 .PHONY: sp-equiv
 sp-equiv: sp-scan_stitch

@@ -29,3 +29,10 @@ top = "macro_fault_sp_tb"
 files = ["build/sp/src/tb/tbc_tb.sv", "tests/compare/macro_fault_sp_tb.sv"]
 plusargs = ["+test=bist +fault_macro=7 +cases=build/sp/src/tests/cases"]
 timescale = "1ns/1ps"
+
+# a reset in test mode, for the mutants of register_ring.locked and bist_stage.valid without their resets
+[[extra_bench]]
+top = "test_mode_reset_tb"
+files = ["tests/mutants/test_mode_reset_tb.sv"]
+plusargs = ["+test=locked +cases=build/sp/src/tests/cases", "+test=bist +cases=build/sp/src/tests/cases"]
+timescale = "1ns/1ps"
