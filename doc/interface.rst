@@ -709,7 +709,33 @@ Release 2.0
 
 Release 2.0 has the ports, pad map and port timing of release 1.1 and behaves
 as release 1.1 at its pins, cycle for cycle in func mode. Its die is smaller
-(*Hollow-TBC floorplan*, Release 2.0). Each line memory is a single-port
+(*Hollow-TBC floorplan*, Release 2.0), so the board sees a new outline and new
+bond pad centres, with every pad on the same edge and in the same order.
+
+.. list-table:: Die and bond pads of release 2.0 (centres in um from the die's lower left corner)
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - releases 1.0 to 1.2
+   * - die, seal ring included
+     - 2,161 x 2,913 um
+     - 2,512 x 3,386 um
+   * - west bond pads, 24, south to north
+     - x = 105, y = 376 to 2,446 at a pitch of 90
+     - x = 105, y = 373 to 2,903
+   * - north bond pads, 12, west to east
+     - y = 2,808, x = 372 to 1,670 at a pitch of 118
+     - y = 3,281, x = 374 to 1,991
+   * - east bond pads, 28, north to south
+     - x = 2,056, y = 2,550 to 363 at a pitch of 81
+     - x = 2,407, y = 2,915 to 377
+   * - south bond pads, 8, east to west
+     - y = 105, x = 1,789 to 550 at a pitch of 177
+     - y = 105, x = 2,140 to 593
+
+The pad map of the finished layout, with every bond pad's centre, is part of
+the hand-off views (``make views``, ``build/views-2.0/tbc_chip_padmap.csv``). Each line memory is a single-port
 macro, so a read and a write of one macro share its one port, and the memory
 BIST runs every element through that port (*Hollow-TBC specification*,
 Release 2.0). These rows replace the line memories' rows of Concurrent
