@@ -86,7 +86,7 @@ gds: build/finish/$(TOP).gds
 build/finish/gds.sha256: FORCE build/finish/$(TOP).odb
 	$(call hash_inputs,build/finish/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(GDS_LEFS) $(GDS_CELLS),gds)
 
-# $(call layout_gds,FOLDER) streams FOLDER/$(TOP).def to FOLDER/$(TOP).gds
+# $(call layout_gds,FOLDER,FILL) streams FOLDER/$(TOP).def to FOLDER/$(TOP).gds, with the fill options FILL
 define layout_gds
 klayout -zz -r flow/gds_merge.py -rd def=$(1)/$(TOP).def -rd out=$(1)/merged.gds \
   -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(1)/gds.log 2>&1 \
@@ -94,7 +94,7 @@ klayout -zz -r flow/gds_merge.py -rd def=$(1)/$(TOP).def -rd out=$(1)/merged.gds
 $(KIT_KLAYOUT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd input=$(1)/merged.gds \
   -rd width=$(word 2,$(DIE)) -rd height=$(word 1,$(DIE)) -rd output=$(1)/sealed.gds >> $(1)/gds.log 2>&1 \
   || { tail -5 $(1)/gds.log; exit 1; }
-klayout -zz -r flow/gds_fill.py -rd input=$(1)/sealed.gds -rd output=$(1)/$(TOP).gds.new >> $(1)/gds.log 2>&1 \
+klayout -zz -r flow/gds_fill.py -rd input=$(1)/sealed.gds -rd output=$(1)/$(TOP).gds.new $(2) >> $(1)/gds.log 2>&1 \
   || { tail -5 $(1)/gds.log; exit 1; }
 mv $(1)/$(TOP).gds.new $(1)/$(TOP).gds
 endef
@@ -1242,13 +1242,13 @@ sp-channels: sp-place sp-finish lp-finish
 	tail -n 4 $(SP)/channels/*.txt
 
 $(SP)/finish/gds.sha256: FORCE $(SP)/finish/$(TOP).odb
-	$(call hash_inputs,$(SP)/finish/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(SP_LEFS) $(SP_CELLS),gds)
+	$(call hash_inputs,$(SP)/finish/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(SP_LEFS) $(SP_CELLS),gds dense)
 
 $(SP)/finish/$(TOP).gds: DIE_PLAN = $(SP)/floorplan/floorplan.json
 $(SP)/finish/$(TOP).gds: GDS_LEFS = $(SP_LEFS)
 $(SP)/finish/$(TOP).gds: GDS_CELLS = $(SP_CELLS)
 $(SP)/finish/$(TOP).gds: $(SP)/finish/gds.sha256
-	$(call layout_gds,$(SP)/finish)
+	$(call layout_gds,$(SP)/finish,-rd dense=1)
 
 clean:
 	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff $(ECO1) build/eco1-damaged

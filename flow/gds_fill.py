@@ -68,7 +68,8 @@ def edge_band(region, distance):
 
 
 def fill(name, tile, shapes_of_tile, keep_out, blocked):
-    """Fills the free area with tiles of tile um a side, each holding shapes_of_tile: (layer, box in um)."""
+    """Fills the free area with tiles of tile um a side (or a width and height), each holding
+    shapes_of_tile: (layer, box in um)."""
     free = inside - blocked - keep_out
     free.merge()
     cell = layout.create_cell(f"fill_{name}")
@@ -76,7 +77,8 @@ def fill(name, tile, shapes_of_tile, keep_out, blocked):
     for layer, (x0, y0, x1, y1) in shapes_of_tile:
         cell.shapes(layout.layer(layer, 22)).insert(pya.Box(um(x0), um(y0), um(x1), um(y1)))
         area += (x1 - x0) * (y1 - y0)
-    top.fill_region(free, cell.cell_index(), pya.Box(0, 0, um(tile), um(tile)), None)
+    width, height = tile if isinstance(tile, tuple) else (tile, tile)
+    top.fill_region(free, cell.cell_index(), pya.Box(0, 0, um(width), um(height)), None)
     placed = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
     print(f"gds_fill: {name} {placed} tiles of {tile} um, {placed * area / 1e6:.3f} mm2, "
           f"{time.time() - start:.0f} s", flush=True)
@@ -102,15 +104,34 @@ pwell_block = shapes(46, 21)
 front_keep_out = ((activ + poly + contact + psd + nsd_block + salblock).sized(um(1.1))
                   + edge_band(nwell, 1.1) + trans.sized(um(1.1)) + pwell_block.sized(um(1.5)))
 front_tile = [(1, (0.5, 0.5, 4.5, 4.5)), (5, (5.6, 0.5, 6.4, 6.4)), (5, (0.5, 5.6, 5.6, 6.4))]
-fill("front", 7.0, front_tile, front_keep_out, (macro_area + pad_area).sized(um(2.0)))
+front_blocked = (macro_area + pad_area).sized(um(2.0))
+
+# A dense fill (-rd dense=1, release 2.0) first places tiles of a 4 um Activ square beside a 3.4 x 4 um
+# GatPoly block, 1.1 um apart and 0.8 um from the next row, about a third of Activ and 30% of GatPoly.
+# The pad ring, which holds much Activ and no GatPoly, is a larger share of the smaller die, and the L
+# tile alone left GatPoly at 14.3% of it against the kit's 15%. The L tile then fills what is left.
+dense = settings.get("dense", "0") == "1"
+if dense:
+    dense_tile = [(1, (0.5, 0.4, 4.5, 4.4)), (5, (5.6, 0.4, 9.0, 4.4))]
+    fill("front_dense", (9.6, 4.8), dense_tile, front_keep_out, front_blocked)
+    activ = shapes(1, 0) + shapes(1, 22)
+    poly = shapes(5, 0) + shapes(5, 22)
+    front_keep_out = ((activ + poly + contact + psd + nsd_block + salblock).sized(um(1.1))
+                      + edge_band(nwell, 1.1) + trans.sized(um(1.1)) + pwell_block.sized(um(1.5)))
+fill("front", 7.0, front_tile, front_keep_out, front_blocked)
 
 # Metal1 to Metal5 (MFil), TopMetal1 and TopMetal2 (TM1Fil, TM2Fil)
 # Metal1 and Metal2 carry the least wiring and get the densest tiles.
+# The dense fill fills what the tiles leave on Metal2 to Metal5 with the Metal1 tile, since Metal2 and a
+# window of Metal3 over the lower left of the array lay under the kit's densities on the smaller die.
 for number, layer, tile, size in ((1, 8, 1.7, 1.2), (2, 10, 3.0, 2.5), (3, 30, 3.0, 2.0), (4, 50, 3.0, 2.0),
                                   (5, 67, 3.0, 2.0)):
     blocked = pad_area.sized(um(1.0)) + (macro_area.sized(um(1.0)) if number < 5 else pya.Region())
     keep_out = shapes(layer, 0).sized(um(0.45)) + trans.sized(um(1.0))
     fill(f"metal{number}", tile, square(layer, tile, size), keep_out, blocked)
+    if dense and number > 1:
+        keep_out = (shapes(layer, 0) + shapes(layer, 22)).sized(um(0.45)) + trans.sized(um(1.0))
+        fill(f"metal{number}_gaps", 1.7, square(layer, 1.7, 1.2), keep_out, blocked)
 for name, layer in (("topmetal1", 126), ("topmetal2", 134)):
     fill(name, 8.0, square(layer, 8.0, 5.0), shapes(layer, 0).sized(um(3.0)), pad_area.sized(um(3.0)))
 
