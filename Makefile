@@ -880,7 +880,7 @@ lp-picture: lp-finish
 # breakdown of the functional power at the workload of releases 1.1, 1.2 and 2.0, from their sign-off runs, by
 # class and unit, with the registers by how often they change; a cut instance table must fail
 POWER_REPORT = python3 scripts/power_breakdown.py --activity build/eco1/activity/workload.saif
-SP_POWER_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+SP_POWER_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(KIT)/sg13g2_sram/lib/$(SP_MACROS)_typ_1p20V_25C.lib tests/models/bondpad_70x70.lib
 
 .PHONY: power-report
