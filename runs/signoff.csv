@@ -50,3 +50,20 @@ tbc_chip-lp,setup_slack_ns,0.576289
 tbc_chip-lp,synth_cells,24443
 tbc_chip-lp,timed_endpoints,73922
 tbc_chip-lp,wire_length_um,3.16107e+06
+tbc_chip-sp,bench_read_to_pin_cycles,10
+tbc_chip-sp,bench_yc_mpairs_per_s,54.118
+tbc_chip-sp,cell_area_um2,711599
+tbc_chip-sp,core_area_um2,3.01149e+06
+tbc_chip-sp,die_area_um2,6.29499e+06
+tbc_chip-sp,excepted_endpoints,13544
+tbc_chip-sp,exceptions,38
+tbc_chip-sp,hold_slack_ns,0.140532
+tbc_chip-sp,max_delays_ns,36.992
+tbc_chip-sp,multicycles,3
+tbc_chip-sp,period_ns,8.474
+tbc_chip-sp,power_mw,52.9762
+tbc_chip-sp,read_to_pin_spread_cycles,0
+tbc_chip-sp,setup_slack_ns,0.753195
+tbc_chip-sp,synth_cells,25170
+tbc_chip-sp,timed_endpoints,70629
+tbc_chip-sp,wire_length_um,2.8189e+06
