@@ -234,6 +234,180 @@ kit's deck passes it. The strict copy must mark both gates of the first
 inverter at every level from Metal2 up (12 markers), and must pass the same
 pair joined on Metal2.
 
+scan_en settling
+----------------
+
+scan_en is constant in every mode's constraints, so sign-off timing does not
+time its wire. ``make scan-en-timing`` times it on the final layout with the
+layout's parasitics, at the slow corner (maximum RC) and the fast corner
+(minimum RC), with ``flow/scan_en_timing.tcl``. It reports the arrival of
+scan_en from its pad at three classes of pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - pins
+     - window
+   * - flip-flops
+     - the scan enable of every scan flip-flop
+     - 30 ns
+   * - gates
+     - the test enable of every clock gate
+     - 30 ns
+   * - generator
+     - the D pins of the scan clock generator's registers that scan_en feeds
+     - 10 ns
+
+The windows follow from the interface manual's settle rule (*Hollow-TBC
+interface*, Scan test). The first test_clk edge comes at least 10 ns after a
+change of scan_en, and the first group clock edge of the new mode comes two
+drain periods of 10 ns later. The generator's registers take the new mode at
+the first rising edge of test_clk, so they get 10 ns. A pin passes when its
+arrival plus its setup time lies within its window. No credit is taken for
+the insertion delay of the clock that samples it. The three lockup latches
+have no scan enable and are listed, and the yc_clk divider's flip-flop,
+whose scan enable is the generator's mode, is listed as exempt. The report
+gives the count, latest arrival, setup time and margin of each class with
+its worst pin, and the worst paths are written beside it.
+
+The input that must fail is the slow corner run again with the window of
+the flip-flops and gates 0.5 ns shorter than their latest arrival. It must
+report a failing flip-flop.
+
+The check runs in ``own-checks-lp`` and ``own-checks-sp``, on releases 1.2
+and 2.0. Releases 1.0 and 1.1 miss the generator's window by 2.2 ns at the
+slow corner, and their frozen layouts stay as they are, so neither
+``own-checks`` nor ``own-checks-eco1`` runs it. With at least 12.3 ns from a
+change of scan_en to the first test_clk edge their generators would take
+the new mode in time. The figures below come from the working build of
+commit 3dc29dc: releases 1.0, 1.1 and 1.2 from ``make scan-en-timing``
+with its outputs in ``build/owncheck-se``, and release 2.0 from ``make
+own-checks-sp``.
+
+.. list-table:: Latest arrival and margin (ns)
+   :header-rows: 1
+
+   * - release
+     - corner
+     - flip-flops
+     - gates
+     - generator
+   * - 1.0
+     - slow
+     - 6,370 pins, 13.03, margin 16.56
+     - 8 pins, 12.13, margin 17.58
+     - 11.82, margin -2.24 (fails)
+   * - 1.0
+     - fast
+     - 5.26, margin 24.59
+     - 4.88, margin 25.03
+     - 4.78, margin 5.09
+   * - 1.1
+     - slow
+     - 13.03, margin 16.56
+     - 12.13, margin 17.58
+     - 11.82, margin -2.24 (fails)
+   * - 1.2
+     - slow
+     - 6,370 pins, 13.38, margin 16.00
+     - 470 pins, 13.38, margin 16.13
+     - 7.82, margin 1.75
+   * - 1.2
+     - fast
+     - 4.61, margin 25.18
+     - 4.61, margin 25.23
+     - 2.87, margin 7.00
+   * - 2.0
+     - slow
+     - 6,135 pins, 9.51, margin 19.92
+     - 585 pins, 9.51, margin 20.07
+     - 5.15, margin 4.45
+   * - 2.0
+     - fast
+     - 3.46, margin 26.37
+     - 3.48, margin 26.41
+     - 1.96, margin 7.92
+
+In releases 1.0 and 1.1 all five generator registers miss, the worst being
+``capture_mode``. The short window fails as required in release 1.2 (12.88 ns,
+16 flip-flops and gates outside it) and in release 2.0 (9.01 ns, 86).
+
+Timed gate-level simulation
+---------------------------
+
+``make timed-sim`` runs the final netlist with the delays of the layout.
+``flow/timed_sdf.tcl`` writes SDF at the slow corner with the maximum RC and
+at the fast corner with the minimum RC, and the simulator takes the maximum
+or minimum delays of each. Every timing check of the cells is applied, with
+negative limits, and a violation turns the register unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - passes when
+   * - ``timed-scan-slow``, ``timed-scan-fast``
+     - ``tests/timed/timed_scan_tb.sv``: a flush, a load, one capture pulse
+       and an unload of all 16 chains, each group's inputs driven 8 ns and
+       its outputs strobed 15 ns after its test_clk edge at the pin
+     - every unloaded bit is known and equal to that of the same patterns
+       run without delays, which ``timed-prepare`` writes first
+   * - ``timed-bist-slow``, ``timed-bist-fast``
+     - the BIST bench ``tests/bist`` (BIST on the netlist above)
+     - bist_done rises in time with bist_fail low and no fail bit in the ring
+   * - ``timed-cut``
+     - the scan run at the fast corner on the netlist with chain 9 cut ahead
+       of its middle flip-flop
+     - the run ends in ``SCAN FAIL`` with bits of chain 9 unloaded wrong;
+       this is the input that must fail
+
+The kit's scan flip-flop models check D whatever the scan enable selects,
+and the shift constraints declare the paths into D between groups false, so
+a shifting register would turn unknown on a D path that no constraint times. A copy
+of the cell models made at run time checks D, and a clock gate's GATE, only
+with the scan enable low, and the scan input only with it high (22 checks).
+``tests/timed/check_violations.py`` then reads the simulator's list of
+violations. Those before the bench releases the chip reset at power-up (41 ns
+in the scan bench, 40 ns in the BIST bench) and those on the first stage of
+a synchronizer are listed, and any other fails.
+
+Like ``scan-en-timing`` it runs in ``own-checks-lp`` and ``own-checks-sp``.
+The figures below come from the working build of commit 3dc29dc: release
+1.2 from ``make timed-sim`` with its outputs in ``build/owncheck-se/lp``, and
+release 2.0 from ``make own-checks-sp``. Every run took under a minute at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.2
+     - release 2.0
+   * - scan, slow
+     - latest scan output change 12.22 ns after its group's edge (chain 0),
+       no violation, every bit as untimed
+     - 11.98 ns (chain 1), no violation, every bit as untimed
+   * - scan, fast
+     - 4.90 ns (chain 0), no violation
+     - 4.92 ns (chain 1), no violation
+   * - BIST, slow
+     - bist_done 6,158 clk cycles after rst_n, no fail; 207 violations
+       before the reset ends, 1 on a synchronizer
+     - 6,159 cycles, no fail; 48 before the reset ends, 1 on a synchronizer
+   * - BIST, fast
+     - 6,158 cycles, no fail; 1 on a synchronizer
+     - 6,158 cycles, no fail; 1 on a synchronizer
+   * - chain 9 cut, fast
+     - ``SCAN FAIL``, 147 bits differ
+     - ``SCAN FAIL``, 171 bits differ
+
+The synchronizer violations fall on the first stage of the input FIFO's
+Gray pointer synchronizers, whose clock is asynchronous to adc_clk. In both
+releases 60 SDF entries are not applied, the wires from the pad pins to the
+bond pads, whose model is empty, and 12 instances are annotated only in
+part.
+
 Release 1.1
 -----------
 
@@ -273,8 +447,8 @@ Release 1.2
 
 ``make own-checks-lp`` runs every check above on release 1.2's layout
 (``CHECK_BUILD=build/lp``, outputs in ``build/lp/owncheck``), with the patched
-copy's RTL in ``xcheck`` and its bench and cases in ``scan-exit``, and then
-two checks of its own. Two more compare its pad map and its power with the
+copy's RTL in ``xcheck``, its bench and cases in ``scan-exit``, and
+``scan-en-timing`` and ``timed-sim``, and then two checks of its own. Two more compare its pad map and its power with the
 releases before it.
 
 .. list-table::
@@ -307,12 +481,184 @@ CI adds release 1.2's flow through the scan stitch, its early sign-off on
 that layout, and the proof of its stitched netlist against the patched RTL
 (``make lp-equiv``, *Tools*).
 
+Release 2.0
+-----------
+
+``make own-checks-sp`` runs every check of release 1.2 on release 2.0's
+layout (``CHECK_BUILD=build/sp``, outputs in ``build/sp/owncheck``), with the
+derivative's RTL in ``xcheck``, its bench and cases in ``scan-exit``, and
+``scan-en-timing`` and ``timed-sim``. The layout scripts read the
+single-port macro's timing at level sp. No rule of the target depends on a
+stage of ``build/sp``, so make takes the layout as it stands. It first
+requires every input file, a plan that places the single-port macro and a
+final netlist that holds twelve of them, and fails otherwise. Three checks
+of its own follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - input that must fail
+   * - ``sp-spares``
+     - ``scripts/lp_spares.py``: the spare cells of release 2.0's finished DEF
+       by kind and band must equal release 1.0's, and none may stand in a
+       chain
+     - a copy of the DEF without one spare inverter
+   * - ``sp-gates``
+     - ``scripts/lp_gates.py`` on the final netlist, as ``lp-gates``
+     - a copy with one gate's test enable on rst_n
+   * - ``sp-padmap``
+     - the pad map of the finished DEF against the interface manual's pad
+       tables, and against release 1.1's pad map from its finished DEF: bond
+       number, pad, cell, edge, position, kind and port must be equal, and
+       the moved bond pad centres are counted
+     - a copy of the DEF with the bond pads of adc_clk and adc_sel exchanged,
+       which must fail against the manual and against release 1.1
+
+The derivative's function has checks of its own beside these, and CI runs
+two of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - input that must fail
+   * - ``pin-compare``
+     - every run of the design's bench and release 1.1's two directed tests
+       (14 runs) on release 1.1's patched RTL and on the derivative's RTL, in
+       the four-state simulator with ``tests/compare/pin_record.sv``; the two
+       pin records of each run must be equal (``tests/compare/compare_pins.py``)
+       and the derivative's run must pass (*Hollow-TBC verification*, Release
+       2.0)
+     - ``pin-compare-fault``: the ``bist`` run on a copy of the derivative's
+       ``line_memory.sv`` whose pending entry keeps its old data, which must
+       differ at a pin; a missing or cut record is no such failure
+   * - ``pin-compare-short``
+     - the ``bist`` run of ``pin-compare`` alone, in CI
+     - as ``pin-compare``
+   * - ``sp-macro-fault``
+     - ``tests/compare/macro_fault_sp_tb.sv`` with ``+test=bist
+       +fault_macro=7`` on the derivative's RTL: a stuck bit in macro 7's
+       single-port model, which the BIST must report as macro 7
+     - the same run without ``+fault_macro``, which must fail with
+       ``bist_fail is high with fault-free memories``
+   * - ``sp-mutants``
+     - ``tests/mutants/test_mode_reset_tb.sv`` (``+test=locked`` and
+       ``+test=bist``) on the derivative's RTL and on release 1.1's, which
+       must pass (*Hollow-TBC verification*, Mutants)
+     - copies of the derivative's RTL with ``register_ring.locked`` and
+       ``bist_stage.valid`` without their resets, made by
+       ``tests/mutants/make_mutant.py``, which must fail with their own
+       errors
+   * - floorplan check at level sp
+     - ``scripts/check_floorplan.py`` on release 2.0's placed layout, with
+       its plan and chain report, in CI
+     - none at level sp (see below)
+
+``make correlation`` measures how the flow's routed timing tracks the
+sign-off's. ``flow/correlation.tcl`` times a finished layout with the flow's
+settings of each level (``CORRELATION_LEVELS``, lp and sp), and
+``scripts/correlation.py`` joins every func and shift endpoint with the
+sign-off's slack reports of that layout and gives the mean, spread,
+percentiles and worst differences of each set. It sets no bar. It fails on
+an endpoint without a partner, a missing or cut report or an unreadable
+line, and its own rule makes a copy of the flow's report with one endpoint
+renamed and points it at a folder without sign-off reports, both of which
+must fail.
+
+The floorplan check at level sp has no bad input in a rule. Release 1.0's
+``floorplan-check`` turns one two-port macro, which the level sp layout
+does not hold. The same edit of a single-port macro in a copy of release
+2.0's placed layout fails the check with ``FLOORPLAN FAIL: macros``.
+
+Results of release 2.0 in the working build of commit 3dc29dc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - input that must fail
+   * - ``shift-sim``
+     - 16 chains of 377 to 401, 128 to 152 bits checked each, no mismatch
+     - chain 9 cut: 70 mismatches, ``SHIFT FAIL``
+   * - ``scan-modes``
+     - test_clk stopped low and high: no mismatch, capture changed 1,217 and
+       1,501 flip-flops, none to an unknown
+     - macros unwritten: 384 read registers capture an unknown; muxes
+       selecting on scan_en: 2 checks fail
+   * - ``scan-exit``
+     - 31,680 pairs in 20 frames, 11 lines matched on each channel,
+       read-to-pin latency 10 cycles, 54.118 M pairs/s, ``BENCH PASS``
+     - test_mode left high: no pair, 30 errors, ``BENCH FAIL``
+   * - ``xcheck``
+     - no unknown output at any of 217,134 samples, on the RTL and the netlist
+     - bist_done unknown at every sample, ``BENCH FAIL``
+   * - ``bist-sim``
+     - bist_done 6,158 clk cycles after rst_n, no fail; the stuck bit of
+       macro 7 gives ``bist_macro_fail`` 000010000000
+     - read decoder fault in macro 2: bit 2 set, ``BENCH FAIL`` on the
+       fault-free expectation
+   * - ``targets-check``
+     - hold buffers 5.35% of the cell area, utilization 52.4% placed and
+       55.2% finished, chains 377 to 401 (6.4%), group spacings 4.43 to
+       5.94 ns at the slow corner
+     - every cell renamed as a hold buffer: fails on hold buffers
+   * - ``shift-duty``
+     - setup and hold slack at 49% and 55%: +0.932 and +1.080 ns, hold
+       +0.362 ns (slow), +3.102 and +3.702 ns, hold +0.132 ns (fast)
+     - 30%: setup -0.968 ns, spacings 2.43 and 7.94 ns, 5 faults
+   * - ``ir-shift``
+     - worst drop 0.197% of VDD at the fast corner, 0.246% at 1.25 times
+       shift power (59.7 mW)
+     - none built in
+   * - ``scan-en-timing``, ``timed-sim``
+     - see the sections above
+     - see the sections above
+   * - ``sp-spares``
+     - 296 spare cells, equal to release 1.0's by kind and band, none in a
+       chain
+     - 295, ``FAIL inv in channel0``
+   * - ``sp-gates``
+     - 585 gates clocking 4,045 flip-flops and 3 lockup latches
+     - ``test enable comes from rst_n``
+   * - ``sp-padmap``
+     - 72 pads equal to release 1.1's, 72 bond pad centres moved
+     - ``FAIL  west  position 11``, and the rows differ from release 1.1's
+   * - ``pin-compare``
+     - all 14 runs give the same pins
+     - first difference at Y/C word 42,546 of the ``bist`` run
+   * - ``sp-macro-fault``
+     - BIST done after 52.1 us with bist_fail high, then 29,676 pairs,
+       ``BENCH PASS``
+     - ``bist_fail is high with fault-free memories``, ``BENCH FAIL``
+   * - ``sp-mutants``
+     - both tests pass on both RTL copies
+     - ``locked 1111`` and ``macros 0c0``, ``BENCH FAIL``
+   * - ``correlation``
+     - on release 1.2's finished layout, a spread of flow minus sign-off
+       slack of 0.028 ns over 19,866 func setup endpoints at level sp,
+       against 0.069 ns at level lp
+     - both copies fail
+   * - floorplan check
+     - 52.4% utilization, every region at most 65% (the south-west band the
+       fullest at 52.8%), chains and pads as planned
+     - none in a rule
+
+CI adds release 2.0's flow through placement with the floorplan check, its
+early sign-off on the stitched layout, the proof of its stitched netlist
+(``make sp-equiv``) and ``pin-compare-short``.
+
 Not checked
 -----------
 
-The simulations have no delays, so lockup latches between domains, the group
-clock spacing and the scan port timing are left to the chain report, the
-spacing measurement and sign-off timing. Capture is simulated as one pulse of
+The simulations of releases 1.0 and 1.1 have no delays, so lockup latches
+between domains, the group clock spacing and the scan port timing are left to
+the chain report, the spacing measurement and sign-off timing. On releases
+1.2 and 2.0 the timed runs add one load, capture and unload of random bits
+and the BIST with the layout's delays, at the slow and fast corners only. Capture is simulated as one pulse of
 random patterns in ``scan-modes`` and ``scan-exit``, with no test patterns.
 The duty limits are timed at two corners only, and the tester's own edge
 placement accuracy is not part of them. The
@@ -320,3 +666,9 @@ four-state run covers one reset of each kind and one BIST, on one case. The
 IR check is static only, and judges no current density. ``ir-shift`` has no built-in bad input. Run on the
 placed layout, where the group clock multiplexers drive their registers
 without a tree, it fails.
+
+The pin compare runs on the RTL of both releases, so it judges the
+derivative's function and not its netlist, and it compares only what the
+bench's runs drive to the pins (*Hollow-TBC verification*, Release 2.0).
+``correlation`` measures and sets no bar, and the floorplan check at level sp
+has no bad input in a rule.

@@ -12,7 +12,9 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the finished layout into
-``build/views/``. Each timing model is written in a router session of its own
+``build/views/``, and those of releases 1.1, 1.2 and 2.0 into
+``build/views-1.1``, ``build/views-1.2`` and ``build/views-2.0``.
+Each timing model is written in a router session of its own
 with that corner's libraries and parasitics, because with several corners
 loaded every model would take the slow corner's clock-to-output delays.
 
@@ -373,3 +375,167 @@ A user of release 1.1 must, for release 1.2:
   the scan flip-flops stand behind clock gates, which a pattern generator
   must model in capture (*Hollow-TBC interface*, Scan test).
 * Expect the same function as release 1.1 at every pin.
+
+
+Release 2.0
+-----------
+
+Release 2.0 is the single-port derivative, a drop-in replacement for release
+1.1 or 1.2 on the same board. It keeps their pads, pad map, port timing,
+register ring and reset and test sequences, and behaves as release 1.1 at
+every pin, cycle for cycle in func mode (*Hollow-TBC specification*, Release
+2.0). Each line memory is a single-port ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+0.957 mm2 for all twelve against 1.81 mm2, so the die is smaller. ``make
+sp-gds`` builds it in ``build/sp`` from the derivative's copy of the sources,
+and ``signoff/tbc_chip_sp.toml`` signs it off at level ``tbc_chip-sp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - releases 1.0 to 1.2
+   * - die, seal ring included
+     - 2,161 x 2,913 um (6.295 mm2)
+     - 2,512 x 3,386 um (8.506 mm2)
+   * - core
+     - 1,400.16 x 2,150.82 um
+     - 1,751.04 x 2,623.32 um
+   * - line memories
+     - twelve single-port macros of 416.64 x 191.34 um
+     - twelve two-port macros of 685.49 x 219.77 um
+
+Every pad keeps its edge, its place in the edge's order, its cell, its bond
+number and its port, so the bonding order and the package's pin assignment
+are unchanged. Every bond pad centre moves, since the edges are shorter.
+The rows of bond pads of each
+edge are given in *Hollow-TBC interface*, Release 2.0, and each centre in the
+pad map of the views (``tbc_chip_padmap.csv``). ``make sp-padmap`` writes that
+map from the finished layout and holds its bond numbers, pads, cells, edges,
+positions and ports to release 1.1's, which it reads from release 1.1's
+finished layout. All 72 rows agree, and all 72 centres differ.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The whole sign-off of a clean checkout of commit adaba24 gives 52.976 mW at the workload (typical corner) against the goal of 60.0 mW and release 1.2's 60.019 mW. ``make power-report`` on that build breaks it down by class:
+
+.. list-table:: Functional power at the workload (mW)
+   :header-rows: 1
+
+   * - class
+     - release 2.0
+     - release 1.2
+   * - flip-flops
+     - 14.953
+     - 20.088
+   * - clock tree
+     - 8.970
+     - 10.153
+   * - combinational
+     - 5.171
+     - 5.486
+   * - macros
+     - 0.876
+     - 1.282
+   * - pads
+     - 23.006
+     - 23.011
+   * - total
+     - 52.976
+     - 60.019
+
+The line memories fall from 11.303 to 5.060 mW, 7.301 to 2.001 mW of it in their flip-flops, since 830 of their 1,279 registers are now gated.
+
+In func mode the same run's ``ir`` check gives a static drop of 0.127% of VDD (1.53 mV) and 0.102% of VSS at the workload's power, against the specification's 1.6%.
+
+In shift, ``make ir-shift`` on the finished layout gives 38.3, 47.2 and
+59.7 mW at the slow, typical and fast corners (pads left out), and a worst
+drop of 0.197% of VDD at the fast corner, 0.246% at 1.25 times that power,
+against 63.6 mW and 0.289% in release 1.2. Both modes stay far below the
+specification's 2%, and the drop is fed as before, at the bond pads in func
+mode and at the core ring in shift (*Hollow-TBC floorplan*, Static IR drop).
+
+Scan test
+~~~~~~~~~
+
+Release 2.0 keeps the 16 chains, their scan pins, the four groups, the group
+clock edges and the pin sequences of releases 1.0 to 1.2 (*Hollow-TBC
+interface*, Scan test). The tester drives a group's scan inputs 8 ns after
+the group's test_clk edge at the pin and strobes its scan outputs 15 ns
+after it, which holds for every release. In the timed runs of release 2.0's
+final netlist the latest scan output settles 11.98 ns after its group's edge
+at the slow corner.
+
+The chains are new. The line memories lose 234 scan flip-flops, so to keep
+the chains within 10% memory_bist and the line writer's word assembly
+(``writer_words``, ``lane`` and ``held``) shift in group 2, and memory_bist's
+two result registers (``bist_done`` and ``bist_fail``) stay in group 3
+(*Hollow-TBC specification*, Release 2.0, Scan groups). The scan description
+of the final netlist gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - chains
+     - lengths
+     - share of the scan flip-flops
+   * - 0
+     - 0 to 3
+     - 378 to 379
+     - 24.7%
+   * - 1
+     - 4 to 7
+     - 401
+     - 26.1%
+   * - 2
+     - 8 to 11
+     - 377 to 378
+     - 24.6%
+   * - 3
+     - 12 to 15
+     - 377
+     - 24.6%
+
+That is 6,136 scan flip-flops with three lockup latches, against 6,371 in
+release 1.0. Where no memory BIST run precedes the scan test, the tester
+masks the 384 read registers of the line memories, one of 32 bits for each
+macro, in place of 768. Each macro makes one access at most in a load or a
+capture, and its read register captures a word of the macro, never write
+data (*Hollow-TBC interface*, Release 2.0). 585 clock gates, whose test
+enable is scan_en, clock 4,045 flip-flops and the three lockup latches, and a pattern
+generator must model them in capture as for release 1.2.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views of release 2.0 to ``build/views-2.0`` in the
+same way and with the same file names as those of release 1.0. The timing
+models are written with the single-port macro's Liberty, the scan
+description (``tbc_chip_scan.txt``, ``tbc_chip_scan_order.csv``) is traced in
+release 2.0's final netlist, and the pad map is the one that ``make
+sp-padmap`` writes from its layout. The SDC files are those of every release.
+
+A user of release 1.1 or 1.2 must, for release 2.0:
+
+* Draw a new bond diagram for the die of 2,161 x 2,913 um, with the bond pad
+  centres of *Hollow-TBC interface*, Release 2.0. The bond numbers, the
+  order on each edge and the package pins do not change, but every bond
+  wire does.
+* Order a new mask set of every layer.
+* Take the GDS, abstract, timing models, netlist, SPEF and SDC files of
+  ``build/views-2.0``, and time the board again with the new timing models.
+  The port budgets and board loads are unchanged.
+* Generate new scan test patterns on the netlist of release 2.0, with its
+  scan description: the chains, their order and the group of memory_bist and
+  of the line writer's word assembly are new, and 384 read registers are
+  masked without a BIST run.
+* Add the drop of the package and the bond wires to the figures above again,
+  since the wires are new, and check the package against release 2.0's power.
+* Expect the same BIST: bist_done 6,154 to 6,162 clk cycles after rst_n rises,
+  and bist_fail and ``bist_macro_fail`` in the same ring bits, with the same
+  macro numbers.
+* Expect the same function as release 1.1 at every pin. The one case in which
+  the pins can differ needs a tape timing error beyond the accepted one
+  (*Hollow-TBC specification*, Release 2.0).
