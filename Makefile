@@ -14,11 +14,11 @@ LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py scripts/lp_spares
 SP_SCRIPTS := scripts/channel_nets.py scripts/densest_window.py
 MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) $(SP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py \
-  flow/scan_en_timing.tcl flow/timed_sdf.tcl flow/correlation.tcl scripts/correlation.py
+  flow/scan_en_timing.tcl flow/timed_sdf.tcl flow/correlation.tcl scripts/correlation.py flow/detour_report.tcl
 # timing reports and extraction, shared by the stages from the clock tree on
 BACK_END := flow/timing.tcl
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(MEASURING) $(BACK_END),$(wildcard flow/*.tcl) $(wildcard scripts/*.py)) \
-  $(wildcard constraints/*.sdc)
+  $(wildcard constraints/*.sdc) $(wildcard constraints/release-2.1/*.sdc)
 
 .PHONY: all synth $(STAGES) gds equiv early test floorplan-check picture routed-picture clock-report signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -364,6 +364,13 @@ test-sp: sp-source
 	signoff run -j 2 signoff/$(TOP)_sp.toml --early $(SP)/scan_stitch/$(TOP).def --out build/signoff/ci_sp_early
 	$(MAKE) sp-equiv
 	$(MAKE) pin-compare-short
+	$(MAKE) test-sp1
+
+# release 2.1 through the scan stitch, and the early sign-off of that layout with its own scan constraints
+.PHONY: test-sp1
+test-sp1:
+	$(MAKE) sp1-scan_stitch
+	signoff run -j 2 signoff/$(TOP)_sp1.toml --early $(SP1)/scan_stitch/$(TOP).def --out build/signoff/ci_sp1_early
 
 test-layout: floorplan-check
 	$(SIGNOFF) --early build/place/$(TOP).def --out build/signoff/ci_early
@@ -909,6 +916,8 @@ power-report: build/eco1/activity/workload.saif $(SP)/activity/workload.saif
 # copy in build/sp/src. sp-patch writes the patch again from a working copy (SP_WORK) of the sources.
 SP_SRC := $(SP)/src
 SP_PATCH := eco/release-2.0.patch
+# the patches that make the copy, in order: release 2.1 (build/sp1) adds its own on release 2.0's
+SP_PATCHES ?= $(SP_PATCH)
 SP_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist
 SP_RTL = $(addprefix $(SP_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SP_SRC)/design.json"))["files"]))' 2>/dev/null))
 SP_BENCH = $(SP_SRC)/tb/tbc_tb.sv +cases=$(SP_SRC)/tests/cases
@@ -917,13 +926,16 @@ SP_BENCH = $(SP_SRC)/tb/tbc_tb.sv +cases=$(SP_SRC)/tests/cases
 sp-source: $(SP)/design.json
 
 $(SP)/inputs.sha256: FORCE $(ECO1)/design.json
-	$(call hash_inputs,$(SP_PATCH) scripts/eco_design.py $(ECO1)/inputs.sha256,sp)
+	$(call hash_inputs,$(SP_PATCHES) scripts/eco_design.py $(ECO1)/inputs.sha256,sp)
 
 $(SP)/design.json: $(SP)/inputs.sha256
 	rm -rf $(SP_SRC)
 	mkdir -p $(SP_SRC)
 	cp -r $(ECO1_SRC)/. $(SP_SRC)/
-	patch -p1 -E -d $(SP_SRC) --no-backup-if-mismatch < $(SP_PATCH) > $(SP)/patch.log || { cat $(SP)/patch.log; exit 1; }
+	rm -f $(SP)/patch.log
+	for file in $(SP_PATCHES); do \
+	  patch -p1 -E -d $(SP_SRC) --no-backup-if-mismatch < $$file >> $(SP)/patch.log || { cat $(SP)/patch.log; exit 1; }; \
+	done
 	python3 scripts/eco_design.py --source $(SP_SRC) --out $@
 
 sp-patch: eco1-source
@@ -966,7 +978,7 @@ $(SP)/synth/$(TOP).v: $(LP_PARTS:%=$(SP)/synth/parts/%/done) scripts/lp_netlist.
 
 define sp_stage_rules
 $(SP)/$(1)/inputs.sha256: FORCE $(2)
-	$$(call hash_inputs,flow/$(1).tcl $$(FLOW_SHARED) $(2),$$(TOOL_VERSIONS) sp $$(SP_MEASURES) $$(SP_THREADS))
+	$$(call hash_inputs,flow/$(1).tcl $$(FLOW_SHARED) $(2),$$(TOOL_VERSIONS) sp $$(SP_MEASURES) $$(SP_THREADS)$$(if $$(SCAN_SDC_DIR), $$(SCAN_SDC_DIR)))
 
 $(SP)/$(1)/$(TOP).odb: $(SP)/$(1)/inputs.sha256
 	$$(call run_sp_stage,$(1))
@@ -1249,6 +1261,36 @@ $(SP)/finish/$(TOP).gds: GDS_LEFS = $(SP_LEFS)
 $(SP)/finish/$(TOP).gds: GDS_CELLS = $(SP_CELLS)
 $(SP)/finish/$(TOP).gds: $(SP)/finish/gds.sha256
 	$(call layout_gds,$(SP)/finish,-rd dense=1)
+
+# release 2.1: release 2.0 with its scan pins timed from the test_clk pin
+# Its copy of the design is release 2.0's with eco/release-2.1.patch on top, and its layout runs the
+# stages of level sp in build/sp1 with the shift and capture constraints of constraints/release-2.1,
+# which SCAN_SDC_DIR hands to the layout scripts. sp1-TARGET makes sp-TARGET so.
+SP1 := build/sp1
+SP1_PATCH := eco/release-2.1.patch
+SP1_SCAN_SDC := constraints/release-2.1
+SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH)" SCAN_SDC_DIR=$(SP1_SCAN_SDC)
+ifdef SCAN_SDC_DIR
+export SCAN_SDC_DIR
+endif
+
+sp1-%: FORCE
+	$(MAKE) sp-$* $(SP1_SETTINGS)
+
+# sp1-patch writes release 2.1's patch again from a working copy (SP1_WORK) of release 2.0's sources
+.PHONY: sp1-patch
+sp1-patch: sp-source
+	@test -d "$(SP1_WORK)" || { echo "sp1-patch: SP1_WORK names no folder"; exit 1; }
+	rm -rf $(SP1)/diff
+	mkdir -p $(SP1)/diff
+	cp -r $(SP_SRC) $(SP1)/diff/a
+	cp -r $(SP1_WORK) $(SP1)/diff/b
+	cd $(SP1)/diff && diff -ruN -x __pycache__ a b | grep -v '^diff ' | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > patch.new; \
+	  test -s patch.new
+	mv $(SP1)/diff/patch.new $(SP1_PATCH)
+
+# release 2.1's own checks and benches, a file each
+include $(sort $(wildcard mk/*.mk))
 
 clean:
 	rm -rf build/synth build/equiv $(STAGES:%=build/%) build/signoff $(ECO1) build/eco1-damaged

@@ -9,6 +9,10 @@ if { $flow_level eq "sp" } {
   set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 }
 
+# Release 2.1 times its scan pins from the test_clk pin, with shift and capture constraints of its own in
+# the folder that SCAN_SDC_DIR names; every other level reads those of the constraints folder.
+set scan_sdc_dir [expr { [info exists ::env(SCAN_SDC_DIR)] ? $::env(SCAN_SDC_DIR) : "constraints" }]
+
 foreach {name default} {BUILD_DIR build THREADS 4 SDC_FILE constraints/func.sdc} {
   if { ![info exists ::env($name)] } {
     set ::env($name) $default

@@ -19,7 +19,7 @@ read_liberty -corner $corner $kit_ref/sg13g2_sram/lib/$memory.lib
 # no longer load since their budgets count from the pads; they give arrivals once the tree is built.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set ::env(SDC_FILE) constraints/shift.sdc
+set ::env(SDC_FILE) $scan_sdc_dir/shift.sdc
 read_constraints
 
 # wires: the stage's own extraction, else extracted here once the design is routed, else estimated

@@ -21,7 +21,7 @@ read_liberty -corner $corner tests/models/bondpad_70x70.lib
 
 # shift constraints with scan_en free and changing at the test_clk edge at time 0
 set ::clock_tree_built 1
-set ::env(SDC_FILE) constraints/shift.sdc
+set ::env(SDC_FILE) $scan_sdc_dir/shift.sdc
 read_constraints
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]

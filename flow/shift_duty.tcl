@@ -20,15 +20,28 @@ read_liberty -corner $corner $kit_ref/sg13g2_sram/lib/$memory.lib
 # shift constraints with test_clk high for the given share of its period
 set period 10.0
 set high [expr {$period * $duty / 100.0}]
-set file [open constraints/shift.sdc]
+set file [open $scan_sdc_dir/shift.sdc]
 set text [read $file]
 close $file
 set clock_line {create_clock -name test_clk -period 10.0 [get_ports test_clk]}
 if {[string first $clock_line $text] < 0} {
-  error "shift_duty: the test_clk line of constraints/shift.sdc has changed"
+  error "shift_duty: the test_clk line of $scan_sdc_dir/shift.sdc has changed"
 }
-set variant [string map [list $clock_line \
-  "create_clock -name test_clk -period $period -waveform {0.0 [format %.3f $high]} \[get_ports test_clk\]"] $text]
+set changes [list $clock_line \
+  "create_clock -name test_clk -period $period -waveform {0.0 [format %.3f $high]} \[get_ports test_clk\]"]
+# The pin clocks of groups 1 and 3, where the constraints have them, are test_clk's falling edges at
+# the pin, which the high time moves.
+foreach group {1 3} rise {5 15} {
+  set pin_line "create_clock -name scan_clk${group}_pin -period 20.0 -waveform {$rise [expr {$rise + 10}]}"
+  if {[string first $pin_line $text] >= 0} {
+    set moved [expr {$rise - 5 + $high}]
+    lappend changes $pin_line \
+      "create_clock -name scan_clk${group}_pin -period 20.0 -waveform {[format %.3f $moved] [format %.3f [expr {$moved + 10}]]}"
+  } elseif {[string first "scan_clk${group}_pin" $text] >= 0} {
+    error "shift_duty: the scan_clk${group}_pin line of $scan_sdc_dir/shift.sdc has changed"
+  }
+}
+set variant [string map $changes $text]
 set sdc $out/shift_duty${duty}.sdc
 set file [open $sdc w]
 puts -nonewline $file $variant

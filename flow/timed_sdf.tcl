@@ -22,7 +22,7 @@ read_liberty -corner $corner tests/models/bondpad_70x70.lib
 # Delays depend on the slews and loads at the pins, so the shift constraints give the board's drivers and
 # loads. Their constants are taken back, so that every arc of the cells is written.
 set ::clock_tree_built 1
-set ::env(SDC_FILE) constraints/shift.sdc
+set ::env(SDC_FILE) $scan_sdc_dir/shift.sdc
 read_constraints
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {test_mode scan_en bist_mode rst_n clk adc_clk ring_clk}]

@@ -9,7 +9,7 @@ proc read_modes {} {
         define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *_${corner}_*] { get_name $library }]
       }
     }
-    set ::env(SDC_FILE) constraints/$mode.sdc
+    set ::env(SDC_FILE) [expr { $mode in {shift capture} ? "$::scan_sdc_dir/$mode.sdc" : "constraints/$mode.sdc" }]
     read_constraints
     set_propagated_clock [all_clocks]
   }
