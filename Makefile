@@ -366,11 +366,13 @@ test-sp: sp-source
 	$(MAKE) pin-compare-short
 	$(MAKE) test-sp1
 
-# release 2.1 through the scan stitch, and the early sign-off of that layout with its own scan constraints
+# release 2.1 through the scan stitch, the early sign-off of that layout with its own scan constraints, and
+# the unit bench of its single-port wrapper
 .PHONY: test-sp1
 test-sp1:
 	$(MAKE) sp1-scan_stitch
 	signoff run -j 2 signoff/$(TOP)_sp1.toml --early $(SP1)/scan_stitch/$(TOP).def --out build/signoff/ci_sp1_early
+	$(MAKE) unit-sp-wrapper $(SP1_SETTINGS)
 
 test-layout: floorplan-check
 	$(SIGNOFF) --early build/place/$(TOP).def --out build/signoff/ci_early
@@ -592,7 +594,7 @@ SCAN_EN_LEAD := 10.0
 SCAN_EN_DRAINS := 2
 TEST_CLK_PERIOD := 10.0
 # the derivative's layouts read its single-port macros
-CHECK_FLOW_LEVEL = $(if $(filter %/sp,$(CHECK_BUILD)),FLOW_LEVEL=sp)
+CHECK_FLOW_LEVEL = $(if $(filter %/sp %/sp1,$(CHECK_BUILD)),FLOW_LEVEL=sp)
 SCAN_EN_SETTINGS = $(CHECK_FLOW_LEVEL) BUILD_DIR=$(CHECK_BUILD) SCAN_EN_STAGE=$(CHECK_STAGE) SCAN_EN_CHAINS=$(CHAINS) \
   SCAN_EN_LEAD=$(SCAN_EN_LEAD) SCAN_EN_DRAINS=$(SCAN_EN_DRAINS) SCAN_EN_PERIOD=$(TEST_CLK_PERIOD)
 
@@ -697,15 +699,30 @@ eco1-masks: gds eco1-gds
 	grep -q "^FAIL       TopMetal1  0 shapes removed, 1 added" $(ECO1)/masks/top_metal.txt
 
 # full sign-off from a clean build
-# All four releases are built and judged: the whole sign-off of each finished layout, two at a time, since
+# All five releases are built and judged: the whole sign-off of each finished layout, two at a time, since
 # two sign-offs of this die take about 25 GB, and meanwhile the project's own checks of each in turn. No
 # own check reads the sign-off's reports. RECORD=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures. The whole run takes longer than a working session, so it is split in two targets that
+# each fit one: signoff-released judges releases 1.0 to 2.0, and signoff-sp1 release 2.1.
 SIGNOFF_ECO1 := signoff run -j 4 signoff/$(TOP)_eco1.toml
 SIGNOFF_LP := signoff run -j 4 signoff/$(TOP)_lp.toml
 SIGNOFF_SP := signoff run -j 4 signoff/$(TOP)_sp.toml
+SIGNOFF_SP1 := signoff run -j 4 signoff/$(TOP)_sp1.toml
 
-signoff: gds eco1-gds eco1-synth eco1-source lp-gds sp-gds sp-source
+.PHONY: signoff-released signoff-sp1
+signoff: signoff-released signoff-sp1
+
+# release 2.1's sign-off beside its own checks, which read release 1.0's and 1.1's layouts too
+signoff-sp1: gds eco1-gds eco1-source sp-source sp1-gds sp1-source
+	@mkdir -p build/signoff
+	$(SIGNOFF_SP1) $(RECORD) > build/signoff/$(TOP)-sp1.log 2>&1 & sp1=$$!; \
+	  $(MAKE) -k own-checks-sp1; checks=$$?; \
+	  wait $$sp1; verdict=$$?; \
+	  tail -n 3 build/signoff/$(TOP)-sp1.log; \
+	  echo "sign-off command exit: release 2.1 $$verdict; own checks exit: release 2.1 $$checks"; \
+	  test $$verdict -eq 0 -a $$checks -eq 0
+
+signoff-released: gds eco1-gds eco1-synth eco1-source lp-gds sp-gds sp-source
 	@mkdir -p build/signoff
 	$(SIGNOFF) $(RECORD) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
 	  $(SIGNOFF_SP) $(RECORD) > build/signoff/$(TOP)-sp.log 2>&1 & sp=$$!; \
@@ -918,6 +935,8 @@ SP_SRC := $(SP)/src
 SP_PATCH := eco/release-2.0.patch
 # the patches that make the copy, in order: release 2.1 (build/sp1) adds its own on release 2.0's
 SP_PATCHES ?= $(SP_PATCH)
+# the release that the build folder holds, for messages
+SP_RELEASE ?= 2.0
 SP_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist
 SP_RTL = $(addprefix $(SP_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SP_SRC)/design.json"))["files"]))' 2>/dev/null))
 SP_BENCH = $(SP_SRC)/tb/tbc_tb.sv +cases=$(SP_SRC)/tests/cases
@@ -1127,7 +1146,7 @@ $(CORRELATION_LEVELS:%=correlation-%): correlation-%:
 	  --rows $(CORRELATION_DIR)/$*/rows.tsv > $(CORRELATION_DIR)/$*/report.txt; \
 	  status=$$?; echo "level $*"; cat $(CORRELATION_DIR)/$*/report.txt; exit $$status
 
-# own checks of release 2.0's layout and netlist, on the derivative's RTL and bench, its spare cells, clock
+# own checks of release 2.0's (or 2.1's) layout and netlist, on the derivative's RTL and bench, its spare cells, clock
 # gates and pad map
 # No rule here depends on a stage of $(SP), so make takes the layout as it is and never rebuilds it. The
 # layout scripts read the single-port macro's timing at level sp.
@@ -1140,20 +1159,20 @@ own-checks-sp: sp-check-inputs
 	FLOW_LEVEL=sp $(MAKE) -k own-checks scan-en-timing timed-sim CHECK_BUILD=$(SP) OWN=$(SP)/owncheck XCHECK_RTL="$(SP_RTL)" \
 	  BENCH_TB=$(SP_SRC)/tb/tbc_tb.sv BENCH_CASES=$(SP_SRC)/tests/cases; checks=$$?; \
 	  $(MAKE) -k sp-spares sp-gates sp-padmap; sp=$$?; \
-	  echo "own checks of release 2.0 exit: layout and netlist $$checks, spares, gates and pad map $$sp"; \
+	  echo "own checks of release $(SP_RELEASE) exit: layout and netlist $$checks, spares, gates and pad map $$sp"; \
 	  test $$checks -eq 0 -a $$sp -eq 0
 
 # every input present, the plan's macro the derivative's, and its twelve macros in the final netlist
 sp-check-inputs:
 	@for file in $(SP_CHECK_INPUTS); do \
-	  test -s $$file || { echo "own checks of release 2.0: $$file is missing"; exit 1; }; \
+	  test -s $$file || { echo "own checks of release $(SP_RELEASE): $$file is missing"; exit 1; }; \
 	done
-	@test -n "$(SP_RTL)" || { echo "own checks of release 2.0: $(SP_SRC)/design.json lists no RTL"; exit 1; }
+	@test -n "$(SP_RTL)" || { echo "own checks of release $(SP_RELEASE): $(SP_SRC)/design.json lists no RTL"; exit 1; }
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["macro_master"] != sys.argv[2])' \
 	  $(SP)/floorplan/floorplan.json $(SP_MACROS) \
-	  || { echo "own checks of release 2.0: the plan $(SP)/floorplan/floorplan.json does not place $(SP_MACROS)"; exit 1; }
+	  || { echo "own checks of release $(SP_RELEASE): the plan $(SP)/floorplan/floorplan.json does not place $(SP_MACROS)"; exit 1; }
 	@test "$$(grep -c '^ *$(SP_MACROS) ' $(SP)/finish/$(TOP).v)" = 12 \
-	  || { echo "own checks of release 2.0: $(SP)/finish/$(TOP).v does not hold twelve $(SP_MACROS)"; exit 1; }
+	  || { echo "own checks of release $(SP_RELEASE): $(SP)/finish/$(TOP).v does not hold twelve $(SP_MACROS)"; exit 1; }
 
 # spare cells of release 2.0 by kind and band against release 1.0's, none in a chain; a copy of the layout
 # without one spare inverter must fail
@@ -1191,7 +1210,7 @@ sp-padmap: sp-check-inputs
 	cmp $(SP)/padmap/sp.rows $(SP)/padmap/release_1.1.rows
 	tail -n +3 $(SP)/padmap/release_1.1.csv | cut -d, -f$(SP_PADMAP_CENTRES) > $(SP)/padmap/release_1.1.centres
 	tail -n +3 $(SP)/padmap/padmap.csv | cut -d, -f$(SP_PADMAP_CENTRES) > $(SP)/padmap/sp.centres
-	@echo "sp-padmap: the $$(tail -n +2 $(SP)/padmap/sp.rows | wc -l) pads of release 2.0 keep release 1.1's bond" \
+	@echo "sp-padmap: the $$(tail -n +2 $(SP)/padmap/sp.rows | wc -l) pads of release $(SP_RELEASE) keep release 1.1's bond" \
 	  "numbers, edges, positions and ports; $$(diff $(SP)/padmap/sp.centres $(SP)/padmap/release_1.1.centres | grep -c '^<')" \
 	  "bond pad centres moved"
 	sed -E '/^ *- IO_BOND_u_pad_adc_(clk|sel) bondpad/{s/adc_clk/adc_swap/;s/adc_sel/adc_clk/;s/adc_swap/adc_sel/}' \
@@ -1269,13 +1288,22 @@ $(SP)/finish/$(TOP).gds: $(SP)/finish/gds.sha256
 SP1 := build/sp1
 SP1_PATCH := eco/release-2.1.patch
 SP1_SCAN_SDC := constraints/release-2.1
-SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH)" SCAN_SDC_DIR=$(SP1_SCAN_SDC)
+SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH)" SCAN_SDC_DIR=$(SP1_SCAN_SDC) SP_RELEASE=2.1
 ifdef SCAN_SDC_DIR
 export SCAN_SDC_DIR
 endif
 
 sp1-%: FORCE
 	$(MAKE) sp-$* $(SP1_SETTINGS)
+
+# own checks of release 2.1: those of release 2.0 on its layout, and the checks that release 2.1 adds
+.PHONY: own-checks-sp1
+SP1_CHECKS ?= unit-sp-wrapper
+own-checks-sp1:
+	$(MAKE) -k own-checks-sp $(SP1_SETTINGS); sp=$$?; \
+	  $(MAKE) -k $(SP1_CHECKS) $(SP1_SETTINGS); added=$$?; \
+	  echo "own checks of release 2.1 exit: those of release 2.0 $$sp, those of release 2.1 $$added"; \
+	  test $$sp -eq 0 -a $$added -eq 0
 
 # sp1-patch writes release 2.1's patch again from a working copy (SP1_WORK) of release 2.0's sources
 .PHONY: sp1-patch
