@@ -1298,7 +1298,7 @@ sp1-%: FORCE
 
 # own checks of release 2.1: those of release 2.0 on its layout, and the checks that release 2.1 adds
 .PHONY: own-checks-sp1
-SP1_CHECKS ?= unit-sp-wrapper
+SP1_CHECKS ?= unit-sp-wrapper detour-report
 own-checks-sp1:
 	$(MAKE) -k own-checks-sp $(SP1_SETTINGS); sp=$$?; \
 	  $(MAKE) -k $(SP1_CHECKS) $(SP1_SETTINGS); added=$$?; \
