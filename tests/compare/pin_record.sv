@@ -16,7 +16,9 @@ module pin_record_tb;
     .ring_load (ring_load),
     .ring_dout (ring_dout),
     .bist_done (bist_done),
-    .bist_fail (bist_fail)
+    .bist_fail (bist_fail),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
 endmodule
@@ -26,6 +28,7 @@ endmodule
 //   yc CYCLE VALID CHAN Y C     the word that a yc_clk rise takes, with the clk cycle of its launch edge
 //   ring EDGE CYCLE LOAD DOUT   ring_load at ring_clk rise EDGE, and ring_dout as it stands after that edge
 //   bist CYCLE DONE FAIL        a change of bist_done or bist_fail
+//   mode CYCLE TEST_MODE SCAN_EN a change of test_mode or scan_en
 //   end CYCLE WORDS READS       the run ended, with the count of yc and ring lines
 // CYCLE counts clk rising edges since the last rise of rst_n. Both runs of a comparison get the same
 // stimulus from the bench, so equal pins give equal files.
@@ -41,7 +44,9 @@ module pin_recorder (
   input logic       ring_load,
   input logic       ring_dout,
   input logic       bist_done,
-  input logic       bist_fail
+  input logic       bist_fail,
+  input logic       test_mode,
+  input logic       scan_en
 );
 
   int file = 0;
@@ -54,6 +59,7 @@ module pin_recorder (
   logic load_at_edge = 1'b0;
   logic [1:0] bist_before = 2'b00;
   logic bist_seen = 1'b0;
+  logic [1:0] mode_before = 2'b00;
 
   initial begin
     string path;
@@ -108,6 +114,16 @@ module pin_recorder (
       if (file != 0)
         $fdisplay(file, "bist %0d %b %b", cycle, bist_done, bist_fail);
     end
+
+  // test modes, read 1 ps after a change so that both pins have settled
+  always @(test_mode or scan_en) begin
+    #0.001;
+    if ({test_mode, scan_en} !== mode_before) begin
+      mode_before = {test_mode, scan_en};
+      if (file != 0)
+        $fdisplay(file, "mode %0d %b %b", cycle, test_mode, scan_en);
+    end
+  end
 
   final
     if (file != 0) begin
