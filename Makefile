@@ -1156,7 +1156,7 @@ SP_CHECK_INPUTS = $(SP)/floorplan/floorplan.json $(SP)/scan_stitch/chains.json $
 
 .PHONY: own-checks-sp sp-check-inputs sp-spares sp-gates sp-padmap
 own-checks-sp: sp-check-inputs
-	FLOW_LEVEL=sp $(MAKE) -k own-checks scan-en-timing timed-sim CHECK_BUILD=$(SP) OWN=$(SP)/owncheck XCHECK_RTL="$(SP_RTL)" \
+	FLOW_LEVEL=sp $(MAKE) -k own-checks scan-en-timing timed-sim $(if $(filter 2.1,$(SP_RELEASE)),timed-pins) CHECK_BUILD=$(SP) OWN=$(SP)/owncheck XCHECK_RTL="$(SP_RTL)" \
 	  BENCH_TB=$(SP_SRC)/tb/tbc_tb.sv BENCH_CASES=$(SP_SRC)/tests/cases; checks=$$?; \
 	  $(MAKE) -k sp-spares sp-gates sp-padmap; sp=$$?; \
 	  echo "own checks of release $(SP_RELEASE) exit: layout and netlist $$checks, spares, gates and pad map $$sp"; \
@@ -1298,7 +1298,8 @@ sp1-%: FORCE
 
 # own checks of release 2.1: those of release 2.0 on its layout, and the checks that release 2.1 adds
 .PHONY: own-checks-sp1
-SP1_CHECKS ?= unit-sp-wrapper detour-report
+SP1_CHECKS ?= unit-sp-wrapper detour-report pin-compare pin-compare-fault sp-macro-fault sp-mutants sp-assembly-fault \
+  pin-compare-netlist sp-table-proof
 own-checks-sp1:
 	$(MAKE) -k own-checks-sp $(SP1_SETTINGS); sp=$$?; \
 	  $(MAKE) -k $(SP1_CHECKS) $(SP1_SETTINGS); added=$$?; \
