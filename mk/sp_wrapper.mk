@@ -6,11 +6,13 @@ SP_WRAPPER_CHECK := python3 tests/unit/sp_wrapper/check_assertions.py
 
 # edits of the wrapper that the bench must reject: the write made at the read's edge, where the macro
 # writes through and the read returns the new word; the write that meets a read dropped instead of held;
-# pending_read made always true; a reset that never arms the assertions
+# pending_read made always true; a reset that never arms the assertions; A_REN raised at writes, so the
+# macro writes through and A_DOUT changes before the first read
 SP_WRAPPER_EDIT_write_at_once := s/assign port_write = ~read_enable & (pending_write | write_enable);/assign port_write = pending_write | write_enable;/
 SP_WRAPPER_EDIT_write_lost := s/assign write_wait = write_enable & (read_enable | pending_write);/assign write_wait = write_enable \& pending_write;/
 SP_WRAPPER_EDIT_read_unchecked := s/pending_write |-> !read_enable)/pending_write |-> pending_write)/
 SP_WRAPPER_EDIT_disarmed := s/reset_seen <= 1.b1;/reset_seen <= reset_seen;/
+SP_WRAPPER_EDIT_write_through := s/\.A_REN       (read_enable)/.A_REN       (read_enable | port_write)/
 
 # $(call sp_wrapper_edit,NAME) writes the wrapper with edit NAME into $(SP_WRAPPER)/NAME and fails when the
 # edit matches nothing
@@ -25,7 +27,7 @@ SP_WRAPPER_RUNS := unit-sp-wrapper-random unit-sp-wrapper-collision unit-sp-wrap
 .PHONY: unit-sp-wrapper $(SP_WRAPPER_RUNS)
 unit-sp-wrapper: $(SP_WRAPPER_RUNS)
 	@grep -h " edges, " $(addprefix $(SP_WRAPPER)/,random.log collision.log random_collisions.log overrun.log pending_read.log)
-	@echo "unit-sp-wrapper: a collision's read returns the old word and the macro takes the write at the next edge, pending_overrun and pending_read fail their rows, and the four bad wrappers are rejected"
+	@echo "unit-sp-wrapper: a collision's read returns the old word and the macro takes the write at the next edge, pending_overrun and pending_read fail their rows, and the five bad wrappers are rejected"
 
 $(SP_WRAPPER_RUNS): unit-sp-wrapper-source
 
@@ -76,3 +78,7 @@ unit-sp-wrapper-bad:
 	$(call sp_wrapper_edit,disarmed)
 	$(call simulate_rejected,$(SP_WRAPPER_SIM) $(SP_WRAPPER)/disarmed/tbc_sram_1p.sv +test=overrun,sp_wrapper_tb,$(SP_WRAPPER)/disarmed/overrun.log)
 	grep -q "reset_seen is low after the reset" $(SP_WRAPPER)/disarmed/overrun.log
+
+	$(call sp_wrapper_edit,write_through)
+	$(call simulate_rejected,$(SP_WRAPPER_SIM) $(SP_WRAPPER)/write_through/tbc_sram_1p.sv +test=random,sp_wrapper_tb,$(SP_WRAPPER)/write_through/random.log)
+	grep -q "^edge [0-9]*: read_data [0-9a-f]* before the first read" $(SP_WRAPPER)/write_through/random.log

@@ -63,8 +63,10 @@ module sp_wrapper_tb;
   logic        model_pending_valid = 1'b0;
   logic [8:0]  model_pending_address;
   logic [31:0] model_pending_data;
-  logic [31:0] model_dout = 'x;
-  logic [31:0] model_read_data = 'x;
+  logic [31:0] model_dout;
+  logic [31:0] model_read_data;
+  logic [8:0]  model_dout_address = '0;
+  int          model_dout_edge = -1;
   logic [8:0]  model_read_address = '0;
   int          model_read_edge = -1;
 
@@ -156,10 +158,12 @@ module sp_wrapper_tb;
 
     @(posedge clk);
     model_read_data = model_dout;
+    model_read_address = model_dout_address;
+    model_read_edge = model_dout_edge;
     if (read) begin
       model_dout = model_memory[read_at];
-      model_read_address = read_at;
-      model_read_edge = edge_count;
+      model_dout_address = read_at;
+      model_dout_edge = edge_count;
     end else if (port_write) begin
       model_memory[port_address] = port_data;
     end
@@ -170,7 +174,10 @@ module sp_wrapper_tb;
     end
     #1;
 
-    if (read_data !== model_read_data) begin
+    if (read_data !== model_read_data && model_read_edge < 0) begin
+      fail("read data", $sformatf("read_data %h before the first read, the model gives A_DOUT's power-up value %h", read_data,
+                     model_read_data));
+    end else if (read_data !== model_read_data) begin
       fail("read data", $sformatf("read_data %h, the model gives %h (read of address %03h at edge %0d)", read_data, model_read_data,
                      model_read_address, model_read_edge));
     end
@@ -311,6 +318,17 @@ module sp_wrapper_tb;
       edges = 4000;
     end
     void'($urandom(seed));
+
+    // power-up state
+    // Neither the macro nor the read register has a reset, and A_DOUT changes only at a read, so the model
+    // starts from the macro's own words and A_DOUT. They are unknown in a four-state run and 0 or random in a
+    // two-state one, and read_data must hold A_DOUT's value through resets, writes and idle edges until the
+    // first read.
+    model_dout = dut.u_macro.A_DOUT;
+    model_read_data = model_dout;
+    for (int address = 0; address < 512; address++) begin
+      model_memory[address] = dut.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    end
 
     // first reset, which arms the wrapper's assertions
     #2;
