@@ -157,8 +157,9 @@ VIEWS_ECO1 := build/views-1.1
 VIEWS_LP := build/views-1.2
 VIEWS_SP := build/views-2.0
 
-# $(call hand_off_views,STAGE,FOLDER,SETTINGS,PADMAP) writes the views of the layout in build/STAGE to build/FOLDER,
-# with the router settings SETTINGS and the pad map PADMAP (release 1.0's by default)
+# $(call hand_off_views,STAGE,FOLDER,SETTINGS,PADMAP,SCAN_SDC) writes the views of the layout in build/STAGE to
+# build/FOLDER, with the router settings SETTINGS, the pad map PADMAP (release 1.0's by default) and the shift
+# and capture constraints of the folder SCAN_SDC (constraints by default)
 define hand_off_views
 @mkdir -p build/$(2)
 cp build/$(1)/$(TOP).spef build/$(2)/$(TOP)_nom.spef
@@ -172,7 +173,9 @@ $(call check_layout,flow/views.tcl,$(3) BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOL
 $(call check_layout,flow/views.tcl,$(3) BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=fast VIEW_SDC=build/$(2)/func_no_drivers.sdc,build/$(2)/fast.log)
 $(call check_layout,flow/views.tcl,$(3) BUILD_DIR=build VIEW_STAGE=$(1) VIEW_FOLDER=$(2) VIEW_STEP=design,build/$(2)/design.log)
 for mode in func bist shift capture; do \
-  { cat constraints/$$mode.sdc; printf '\n# the netlist carries its clock trees\nset_propagated_clock [all_clocks]\n'; } \
+  sdc=constraints/$$mode.sdc; \
+  case $$mode in shift|capture) sdc=$(or $(5),constraints)/$$mode.sdc;; esac; \
+  { cat $$sdc; printf '\n# the netlist carries its clock trees\nset_propagated_clock [all_clocks]\n'; } \
     > build/$(2)/$(TOP)_$$mode.sdc; \
 done
 cp build/$(1)/$(TOP).gds build/$(2)/
@@ -181,7 +184,7 @@ cp $(or $(4),doc/padmap.csv) build/$(2)/$(TOP)_padmap.csv
 endef
 
 .PHONY: views lp-padmap
-views: gds eco1-gds lp-gds sp-gds scan-description padmap lp-padmap sp-padmap
+views: gds eco1-gds lp-gds sp-gds sp1-gds scan-description padmap lp-padmap sp-padmap
 	$(call hand_off_views,finish,views)
 	$(MAKE) scan-description CHECK_STAGE=eco1/layout VIEWS=$(VIEWS_ECO1) OWN=$(ECO1)/owncheck
 	$(call hand_off_views,eco1/layout,views-1.1)
@@ -189,6 +192,9 @@ views: gds eco1-gds lp-gds sp-gds scan-description padmap lp-padmap sp-padmap
 	$(call hand_off_views,lp/finish,views-1.2)
 	$(MAKE) scan-description CHECK_BUILD=$(SP) VIEWS=$(VIEWS_SP) OWN=$(SP)/owncheck
 	$(call hand_off_views,sp/finish,views-2.0,FLOW_LEVEL=sp,$(SP)/padmap/padmap.csv)
+	$(MAKE) sp1-padmap
+	$(MAKE) scan-description CHECK_BUILD=$(SP1) VIEWS=build/views-2.1 OWN=$(SP1)/owncheck
+	$(call hand_off_views,sp1/finish,views-2.1,FLOW_LEVEL=sp SCAN_SDC_DIR=$(SP1_SCAN_SDC),$(SP1)/padmap/padmap.csv,$(SP1_SCAN_SDC))
 
 # release 1.2's pad map from its finished layout, which must equal release 1.0's and 1.1's below the line
 # that names its source
@@ -1288,7 +1294,10 @@ $(SP)/finish/$(TOP).gds: $(SP)/finish/gds.sha256
 SP1 := build/sp1
 SP1_PATCH := eco/release-2.1.patch
 SP1_SCAN_SDC := constraints/release-2.1
-SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH)" SCAN_SDC_DIR=$(SP1_SCAN_SDC) SP_RELEASE=2.1
+# the measures of level sp, and the scan clock generator's drive for the pins' budgets
+SP1_MEASURES := tree pins
+SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH)" SCAN_SDC_DIR=$(SP1_SCAN_SDC) SP_RELEASE=2.1 \
+  SP_MEASURES="$(SP1_MEASURES)"
 ifdef SCAN_SDC_DIR
 export SCAN_SDC_DIR
 endif
@@ -1305,6 +1314,13 @@ own-checks-sp1:
 	  $(MAKE) -k $(SP1_CHECKS) $(SP1_SETTINGS); added=$$?; \
 	  echo "own checks of release 2.1 exit: those of release 2.0 $$sp, those of release 2.1 $$added"; \
 	  test $$sp -eq 0 -a $$added -eq 0
+
+# the README's picture of release 2.1: the finished die with its cells, reduced to 480 pixels and 64 colours
+.PHONY: sp1-picture
+sp1-picture: sp1-finish
+	BUILD_DIR=$(SP1) FLOW_LEVEL=sp PICTURE_STAGE=finish PICTURE_WIDTH=1600 PICTURE_CELLS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl
+	convert $(SP1)/finish/$(TOP)_cells.png -resize 480x -colors 64 PNG8:doc/layout_2.1.png
 
 # sp1-patch writes release 2.1's patch again from a working copy (SP1_WORK) of release 2.0's sources
 .PHONY: sp1-patch

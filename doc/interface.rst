@@ -622,12 +622,38 @@ and the BIST leaves them defined. Without it the tester must mask those
 registers (768 flip-flops, 384 in release 2.0). test_clk runs at 100 MHz and
 is high for 49% to 55% of its period (4.9 to 5.5 ns). The tester drives and
 strobes the pins of group ``g`` 5g ns after those of group 0, since each group is timed
-against its own clock. Within a group's 20 ns shift period its scan inputs
-change 8 ns after the group's test_clk edge at the pin and its scan outputs
-are strobed 15 ns after that edge. The constraints count the 8 ns budgets of
-the scan pins from the group clock at the scan clock generator, which comes up
-to 2.7 ns after the test_clk pin at the slow corner, so a strobe 12 ns after
-the pin's edge can miss a scan output that changes late in the window.
+against its own clock. The tester's times within a group's 20 ns shift period
+count from the group's test_clk edge at the test_clk pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - releases 1.0 to 2.0
+     - release 2.1
+   * - scan inputs (``adc_a_data``, ``adc_b_data``)
+     - change 8 ns after the edge
+     - change from 0 to 8 ns after the edge
+   * - scan outputs (``yc_y``, ``yc_c``) and the other Y/C pins
+     - strobed 15 ns after the edge
+     - strobed 12 ns after the edge
+   * - ``ring_din``, ``ring_load``
+     - change 8 ns after the edge
+     - change from 0 to 8 ns after the edge
+   * - ``ring_dout``, ``bist_done``, ``bist_fail``
+     - strobed 15 ns after the edge
+     - strobed 14 ns after the edge
+
+The 15 ns strobe of releases 1.0 to 2.0 is a rule of their own, not the
+specification's. Their constraints count the 8 ns budgets of the scan pins
+from the group clock at the scan clock generator, which comes up to 2.7 ns
+after the test_clk pin at the slow corner, and the timed gate-level run of
+release 2.0 has its latest scan output change 11.98 ns after the pin's edge.
+Their scan inputs were not timed for hold from the pin's edge either, so the
+tester must not change them before 8 ns. Release 2.1 counts every budget
+from the pin and meets the specification's 8 ns budgets there. The ring and
+status pins are no scan pins, and the 4 mA pads of the status outputs take
+6.5 ns into the 7 pF load at the slow corner, so they are strobed at 14 ns.
 
 Groups 0 and 2 shift on the rising edge of test_clk and groups 1 and 3 on its
 falling edge, so a high time ``H`` spaces the group clocks by ``H`` from group
@@ -773,3 +799,13 @@ entries and the BIST stages stand behind clock gates (enables ``write_wait``
 and ``bist_en``), and in capture they load only when their enable is high.
 memory_bist and the line writer's word assembly are in scan group 2, so the
 scan description of release 2.0 names chains of its own.
+
+Release 2.1
+-----------
+
+Release 2.1 has the ports, pad map, bond pad centres and die of release 2.0
+and behaves as release 2.0 at its pins, cycle for cycle in func mode. It
+differs in scan test only, where the tester's timing is the specification's
+(Scan test above). Its line writer gates the clock of its word assembly, so
+the scan description of release 2.1 names chains of its own. Its hand-off
+views are written by ``make views`` to ``build/views-2.1``.

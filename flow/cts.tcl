@@ -142,6 +142,18 @@ foreach group {0 1 2 3} offset {-33.6 -19.2 -4.8 9.6} {
 }
 set capture_phase [driver_of $mux A1]
 put_cell $capture_phase [expr { $test_x + 24.0 }] $foot_y
+
+# Release 2.1 counts the scan pins' budgets from the test_clk pin, so the generator's own delay counts
+# against them. Its phase registers and group muxes, which drive the feeds and delay cells at slews of
+# 0.4 to 0.8 ns at the slow corner, take the double-strength cells.
+if { [lp_measure pins] } {
+  foreach phase [concat $shift_phases [list $capture_phase]] {
+    replace_cell [get_cells [$phase getName]] sg13g2_dfrbpq_2
+  }
+  foreach group {0 1 2 3} {
+    replace_cell [get_cells $control.u_scan_clk${group}_mux.u_mux] sg13g2_mux2_2
+  }
+}
 put_cell [driver_of $mux S] [expr { $test_x + 24.0 }] [expr { $foot_y + $row_height }]
 
 # yc_clk divider and its clock inverter in the east band beside the yc_clk pad

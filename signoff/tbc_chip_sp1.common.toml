@@ -54,12 +54,13 @@ name = ["bist_done", "bist_fail"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
 
-# ring and status pins in test modes, timed from the test_clk pin like the scan pins; the 4 mA pads of
-# the outputs take 6 ns of the period
+# ring and status pins in test modes, which are no scan pins: the constraints give the ring inputs 8 ns
+# and the outputs, whose 4 mA pads take 6.5 ns, 6 ns from the test_clk pin. Counted from group 3's clock
+# at its mux, as the sign-off counts, up to 2.1 ns later, the inputs keep 5.5 ns.
 [[timing.port]]
 name = ["ring_*", "bist_*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 8.0]
+input_ns = [0.0, 5.5]
 output_ns = [0.0, 6.0]
 
 # board

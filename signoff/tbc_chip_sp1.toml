@@ -36,3 +36,11 @@ top = "test_mode_reset_tb"
 files = ["tests/mutants/test_mode_reset_tb.sv"]
 plusargs = ["+test=locked +cases=build/sp1/src/tests/cases", "+test=bist +cases=build/sp1/src/tests/cases"]
 timescale = "1ns/1ps"
+
+# the single-port wrapper alone, with random reads and writes against its reference model and the
+# wrapper's assertions armed; the runs that must fire its assertions stay in make unit-sp-wrapper
+[[extra_bench]]
+top = "sp_wrapper_tb"
+files = ["tests/unit/sp_wrapper/sp_wrapper_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2 +edges=20000"]
+timescale = "1ns/1ps"

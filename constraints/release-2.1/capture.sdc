@@ -50,49 +50,60 @@ set_timing_derate -late 1.05 -net_delay
 # board see the pins, not the registers behind the clock tree. A scan pin's clock edge at the pad is
 # its group's test_clk edge at the test_clk pin, the virtual clock scan_clkN_pin.
 
+# The sign-off command counts a generated clock's budgets from the pin that creates it, the group's
+# mux, which comes up to 2.4 ns after the test_clk pin at the slow corner. The scan pins' windows are
+# widened past the specification's so that they hold from both edges: the inputs are taken up to
+# 11.5 ns after the pin's edge, and the outputs hold for 2.6 ns after it.
+set scan_input_latest 11.5
+set scan_output_held -2.6
+
 # group 0: scan pins 0 to 3, the other capture pins
 set edge0 [list -clock scan_clk0_pin]
 set inputs0 [get_ports {adc_a_data[0] adc_a_data[1] adc_a_data[2] adc_a_data[3] adc_sel adc_b_data[6] adc_b_data[7] adc_b_data[8] adc_b_data[9]}]
 set outputs0 [get_ports {yc_y[0] yc_y[1] yc_y[2] yc_y[3]}]
-set_input_delay {*}$edge0 -max 8.0 $inputs0
+set_input_delay {*}$edge0 -max $scan_input_latest $inputs0
 set_input_delay {*}$edge0 -min 0.0 $inputs0
 set_output_delay {*}$edge0 -max 8.0 $outputs0
-set_output_delay {*}$edge0 -min 0.0 $outputs0
+set_output_delay {*}$edge0 -min $scan_output_held $outputs0
 
 # group 1: scan pins 4 to 7
 set edge1 [list -clock scan_clk1_pin]
 set inputs1 [get_ports {adc_a_data[4] adc_a_data[5] adc_a_data[6] adc_a_data[7]}]
 set outputs1 [get_ports {yc_y[4] yc_y[5] yc_y[6] yc_y[7]}]
-set_input_delay {*}$edge1 -max 8.0 $inputs1
+set_input_delay {*}$edge1 -max $scan_input_latest $inputs1
 set_input_delay {*}$edge1 -min 0.0 $inputs1
 set_output_delay {*}$edge1 -max 8.0 $outputs1
-set_output_delay {*}$edge1 -min 0.0 $outputs1
+set_output_delay {*}$edge1 -min $scan_output_held $outputs1
 
 # group 2: scan pins 8 to 11
 set edge2 [list -clock scan_clk2_pin]
 set inputs2 [get_ports {adc_a_data[8] adc_a_data[9] adc_b_data[0] adc_b_data[1]}]
 set outputs2 [get_ports {yc_y[8] yc_y[9] yc_c[0] yc_c[1]}]
-set_input_delay {*}$edge2 -max 8.0 $inputs2
+set_input_delay {*}$edge2 -max $scan_input_latest $inputs2
 set_input_delay {*}$edge2 -min 0.0 $inputs2
 set_output_delay {*}$edge2 -max 8.0 $outputs2
-set_output_delay {*}$edge2 -min 0.0 $outputs2
+set_output_delay {*}$edge2 -min $scan_output_held $outputs2
 
 # group 3: scan pins 12 to 15, the other output pins, the ring, the bist status
 set edge3 [list -clock scan_clk3_pin]
-set inputs3 [get_ports {adc_b_data[2] adc_b_data[3] adc_b_data[4] adc_b_data[5] ring_din ring_load}]
+set inputs3 [get_ports {adc_b_data[2] adc_b_data[3] adc_b_data[4] adc_b_data[5]}]
 set outputs3 [get_ports {yc_c[2] yc_c[3] yc_c[4] yc_c[5] yc_c[6] yc_c[7] yc_c[8] yc_c[9] yc_valid yc_chan[*]}]
-set_input_delay {*}$edge3 -max 8.0 $inputs3
+set_input_delay {*}$edge3 -max $scan_input_latest $inputs3
 set_input_delay {*}$edge3 -min 0.0 $inputs3
 set_output_delay {*}$edge3 -max 8.0 $outputs3
-set_output_delay {*}$edge3 -min 0.0 $outputs3
+set_output_delay {*}$edge3 -min $scan_output_held $outputs3
+# the ring inputs are no scan pins and keep the 8 ns window from the pin's edge
+set ring_inputs [get_ports {ring_din ring_load}]
+set_input_delay {*}$edge3 -max 8.0 $ring_inputs
+set_input_delay {*}$edge3 -min 0.0 $ring_inputs
 # The ring and BIST status pins are no scan pins, and their 4 mA pads take 6.5 ns into 7 pF at the
 # slow corner, so from the test_clk pin they get 6 ns: the tester strobes them 14 ns after the edge.
 set status_outputs [get_ports {ring_dout bist_done bist_fail}]
 set_output_delay {*}$edge3 -max 6.0 $status_outputs
-set_output_delay {*}$edge3 -min 0.0 $status_outputs
+set_output_delay {*}$edge3 -min $scan_output_held $status_outputs
 # the yc_clk divider runs on the falling edge of the group clock, and its pin is strobed on that edge
 set_output_delay {*}$edge3 -clock_fall -max 8.0 [get_ports yc_clk]
-set_output_delay {*}$edge3 -clock_fall -min 0.0 [get_ports yc_clk]
+set_output_delay {*}$edge3 -clock_fall -min $scan_output_held [get_ports yc_clk]
 
 # asynchronous inputs
 set async_ports [get_ports {rst_n ref_hsync ref_vsync}]
