@@ -1322,6 +1322,10 @@ sp1-picture: sp1-finish
 	  openroad -no_splash -exit flow/picture.tcl
 	convert $(SP1)/finish/$(TOP)_cells.png -resize 480x -colors 64 PNG8:doc/layout_2.1.png
 
+# the pin compare under the name that sp1-pin-compare makes
+.PHONY: sp-pin-compare
+sp-pin-compare: pin-compare
+
 # sp1-patch writes release 2.1's patch again from a working copy (SP1_WORK) of release 2.0's sources
 .PHONY: sp1-patch
 sp1-patch: sp-source

@@ -848,9 +848,13 @@ and hold. The faults below remain.
        in which writes at other addresses wait behind reads (985 in the
        workload run) and every output matches the model, with the
        wrapper's assertions on, and the pin compare with release 1.1 over
-       the same 14 runs (``make pin-compare``). A unit bench of the wrapper
-       that applies a read and a write of one address in one cycle is still
-       to come.
+       the same 14 runs (``make pin-compare``). The wrapper's unit bench
+       (``make unit-sp-wrapper``, ``tests/unit/sp_wrapper``) applies a read
+       and a write of one address in one cycle, in 4 directed and 48 random
+       collisions: each read returns the old word, the macro takes the
+       write at the next edge, and ``no_collision`` fails once for each.
+       The two excluded rows fail on ``pending_overrun`` and
+       ``pending_read``, and five edited wrappers are rejected.
    * - S4
      - The floorplan manual gives release 1.2's column gap 166 vertical
        tracks in the 20 um between the keep-outs. At 0.48 um on Metal2 and

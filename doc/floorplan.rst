@@ -670,6 +670,8 @@ without violations.
      - 278 to 360
 
 Release 1.2's detailed route sent 162 nets far round the column gap, and its
-ECO stage routed them again under a length bound. The derivative's route,
-before any bound, leaves one such net (the ECO stage's count, runs record
-*Release 2.0*).
+ECO stage routed them again under a length bound. Release 2.0's route,
+before any bound, leaves one such net, counted on the route stage's DEF by
+``make detour-report``: channel 1's port-busy term of macro 0, whose loads
+stand in two pin channels with macro rows 3 and 4 between them. Release
+2.1's route leaves none (runs record *Release 2.1 scan pins at the pins*).

@@ -388,3 +388,73 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router, all three)
      - 0.742, 55.5% (1.0, 1.1); 0.745, 55.6%, 60.02 mW (1.2)
      - lp.rst
+   * - release 2.0, stand-in line memories, working build
+     - (437a4cc with a stand-in wrapper that was never committed)
+     - finish, whole sign-off
+     - +0.828 (flow), +0.967 (sign-off)
+     - 0.00
+     - +0.165 (flow), +0.150 (sign-off)
+     - 11 gcell edges
+     - (not recorded)
+     - (not recorded)
+     - sp.rst
+   * - release 2.0, layout 1, 140 um pin channels, working build
+     - (before c9efdb5)
+     - finish
+     - +0.795 (func), -14.725 (shift: bist_done, bist_fail)
+     - 0.00 (func), shift not recorded
+     - +0.167 (fast)
+     - 41 tracks on 41 edges
+     - 0 (router)
+     - (not recorded); hold cells 7.0%
+     - sp.rst
+   * - release 2.0, layout 2, vias at the technology's resistance, working build
+     - c9efdb5
+     - finish
+     - +0.838 (func), -14.724 (shift)
+     - 0.00 (func), shift not recorded
+     - +0.152 (fast)
+     - 41 tracks on 41 edges
+     - 0 (router)
+     - (not recorded); hold cells 5.5%
+     - sp.rst
+   * - release 2.0, layout 3, 150 um pin channels, result_clk
+     - 25f2f1c
+     - finish
+     - +0.898 (func), +0.688 (shift)
+     - 0.00
+     - +0.142 (fast)
+     - 10 tracks on 9 edges; 1 net over the detour bound at route
+     - 0 (router)
+     - (not recorded); hold cells 5.5%
+     - sp.rst
+   * - release 2.0, GDS before the dense fill, working build
+     - (before a620af4)
+     - GDS, density
+     - (as layout 3)
+     - (as layout 3)
+     - (as layout 3)
+     - (as layout 3)
+     - density: GatPoly 14.3%, Metal2 33.6%, one Metal3 window 24.7%
+     - (as layout 3)
+     - sp.rst
+   * - all four releases, clean checkout
+     - adaba24
+     - GDS of the four, whole sign-off of the four with the record written, own checks of the four, release sign-off of release 2.0
+     - +0.898 (func, bist), +0.753 (shift), +1.452 (capture) (2.0, sign-off)
+     - 0.00
+     - +0.141 (fast), +0.383 (slow) (2.0, sign-off)
+     - (not recorded)
+     - 0 (DRC and router, all four)
+     - 0.712, 55.2% (2.0 finished); 52.976 mW
+     - sp.rst
+   * - release 2.0, strict antenna and extra DRC rules, working build
+     - adaba24
+     - strict antenna deck, extra DRC rules
+     - (as the clean checkout)
+     - (as the clean checkout)
+     - (as the clean checkout)
+     - (as the clean checkout)
+     - 0 antenna markers; 3 of 3 extra rule items passed
+     - (as the clean checkout)
+     - sp.rst
