@@ -907,7 +907,7 @@ lp-picture: lp-finish
 	BUILD_DIR=$(LP) PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 	convert $(LP)/finish/$(TOP).png -resize 480x -colors 64 PNG8:doc/layout_1.2.png
 
-# breakdown of the functional power at the workload of releases 1.1, 1.2 and 2.0, from their sign-off runs, by
+# breakdown of the functional power at the workload of releases 1.1, 1.2, 2.0 and 2.1, from their sign-off runs, by
 # class and unit, with the registers by how often they change; a cut instance table must fail
 POWER_REPORT = python3 scripts/power_breakdown.py --activity build/eco1/activity/workload.saif
 SP_POWER_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -926,12 +926,18 @@ power-report: build/eco1/activity/workload.saif $(SP)/activity/workload.saif
 	  --instances build/signoff/$(TOP)-sp/power/instances.tsv --report build/signoff/$(TOP)-sp/report.json \
 	  --groups build/signoff/$(TOP)-sp/power/clocks.log --netlist $(SP)/finish/$(TOP).v \
 	  $(addprefix --liberty ,$(SP_POWER_LIBS)) > build/power/2.0.log
+	$(MAKE) $(SP1)/activity/workload.saif $(SP1_SETTINGS)
+	python3 scripts/power_breakdown.py build/power/2.1 --activity $(SP1)/activity/workload.saif \
+	  --instances build/signoff/$(TOP)-sp1/power/instances.tsv --report build/signoff/$(TOP)-sp1/report.json \
+	  --groups build/signoff/$(TOP)-sp1/power/clocks.log --netlist $(SP1)/finish/$(TOP).v \
+	  $(addprefix --liberty ,$(SP_POWER_LIBS)) > build/power/2.1.log
 	head -c 5000000 build/signoff/$(TOP)-lp/power/instances.tsv > build/power/cut.tsv
 	! $(POWER_REPORT) build/power/cut --instances build/power/cut.tsv \
 	  --report build/signoff/$(TOP)-lp/report.json --groups build/signoff/$(TOP)-lp/power/clocks.log \
 	  --netlist $(LP)/finish/$(TOP).v > build/power/cut.log 2>&1
 	grep -q "fields, expected 6" build/power/cut.log
-	@sed -n '/^Power by unit/,/^$$/p' build/power/1.1/report.txt build/power/1.2/report.txt build/power/2.0/report.txt
+	@sed -n '/^Power by unit/,/^$$/p' build/power/1.1/report.txt build/power/1.2/report.txt build/power/2.0/report.txt \
+	  build/power/2.1/report.txt
 
 # release 2.0: the single-port derivative
 # eco/release-2.0.patch holds its change to release 1.1's patched copy (line memories, their wrappers and

@@ -651,6 +651,55 @@ CI adds release 2.0's flow through placement with the floorplan check, its
 early sign-off on the stitched layout, the proof of its stitched netlist
 (``make sp-equiv``) and ``pin-compare-short``.
 
+Release 2.1
+-----------
+
+``make own-checks-sp1`` runs every check of release 2.0 on release 2.1's
+layout (``build/sp1``, outputs in ``build/sp1/owncheck``) with release 2.1's
+shift and capture constraints, and then the checks that release 2.1 adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - input that must fail
+   * - ``timed-pins``
+     - load, capture and unload of every chain on the final netlist with the
+       SDF at the slow and fast corners, scan inputs 8 ns or 0.01 ns after
+       their group's test_clk edge at the pin and outputs strobed at 12 ns
+       (*Hollow-TBC verification*, Release 2.1)
+     - a strobe 0.5 ns ahead of the latest output change; a copy without
+       the hold delay cells on chain 0's scan input, at the fast corner
+   * - ``detour-report``
+     - no signal net of the route stage's DEF over the ECO stage's detour
+       bound (longer than 500 um and than 2.5 times its span plus 100 um)
+     - a copy of the DEF with a 2 mm loop on one net
+   * - ``unit-sp-wrapper``
+     - the single-port wrapper's order of a read, a waiting write and a new
+       write, the two excluded rows on their assertions
+     - five edited copies of the wrapper
+   * - ``pin-compare``, ``pin-compare-fault``, ``sp-macro-fault``,
+       ``sp-mutants``, ``sp-assembly-fault``
+     - release 2.0's RTL checks on release 2.1's copy, and the line writer's
+       clock gates at the pins
+     - a lost pending write, a stuck macro bit, two mutants, shut assembly
+       gates
+   * - ``pin-compare-netlist``
+     - the 14 runs of the pin compare on the final netlist against release
+       1.1's RTL
+     - a netlist with one macro write-data bit inverted
+   * - ``sp-table-proof``
+     - the burst loop's synthesized part equal to its RTL from reset
+     - a copy of the part with one product bit miswired
+
+The timed runs of release 2.1 measure what its constraints time: the scan
+pins from the test_clk pin. The sign-off command counts the budgets of a
+generated clock from the pin that creates it, the group's mux, so the scan
+pins' windows in the constraints are wider than the specification's
+(runs record *Release 2.1 scan pins at the pins*, Constraints), and these
+runs check the specification's own window at the pins.
+
 Not checked
 -----------
 

@@ -190,9 +190,12 @@ until its next edge, which follows from the 8 ns budget of each scan port.
      - 15 to 23
      - 27
 
-Times count from the group 0 edge at its registers, that is a rising edge of
-test_clk plus the insertion delay of ``scan_clk0``, which the layout's timing
-report gives for each corner.
+In release 2.1 the times count from the test_clk edge at the test_clk pin,
+and its constraints time every scan pin from there (*Hollow-TBC interface*,
+Scan test). The constraints of releases 1.0 to 2.0 count them from the group
+clock at the scan clock generator's mux, which comes up to 2.7 ns after the
+pin at the slow corner, so for those releases the tester strobes the outputs
+15 ns after the group's edge at the pin and changes the inputs at 8 ns.
 
 Scan description
 ----------------

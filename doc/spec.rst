@@ -1711,3 +1711,19 @@ drain select) across a macro pair to the third, 164 nets in all. The
 derivative keeps one entry per channel and release 1.0's arrangement, and the
 floorplan counts those nets in the crossing channels that it sizes (design
 review S2).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its scan pins timed at the pins. Its pins
+behave as release 2.0's in func mode cycle for cycle, and its pads, bond pad
+centres and die are release 2.0's. In shift and capture every scan input's
+0 ns and 8 ns and every scan output's 8 ns count from the test_clk edge at
+the pin that makes the group's edge, so the scan clock generator's and the
+group muxes' insertion counts against the budgets. The tester's timing is
+given in *Hollow-TBC interface*, Scan test. The
+line writer's word assembly (``words``, ``slot`` and ``samples`` of each
+channel, 120 flip-flops on write_clk) stands behind one clock gate for each
+channel, which opens for a sample of the channel that starts a line or falls
+inside one, and which scan_en opens in shift.
+
