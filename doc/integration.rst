@@ -539,3 +539,39 @@ A user of release 1.1 or 1.2 must, for release 2.0:
 * Expect the same function as release 1.1 at every pin. The one case in which
   the pins can differ needs a tape timing error beyond the accepted one
   (*Hollow-TBC specification*, Release 2.0).
+
+Release 2.1
+-----------
+
+Release 2.1 is a drop-in revision of release 2.0. Its pads, pad order, bond
+pad centres and die are release 2.0's, and it behaves as release 2.0 at its
+pins, cycle for cycle in func mode, so the board, the bond diagram and the
+package of release 2.0 serve unchanged. Its port budgets in func and bist
+mode and its board loads are those of every release.
+
+What changes is scan test. Release 2.1 meets the specification's 8 ns scan
+port budgets counted from each group's test_clk edge at the test_clk pin,
+where releases 1.0 to 2.0 count them from the group clock at the scan clock
+generator. The tester's timing of release 2.1 is given in *Hollow-TBC
+interface*, Scan test: scan inputs change from 0 to 8 ns after the group's
+edge at the pin and scan outputs are strobed 12 ns after it. The 15 ns strobe
+stays the rule for releases 1.0 to 2.0. In the timed gate-level runs of
+release 2.1's final netlist the latest scan output changes 10.63 ns
+after its group's edge at the slow corner, and inputs that change 0.01 ns
+after the edge are captured correctly at both corners.
+
+A user of release 2.0 must, for release 2.1:
+
+* Order a new mask set of every layer: the layout is new on release 2.0's
+  floorplan.
+* Take the views of ``build/views-2.1``, whose shift and capture SDC files
+  are release 2.1's (``constraints/release-2.1``), and time the board again
+  with its timing models. The port budgets and board loads are unchanged.
+* Move the tester's scan output strobe from 15 ns to 12 ns after each
+  group's test_clk edge and let scan inputs change from the edge on, and
+  strobe ring_dout, bist_done and bist_fail 14 ns after group 3's edge.
+* Generate new scan test patterns on the netlist of release 2.1, with its
+  scan description: the line writer's word assembly stands behind four new
+  clock gates (589 clock gates in all, on 4,167 flip-flops), and the chains are new.
+* Expect the same BIST, the same function at every pin, and 52.581 mW at
+  the workload against release 2.0's 52.976 mW.

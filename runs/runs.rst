@@ -458,3 +458,83 @@ are ideal and parasitics come from placement.
      - 0 antenna markers; 3 of 3 extra rule items passed
      - (as the clean checkout)
      - sp.rst
+   * - release 2.1, layout 1, scan pins from the pin, working build
+     - 2495e22 (release 2.0's netlist)
+     - finish
+     - +0.567 (func), -0.290 (shift), -0.762 (capture: ring_dout)
+     - -0.290 (shift), -1.438 (capture)
+     - +0.141 (fast)
+     - (not recorded)
+     - 0 (router)
+     - 0.722, 55.7%; hold cells 6.0%
+     - sp1.rst
+   * - release 2.1, layout 2, status outputs at 6 ns, working build
+     - (before a7f2009, release 2.0's netlist)
+     - finish, sign-off timing checks
+     - +0.749 (func), +0.662 (shift), +0.949 (capture)
+     - 0.00
+     - +0.142 (fast)
+     - (not recorded)
+     - sign-off ``sdc`` fails: scan budgets counted from the group muxes
+     - (not recorded)
+     - sp1.rst
+   * - release 2.1, layout 3, release 2.1's RTL, windows 11.5 and 3.0 ns, working build
+     - (before a7f2009)
+     - finish
+     - +0.786 (func), +0.213 (shift), +0.208 (capture)
+     - 0.00
+     - +0.140 (fast)
+     - (not recorded)
+     - 0 (router)
+     - 0.728, 56.0%; hold cells 6.7%
+     - sp1.rst
+   * - release 2.1, layout 4, generator at double drive, working build
+     - (before a7f2009)
+     - finish, sign-off ``sdc``
+     - +0.756 (func), +0.309 (shift), +0.305 (capture)
+     - 0.00
+     - +0.140 (fast)
+     - (not recorded)
+     - sign-off ``sdc`` 41 of 41 with the 2.6 ns window
+     - 0.726, 55.9%; hold cells 6.4%
+     - sp1.rst
+   * - release 2.1, layout 5, output hold window 2.6 ns, working build
+     - a7f2009
+     - finish
+     - +0.675 (func), +0.594 (shift), +0.591 (capture)
+     - 0.00
+     - +0.141 (fast)
+     - 5 tracks on 4 gcell edges; no net over the detour bound
+     - 0 (router)
+     - 0.727, 55.9%; hold cells 6.6%
+     - sp1.rst
+   * - releases 1.0 to 2.0, clean checkout, stopped in the sign-off of 1.1 and 1.2
+     - 795bdb0
+     - GDS of the four, whole sign-off of 1.0 and 2.0 with the record written, own checks of 1.0 and 2.0
+     - +0.898 (func, bist), +0.753 (shift), +1.452 (capture) (2.0, sign-off)
+     - 0.00
+     - +0.141 (fast), +0.383 (slow) (2.0, sign-off)
+     - (not recorded)
+     - 0 (DRC and router, 1.0 and 2.0)
+     - 52.976 mW (2.0); every finished DEF equal to its release build
+     - sp1.rst
+   * - release 2.1, clean checkout
+     - 1026509
+     - GDS of 1.0, 1.1 and 2.1, whole sign-off of 2.1 with the record written, own checks of 2.1
+     - +0.782 (func, bist), +0.621 (shift), +0.618 (capture) (sign-off)
+     - 0.00
+     - +0.141 (fast), +0.380 (slow) (sign-off)
+     - 5 tracks on 4 gcell edges
+     - 0 (DRC and router); sign-off ``parasitics`` fails on one spare tie net
+     - 0.727, 55.9%; 52.581 mW
+     - sp1.rst
+   * - release 2.1, strict antenna and extra DRC rules, working build
+     - a7f2009 (DEF equal to 1026509's)
+     - strict antenna deck, extra DRC rules
+     - (as the clean checkout)
+     - (as the clean checkout)
+     - (as the clean checkout)
+     - (as the clean checkout)
+     - 0 antenna markers; 3 of 3 extra rule items passed
+     - (as the clean checkout)
+     - sp1.rst

@@ -1,0 +1,288 @@
+Release 2.1 scan pins at the pins
+=================================
+
+Release 2.1 is release 2.0 with its scan pins timed from the test_clk pin
+(*Hollow-TBC interface*, Scan test). Its goals are those of release 2.0 with
+a die of at most 6.3 mm2 and at most 53.5 mW at the workload: setup at least
++0.42 ns and hold at least +0.10 ns at sign-off. It is a new layout on
+release 2.0's floorplan, not an ECO of release 2.0's finished database,
+because the failing paths needed new hold delay on every scan input, new
+drive in the scan clock generator and new sizing on every scan output path,
+and because its RTL change (line writer clock gates) changes the netlist.
+Timing in the tables is the flow's own at the slow (setup) and fast (hold)
+corners unless a row says otherwise.
+
+Scan paths of release 2.0 at the pins
+-------------------------------------
+
+Release 2.0's shift and capture constraints put the group clocks on the
+outputs of the scan clock generator's muxes and count the scan pins' budgets
+from there. Timed from the test_clk pin (a virtual clock for each group with
+the group clock's waveform), release 2.0's finished layout gives at the slow
+corner:
+
+::
+
+    clock scan_clk0: test_clk (in) 0.297, pad 0.461, shift_phase0 CK 0.962,
+      Q 1.277, delay cells 2.184, u_scan_clk0_mux X 2.642, feeds 3.859,
+      u_clk_g0_mux X 4.059, in_length[9] CK 5.533
+    data: Q 6.447, inverters 8.267, g_scan_out_y[1] mux 9.036, pad 13.112
+    required 20.000 - 0.250 - 8.000 = 11.750, slack -1.362 (yc_y[1])
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 2.0 at the pins
+     - release 2.1 (flow, layout 5, its own constraints)
+   * - worst scan output, shift, slow
+     - -1.362 ns (yc_y[1])
+     - +0.594 ns (yc_y[2])
+   * - worst scan output, capture, slow
+     - -1.151 ns (yc_y[1])
+     - +0.591 ns (yc_c[4])
+   * - worst scan input hold, shift, slow
+     - -1.268 ns (adc_b_data[0])
+     - +1.507 ns (adc_a_data[9])
+   * - worst scan input hold, shift, fast
+     - -0.548 ns (adc_a_data[9])
+     - +0.661 ns (adc_a_data[9])
+
+The output paths miss for three reasons, each visible in the path above. The
+group clocks reach their registers 4.4 to 5.9 ns after the test_clk pin at
+the slow corner, of which 2.4 to 3.0 ns come before the group mux: the
+generator's phase registers drive five or six loads at slews of 0.67 to
+0.80 ns, and groups 0 and 2 add 1.1 ns of delay cells. The 16 mA output pads
+take 4.1 ns into 7 pF. And the chain tails drove their pads through long,
+weakly sized wires (0.12 pF on the flip-flop, two inverters at 0.9 ns each),
+which release 2.0's repair left alone because they had 1.3 ns of slack
+against the generator's edge. The input hold misses because release 2.0
+repaired hold against the generator's edge, 2.4 ns (slow) and 0.9 ns (fast)
+after the pin's.
+
+Constraints
+-----------
+
+``constraints/release-2.1`` holds the shift and capture constraints of
+release 2.1. Each group's scan pins are timed against a virtual clock
+``scan_clkN_pin`` with the group clock's waveform and no latency, while the
+group clocks stay propagated from the test_clk pin through the generator, so
+the generator's and the muxes' insertion counts against the budgets. The
+sign-off command counts a generated clock's budgets from the pin that creates
+it, the group's mux. On layout 2 it read the scan inputs' 8 ns as 5.1 to
+6.4 ns and the outputs' 0 ns minimum as +1.7 to +2.9 ns against that edge,
+and failed its ``sdc`` check. The scan pins' windows are therefore widened
+past the specification's, so that they hold from both edges: the inputs are
+taken up to 11.5 ns after the pin's edge (at least 9.1 ns after the mux's
+edge), and the outputs hold for 2.6 ns after it (at least 0.2 ns after the
+mux's edge). The ring inputs keep 8 ns from the pin, which the sign-off's
+entry of the project for the ring pins in the test modes reads as 5.5 ns
+from the mux. ring_dout, bist_done and bist_fail, whose 4 mA pads take 6.5 ns
+into 7 pF at the slow corner, get 6 ns from the pin (strobe at 14 ns). The
+layout scripts read these constraints at level sp1 (``SCAN_SDC_DIR``).
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - setup (func, shift, capture)
+     - hold
+     - hold cells
+   * - 1
+     - release 2.0's netlist, scan pins from the pin, status outputs at 8 ns
+     - +0.567, -0.290, -0.762 ns (ring_dout in both test modes)
+     - +0.141 ns
+     - 6.0%
+   * - 2
+     - status outputs at 6 ns
+     - +0.749, +0.662, +0.949 ns; the sign-off's ``sdc`` check fails
+       (budgets counted from the muxes)
+     - +0.142 ns
+     - (not recorded)
+   * - 3
+     - release 2.1's RTL, windows of 11.5 ns and 3.0 ns
+     - +0.786, +0.213, +0.208 ns
+     - +0.140 ns
+     - 6.7%
+   * - 4
+     - phase registers and group muxes at double strength
+     - +0.756, +0.309, +0.305 ns
+     - +0.140 ns
+     - 6.4%
+   * - 5
+     - output hold window 2.6 ns
+     - +0.675, +0.594, +0.591 ns
+     - +0.141 ns
+     - 6.6%
+
+Layout 1 showed the status outputs: from the pin, ring_dout needs 6.5 ns of
+pad after 5.3 ns of clock insertion. In layout 3 the 3.0 ns hold window of
+the outputs had the hold repair put up to 2 ns of delay cells (slow corner)
+into the scan output paths, which then met the 12 ns strobe by 0.2 ns only.
+Layout 4 gave the generator's phase registers (``sg13g2_dfrbpq_2``) and group
+muxes (``sg13g2_mux2_2``) double drive: the muxes' outputs come 0.5 to
+0.6 ns earlier at the slow corner (group 0 in shift at 2.38 ns after the
+pin, from 2.43; group 2 at 2.30, from 2.86), and every scan clock register
+with them. That let layout 5 take the output hold window to 2.6 ns, which
+keeps 0.2 ns over the latest mux edge, and the hold repair's delay left the
+output paths.
+
+Every layout takes about seven minutes from the joined netlist to the
+finished database at eight threads. Global route ended with 5 tracks over
+capacity on 4 gcell edges in layout 5, and ``make detour-report`` finds no
+net over the detour bound in its route stage (``_0715_``, release 2.0's one,
+runs 1,141.6 um on a 443.8 um span in layout 1).
+
+Line writer clock gates
+-----------------------
+
+In release 2.0 the line writer's word assembly (``writer_words``, ``lane``
+and ``held``, 120 flip-flops) moved to group 2's clock ``write_clk``, and
+release 2.0's power breakdown shows the line writer at 2.164 mW against
+1.884 mW in release 1.2. The registers kept their enables, but the units are
+synthesized with their inputs timed to clk, and synthesis makes a clock gate
+of an enable only for registers on the clock that times its inputs, so none
+of these bits was gated where release 1.2 gated 112. Release 2.1 places one
+clock gate for each channel on write_clk in the RTL (``tbc_clock_gate``, test
+enable scan_en), which opens for a sample of its channel that starts a line
+or falls inside one (``eco/release-2.1.patch``). The flip-flops are now
+``g_assembly[c].words``, ``slot`` and ``samples``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line writer, unit synthesis
+     - release 2.0
+     - release 2.1
+   * - clock gates
+     - 56
+     - 60
+   * - flip-flops behind gates
+     - 292 of 483
+     - 412 of 483
+   * - cells
+     - 1,519
+     - 1,539
+
+Every run of the pin compare gives release 1.1's Y/C words, ring stream and
+BIST outputs on release 2.1's RTL, and a copy whose gates stay shut at the
+first sample of a line differs at Y/C word 37,196 of the BIST run (``make
+sp1-assembly-fault``).
+
+Power
+-----
+
+Power breakdown at the workload (``scripts/power_breakdown.py`` on the
+sign-off's power reports of release 2.1 from the clean checkout of 1026509
+and of release 2.0 from the clean checkout of 795bdb0, whose figures equal
+adaba24's), mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class or unit
+     - release 2.1
+     - release 2.0
+   * - flip-flops
+     - 14.515
+     - 14.953
+   * - clock tree
+     - 8.734
+     - 8.970
+   * - combinational
+     - 5.450
+     - 5.171
+   * - macros
+     - 0.876
+     - 0.876
+   * - pads
+     - 23.005
+     - 23.006
+   * - u_line_writer (all classes)
+     - 1.591
+     - 2.164
+   * - u_resampler (all classes)
+     - 6.643
+     - 6.588
+   * - u_adc_capture (all classes)
+     - 1.153
+     - 1.061
+   * - u_line_memory (all classes)
+     - 5.093
+     - 5.060
+   * - total
+     - 52.581
+     - 52.976
+
+The line writer's clock gates take it from 2.164 to 1.591 mW, below release
+1.2's 1.884 mW: its flip-flops draw 0.376 mW less and its clock tree 0.205 mW
+less. Combinational power rises by 0.279 mW (the resampler +0.114, the
+capture unit +0.048, the top level +0.024), with hold cells at 6.48% of the
+standard-cell area against 5.35%: the scan inputs are the ADC buses, which
+toggle in func mode and now carry hold delay counted from the pin. How much
+of the rise those cells make was not measured. The chip draws 0.395 mW less
+than release 2.0, against a goal of 53.5 mW.
+
+
+Clean-checkout run
+------------------
+
+``make signoff-sp1 RECORD=--record`` on a clean checkout of 1026509 built
+releases 1.0, 1.1 and 2.1 and judged release 2.1 in 142 minutes. Its
+finished DEF and netlist equal those of the working build of layout 5 byte
+for byte (DEF sha256 1d038028, netlist 9eecb484). The sign-off gave
+``SIGNOFF FAIL tbc_chip-sp1: 28 passed; failed: parasitics``, the one failure on a spare tie net (What failed, below). Every other check passed, and every goal: 52.581 mW at the workload,
+setup +0.782 ns (func, bist), +0.621 ns (shift) and +0.618 ns (capture) at
+the slow corner, hold +0.141 ns (fast) and +0.380 ns (slow), a die of
+6.295 mm2, 25,190 synthesized cells, static drop 0.126% of VDD in func mode,
+99.84% of lines and 99.59% of branches covered, and 29 of 30 and 19 of 20
+mutants caught. The record wrote 17 figures of level tbc_chip-sp1 to
+``runs/signoff.csv``.
+
+Every own check of release 2.1 passed but one. ``make shift-duty`` fails at
+the slow corner (setup -0.077 ns into yc_c[7] against the 12 ns strobe), since
+it reads the kit's pad Liberty for a 1.08 V core where the sign-off reads the
+platform's for 1.35 V (*Hollow-TBC verification*, Release 2.1). The timed
+runs with the tester's timing give the latest scan output change 10.63 ns
+after its group's edge at the slow corner (chain 2) and 4.63 ns at the fast
+corner, and an input hold margin of +2.22 ns (slow) and +0.99 ns (fast) with
+inputs 0.01 ns after the edge; all 14 runs of the pin compare on the final
+netlist give release 1.1's pins; the wrapper bench, the detour count (0
+nets), the pin compare, fault and mutant benches on release 2.1's RTL, the
+line writer's gate fault, and the burst loop's proof pass. Scan_en reaches its
+last scan enable 11.80 ns and the scan clock generator 4.52 ns after its pad
+at the slow corner, within the 30 ns and 10 ns windows. Static drop in
+shift is 0.270% of VDD at 1.25 times shift power (fast corner, VSS). 589
+clock gates clock 4,167 flip-flops and 2 lockup latches. Chains hold 377 to
+401 flip-flops (6.4%), hold cells take 6.48% of the standard-cell area, and
+the cells fill 52.6% of the core placed and 55.7% finished.
+
+The strict antenna deck and ``signoff run signoff/tbc_chip_sp1_extra.toml
+--only drc`` ran on the working build of a7f2009, whose finished DEF is the
+clean run's: the strict deck found 0 markers (about 45 minutes), and the extra
+rules passed 3 of 3 items (49 minutes).
+
+What failed
+-----------
+
+* The sign-off's ``parasitics`` check fails at every corner on one net,
+  ``spare_tielo_north_band_0_0_level``, which ties the inputs of four unused
+  spare gates in the north band low. In the sign-off's extraction pin B of
+  ``spare_nand2_north_band_1`` hangs on a node that joins nothing else; the
+  DEF routes the net as one tree, the flow's extraction of the same DEF joins
+  all nine pins, and the sign-off's lvs passes. It is listed in
+  ``signoff/pending`` as a fault of the sign-off's extraction, and
+  ``--release``, which admits nothing open, was not run.
+* ``make shift-duty`` fails at the slow corner, as above; it stays in the own
+  checks as a listed miss.
+* Layout 1's status outputs and layout 2's ``sdc`` check, and layout 3's
+  output paths, as described under Layouts.
+* The released levels' run of this session (``make signoff-released`` on a
+  clean checkout of 795bdb0) judged releases 1.0 and 2.0 again (``SIGNOFF
+  PASS`` at both, every own check passing, records unchanged, every finished
+  DEF equal to its release build) and was stopped during the sign-off of
+  releases 1.1 and 1.2, to give release 2.1's sign-off the machine.
