@@ -1294,15 +1294,17 @@ $(SP)/finish/$(TOP).gds: $(SP)/finish/gds.sha256
 	$(call layout_gds,$(SP)/finish,-rd dense=1)
 
 # release 2.1: release 2.0 with its scan pins timed from the test_clk pin
-# Its copy of the design is release 2.0's with eco/release-2.1.patch on top, and its layout runs the
-# stages of level sp in build/sp1 with the shift and capture constraints of constraints/release-2.1,
-# which SCAN_SDC_DIR hands to the layout scripts. sp1-TARGET makes sp-TARGET so.
+# Its copy of the design is release 2.0's with eco/release-2.1.patch and then the repairs of
+# eco/release-2.1-repairs.patch on top, and its layout runs the stages of level sp in build/sp1 with the
+# shift and capture constraints of constraints/release-2.1, which SCAN_SDC_DIR hands to the layout
+# scripts. sp1-TARGET makes sp-TARGET so.
 SP1 := build/sp1
 SP1_PATCH := eco/release-2.1.patch
+SP1_REPAIRS := eco/release-2.1-repairs.patch
 SP1_SCAN_SDC := constraints/release-2.1
 # the measures of level sp, and the scan clock generator's drive for the pins' budgets
 SP1_MEASURES := tree pins
-SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH)" SCAN_SDC_DIR=$(SP1_SCAN_SDC) SP_RELEASE=2.1 \
+SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH) $(SP1_REPAIRS)" SCAN_SDC_DIR=$(SP1_SCAN_SDC) SP_RELEASE=2.1 \
   SP_MEASURES="$(SP1_MEASURES)"
 ifdef SCAN_SDC_DIR
 export SCAN_SDC_DIR
@@ -1343,6 +1345,20 @@ sp1-patch: sp-source
 	cd $(SP1)/diff && diff -ruN -x __pycache__ a b | grep -v '^diff ' | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > patch.new; \
 	  test -s patch.new
 	mv $(SP1)/diff/patch.new $(SP1_PATCH)
+
+# sp1-repairs-patch writes the repairs' patch again from a working copy (SP1_WORK) of release 2.1's
+# sources, against release 2.1's copy without them in $(SP1)/before
+.PHONY: sp1-repairs-patch
+sp1-repairs-patch:
+	@test -d "$(SP1_WORK)" || { echo "sp1-repairs-patch: SP1_WORK names no folder"; exit 1; }
+	$(MAKE) sp-source SP=$(SP1)/before SP_PATCHES="$(SP_PATCH) $(SP1_PATCH)"
+	rm -rf $(SP1)/diff
+	mkdir -p $(SP1)/diff
+	cp -r $(SP1)/before/src $(SP1)/diff/a
+	cp -r $(SP1_WORK) $(SP1)/diff/b
+	cd $(SP1)/diff && diff -ruN -x __pycache__ a b | grep -v '^diff ' | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > patch.new; \
+	  test -s patch.new
+	mv $(SP1)/diff/patch.new $(SP1_REPAIRS)
 
 # release 2.1's own checks and benches, a file each
 include $(sort $(wildcard mk/*.mk))

@@ -198,13 +198,23 @@ falling crossings. Let ``i0`` be the first sample below the slice
 
 ``f6 = min(63, floor(64 * (x[i0-1] - slice) / (x[i0-1] - x[i0])))``
 
-and the edge lies at ``i0 - 1 + f6/64``. A per-channel counter ``cnt`` is 0 at
-sample ``i0`` of the last accepted edge and counts input samples of that
-channel. It saturates at 4095 and starts there after reset. Each sample first
-takes ``c = cnt + 1`` (saturated), the count it has if no edge is accepted on
-it. The tests below use ``c``, and an accepted edge then sets ``cnt`` to 0 on
-sample ``i0``. The previous sample starts at 0 after reset, so the first sample
-of a channel is never a crossing.
+and the edge lies at ``i0 - 1 + f6/64``. A crossing counts only when
+``x[i0]`` and the seven samples after it are all below the slice, and it is
+pending until that eighth sample, which confirms it. A sample at or above the
+slice before then drops it, and no new crossing is taken while one is
+pending. Eight samples (0.30 us) are longer than a subcarrier cycle of either
+standard and an eighth of an equalising pulse, so the chroma troughs of
+saturated colours, which fall below the slice on the standard colour bars of
+ITU-R BT.471, never count as sync.
+
+A per-channel counter ``cnt`` is 0 at sample ``i0`` of the last accepted edge
+and counts input samples of that channel. It saturates at 4095 and starts
+there after reset. Each sample first takes ``c = cnt + 1`` (saturated), the
+count it has if no edge is accepted on it. The tests below use ``c`` and
+``f6`` of a crossing's sample ``i0`` and are made on its confirming sample
+``i0 + 7``, where an accepted edge sets ``cnt`` to 7. The previous sample
+starts at 0 after reset, so the first sample of a channel is never a
+crossing.
 
 * A crossing is a candidate edge only when ``c >= 3/4`` of the nominal line
   length ``N`` (1287 in 525, 1296 in 625). This rejects equalising and broad
@@ -220,7 +230,8 @@ of a channel is never a crossing.
   channel never locks inside it, at either phase of the line.
 * A locked channel unlocks at the first sample with ``c > 5N/4`` (2145 in
   525, 2160 in 625), and sets the sticky status ``sync_lost``. The slice then
-  returns to 136.
+  returns to 136. A crossing confirmed on that sample is judged as a locked
+  channel's and is not accepted.
 
 Because ``cnt`` starts saturated, the first edge after reset has a period out
 of range, and a channel locks at its third accepted edge at the earliest.
@@ -231,15 +242,25 @@ which the channel is locked, the locking edge included, it becomes
 holds it through the vertical interval. ``tip`` is the smallest sample of the
 line that ends at the edge, from its own ``i0`` to the sample before the new
 one. ``blank`` is the mean of the 16 samples of that line at ``cnt`` 128 to
-143 (``sum >> 4``). A new slice applies from the sample after ``i0``.
+143 (``sum >> 4``). A new slice applies from the sample after the confirming
+sample.
 
 A run of 256 consecutive samples below the slice is a broad pulse. It is
 recognised on its 256th sample, and it starts at ``cnt - 255`` of that sample,
 in the current line, which it marks vertical. A broad pulse is the first of a
 vertical interval when neither the current nor the previous line is marked.
 The status bit ``field`` of the channel is then set to 0 when that pulse
-starts before ``N/2`` and to 1 otherwise, and keeps its value until the next
-interval.
+starts before ``N/4`` and to 1 otherwise, and keeps its value until the next
+interval. The broad pulses of field 1 start at a line start and those of
+field 2 at the half line, so ``N/4`` lies halfway between them for every deck
+within the accepted period range.
+
+Releases 1.0 to 2.0 take a crossing on its sample ``i0`` without the
+confirming samples, and set ``field`` to 0 for a first broad pulse that
+starts before ``N/2``. Their channels do not lock on colour bars whose chroma
+troughs fall below the slice, and take such a trough in the last 2.5 us of a
+line for the next edge, and their ``field`` can read 0 after field 2 of a
+deck that runs fast.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +291,10 @@ interval.
      - 0
    * - current and previous line vertical, ``field``
      - 1 each
+     - 0
+   * - pending crossing: flag, samples below, its ``c``, ``f6`` and smallest
+       sample, candidate and split (release 2.1)
+     - 1, 3, 12, 6, 10, 1, 1
      - 0
 
 Line timing
@@ -624,11 +649,19 @@ advances the counter, which saturates at 1023. A line whose ``H`` falls on the
 edge of ``V`` is line 0. Lines whose number is below the ring field
 ``vbi_lines`` are read but give no output.
 
-The line start ``P`` follows ``H`` by ``read_start`` cycles, where a value of 0
-acts as 1. An ``H`` that comes before the ``P`` of the line before it cancels
-that line start. The largest value of the field, 4,095 cycles, is shorter than
-a reference line, so ``read_start`` only places the line start, and with it
-the read frame, within the reference line. At ``P`` the read side takes, for
+The line start ``P`` is the first clk edge at least ``read_start`` cycles
+after ``H``, with ``read_start`` as it stands in the cycle before that edge and
+a value of 0 taken as 1. With the field unchanged ``P`` follows ``H`` by
+``read_start`` cycles. A value lowered below the cycles already counted
+while ``P`` is pending gives ``P`` one cycle after it reaches the core, and a
+raised value gives ``H`` plus the new value. Releases 1.0 to 2.0 wait for an
+exact match of a 12-bit count instead, so a value lowered past the count
+gives ``P`` 4,096 cycles plus the new value after ``H``, and the next line
+start ends that frame after about half of it. An ``H`` that comes before the
+``P`` of the line before it cancels that line start. The largest value of the
+field, 4,095 cycles, is shorter than a reference line, so ``read_start`` only
+places the line start, and with it the read frame, within the reference
+line. At ``P`` the read side takes, for
 each channel, the writer's ``W``, its ring index, ``ww`` and the complete-line
 count as they stand after the samples accepted before ``P``, and whether the
 channel is locked and enabled in ``chan_enable``.
