@@ -318,8 +318,9 @@ is in phase with the mean of the burst, which lies along -U. It is taken from
 the burst loop's mean phase, so a phase error of the deck that the loop
 removes by moving the line start does not show in it, and it is carried from
 the burst to the first pair with the deck's own line period, so it also
-holds for a deck that runs off speed. Output sample ``k`` of
-the line lies at
+holds for a deck that runs off speed, within the error given in the
+specification (*Hollow-TBC specification*, Burst loop). Output sample ``k``
+of the line lies at
 
 ``beta(k) = phase / 1024 + k * f_sc / 13.5 MHz`` cycles,
 
@@ -426,7 +427,8 @@ the ring holds zeros and the configuration holds the defaults below.
      - ``reading``
      - status
      - 0
-     - channel read and output
+     - channel read and output, also 1 on the reference lines that
+       ``vbi_lines`` blanks, which are read without output
    * - 57:54
      - ``repeat``
      - sticky

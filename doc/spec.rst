@@ -353,7 +353,8 @@ measured line is handled as follows:
   ``wrap16(err + 0x2000)`` when the line's ``vswitch`` is 1 and by
   ``wrap16(err - 0x2000)`` when it is 0
 * ``off = wrap16(off + (wrap16(err - off) >>> (G + 1)))``, where ``G`` is
-  the ring field ``burst_gain``
+  the ring field ``burst_gain`` as it stands at the line's filter step in the
+  engine (below)
 * ``d = wrap16(err - off)``
 
 On a line without burst, or a held line, ``off`` is kept and ``d = 0``. The
@@ -494,10 +495,15 @@ the line period. The ``A0 - 177`` input samples, though, hold
 fraction ``e``, which the nominal constant leaves out: 48 degrees in 625 and
 29 degrees in 525 at 1%. ``M`` is ``64 * (A0 - 177) * DTHETA / 2^17``, and
 ``2^17 - step`` is ``2^17 * e / (1 + e)``, so ``turn`` is first order in
-``e``. At 1% off speed its residual error is below 0.5 degree from the
-second order, 0.3 degree from the edge's place within its sample and 0.05
-degree from the rounding of ``M``. A change of speed reaches ``turn``
-through the line timing filter.
+``e``. It leaves out ``(A0 - 177) * DTHETA * e^2 / (1 + e)``, which puts
+``line_phase`` behind the mean phase at stored sample 3. On a slow deck
+(``e < 0``), where this is the larger, it comes to 0.5, 4.4 and 12.6 degrees
+in 625 and 0.3, 2.7 and 7.7 degrees in 525 at 1%, 3% and 5% off speed.
+Within the period range that the sync separator accepts it is largest on
+lines 6.25% short, where it reaches 20.0 degrees in 625 and 12.1 degrees in
+525. The edge's place within its sample adds up to 0.3 degree and the
+rounding of ``M`` up to 0.05 degree for each 1% off speed, in either
+direction. A change of speed reaches ``turn`` through the line timing filter.
 
 From the lock to the first measured line ``off`` is 0, so ``line_phase``
 gives the nominal phase alone. Until a 625 channel's loop has started, and
@@ -510,14 +516,16 @@ cycles after the separator presents the line's sample at ``cnt`` 193, and of
 the channels that wait the lowest number is served first. A line takes 27
 cycles of the engine (12 CORDIC rounds, the comparison, the swing, the
 filter, the difference and a serial multiply by ``K``, which forms ``turn``
-beside it). The engine reads the line's ``step`` in the difference step, so
-the step must be ready before the line's sample at ``cnt`` 193.
-``start_valid`` is high 30 cycles after the cycle that presents the sample at
-``cnt`` 193 when the engine is free, and at most 110 cycles after it when the
-other three channels are served first. The resampler takes the start at the
-clk edge that ends the ``start_valid`` cycle. The first stored sample is made
-from the sample at ``cnt`` 237 or later, which comes at least 44 samples, and
-so at least 176 cycles, after the sample at ``cnt`` 193.
+beside it). The filter step updates ``off`` at the clk edge 11 cycles before
+the one that raises the line's ``start_valid``. The engine reads the line's
+``step`` in the difference step, so the step must be ready before the line's
+sample at ``cnt`` 193. ``start_valid`` is high 30 cycles after the cycle that
+presents the sample at ``cnt`` 193 when the engine is free, and at most 110
+cycles after it when the other three channels are served first. The
+resampler takes the start at the clk edge that ends the ``start_valid``
+cycle. The first stored sample is made from the sample at ``cnt`` 237 or
+later, which comes at least 44 samples, and so at least 176 cycles, after the
+sample at ``cnt`` 193.
 
 Resampler
 ---------
@@ -541,12 +549,16 @@ most one output of its channel.
 
 The coefficients are 12-bit signed values in Q.10, 32 phases, from a
 Blackman-windowed sinc with a 6.0 MHz cutoff at 27 MHz. Tap ``t`` of phase
-``ph`` lies ``t - TAPS/2 + 1 - ph/32`` samples from the output, and the window
-spans TAPS samples. Each phase is rounded and its residue added to its largest
-tap, so that it sums to exactly 1024. They are generated, with their
-generator, as a package of the RTL. TAPS is the sizing parameter, allowed
-from 6 to 10, and is 10: each tap costs about 430 cells, and the first
-synthesis came out below the plan at every allowed value.
+``ph`` lies ``t - TAPS/2 + 1 - ph/32`` samples from the output. The window is
+centred on the output and is zero at TAPS/2 samples from it. Each phase is
+scaled to a sum of 1024 before rounding, every tap is rounded to the nearest
+integer with halves rounded up, and the residue is added to the largest tap
+of the phase, so that it sums to exactly 1024. At phase 16 taps TAPS/2 - 1
+and TAPS/2 are equally large, and the residue goes to tap TAPS/2 - 1. They
+are generated, with their generator, as a package of the RTL. TAPS is the
+sizing parameter, allowed from 6 to 10, and is 10: each tap costs about 430
+cells, and the first synthesis came out below the plan at every allowed
+value.
 
 A line runs on past the next accepted edge until its 726th sample is made.
 At that edge its position is moved to the new ``cnt``: ``P`` less ``c <<
@@ -616,13 +628,16 @@ Read timing and window policy
 ref_hsync and ref_vsync each pass a two-stage synchronizer and an edge
 register. ``H`` is the clk edge at which the read side acts on a rising edge of
 the synchronized ref_hsync, the third clk edge after the pad changes. ``V`` is
-the same edge for ref_vsync.
+the same edge for ref_vsync. A reference sync that is already high when the
+core domain reset is released acts as a rising edge at the release, and gives
+an ``H`` (or a ``V``) at the third clk edge after the edge that releases the
+reset.
 
 A reference line counter holds the number of the next line and is 1023 after
 reset. ``V`` sets it to 0, and each ``H`` gives its line that number and
 advances the counter, which saturates at 1023. A line whose ``H`` falls on the
 edge of ``V`` is line 0. Lines whose number is below the ring field
-``vbi_lines`` are read but give no output.
+``vbi_lines``, as it stands at the line's ``H``, are read but give no output.
 
 The line start ``P`` follows ``H`` by ``read_start`` cycles, where a value of 0
 acts as 1. An ``H`` that comes before the ``P`` of the line before it cancels
@@ -632,6 +647,9 @@ the read frame, within the reference line. At ``P`` the read side takes, for
 each channel, the writer's ``W``, its ring index, ``ww`` and the complete-line
 count as they stand after the samples accepted before ``P``, and whether the
 channel is locked and enabled in ``chan_enable``.
+
+An ``H`` that falls on the clk edge of a pending ``P`` does not cancel it. That
+line start is made, and the ``H`` starts the next one.
 
 For each channel the read side keeps the newest comb line ``m`` (modulo 16,
 with its ring index). The comb reads lines ``m``, ``m - S`` and ``m - 2S``, and
@@ -796,11 +814,12 @@ which is stored sample ``q + 1``. Reads 0 to 3 fill the comb's horizontal taps
 and give no output. Read ``q >= 4`` gives output sample ``k = q - 4``, whose
 newest horizontal tap is stored sample ``k + 5``.
 
-A frame still running at the next ``P`` ends there. The next ``P`` follows the
-next ``H`` by the same ``read_start``, so for every value of ``read_start`` a
-frame is complete when consecutive ``H`` are at least 6,317 cycles (53.5 us)
-apart, as on every line of a standard reference (about 7,500 cycles in 525
-and 7,552 in 625).
+A frame still running at the next ``P`` ends there. A read due at the launch
+edge ``P`` itself is still made, and no read of the old frame follows it. The
+next ``P`` follows the next ``H`` by the same ``read_start``, so for every
+value of ``read_start`` a frame is complete when consecutive ``H`` are at
+least 6,317 cycles (53.5 us) apart, as on every line of a standard reference
+(about 7,500 cycles in 525 and 7,552 in 625).
 
 In every 118 slots, slots 0 to 107 carry channels 0 to 3 in turn and 108 to
 117 are empty. The pair of read ``q`` is launched at the pad exactly
@@ -893,18 +912,25 @@ and the chroma output is ``clip(C + 512, 0, 1023)``.
 channel it keeps the samples of the last four reads of each line, so that the
 taps of output ``k`` come from reads ``k`` to ``k + 4`` of the same frame.
 
+``comb_thr`` acts at the line choice and ``comb_gain`` and ``comb_mode`` at the
+blend weight (cycles 6 and 7 of Read-to-pin latency), each from the cycle
+after the clk edge at which a new configuration reaches the core. A pair whose
+line choice is registered at that edge therefore takes the old ``comb_thr``
+with the new ``comb_gain`` and ``comb_mode``.
+
 Resets
 ------
 
 rst_n asserts every reset asynchronously. In each of the adc_clk, clk and
-ring_clk domains it is released through a two-stage synchronizer
-(``tbc_reset_sync``) on the second rising edge of the domain's clock after rst_n
-rises. The ring's ``capture_reset`` and ``core_reset`` fields add two domain
-resets, so the capture and core domains can each be reset alone. Each field
-passes a two-stage synchronizer in every domain that it resets, so a domain
-reset alone asserts and releases on the second or third rising edge of the
-domain's clock after the ring update. In test mode the synchronizers are
-bypassed, the ring fields are ignored, and rst_n drives every reset directly.
+ring_clk domains a two-stage synchronizer (``tbc_reset_sync``) releases the
+chip reset of that domain on the second rising edge of the domain's clock
+after rst_n rises. The ring's ``capture_reset`` and ``core_reset`` fields add
+two domain resets, so the capture and core domains can each be reset alone.
+Each field passes a two-stage synchronizer in every domain that it resets, so
+a domain reset alone asserts and releases on the second or third rising edge
+of the domain's clock after the ring update. In test mode the synchronizers
+are bypassed, the ring fields are ignored, and rst_n drives every reset
+directly.
 
 .. list-table::
    :header-rows: 1
@@ -966,6 +992,12 @@ The resets are made in test_control from these sources.
      - ring_clk
      - rst_n
      - the ring's shift, update and status synchronizer registers
+
+``chip_rst_n``, ``ring_rst_n`` and the chip reset of the adc_clk domain come
+straight from those synchronizers. The other four nets are made from the chip
+reset of their domain and from request synchronizers that the chip reset
+clears, so after rst_n rises they are released two edges later, on the fourth
+rising edge of their clock.
 
 The ring holds the request for ``fifo_write_rst_n`` and ``input_rst_n``
 (capture_reset or core_reset) in a register of its own, so that an update that
@@ -1049,8 +1081,8 @@ Elements 0 to 5 are March C- with solid backgrounds (0 is all zeros, 1 all
 ones). Elements 6 and 7 check the port B data and address paths with the
 address pattern ``P(a) = {a[4:0], a, ~a, a}`` on the 32 bits of a word. Both
 operations at one address follow each other before the address moves on. The
-test has 6,144 commands and takes 6,154 clk cycles (52 us) from the release of
-the core domain reset.
+test has 6,144 commands, the first issued at the first clk edge after the edge
+that releases the core domain reset and the last at the 6,144th.
 
 A command carries the port, a write flag, the address and 32 bits of data,
 which is the value to write or the value that a read must return. The stage
@@ -1061,10 +1093,13 @@ the macro clock edge. A mismatch sets the sticky fail bit of that macro
 bits are final four cycles after the last command.
 
 Nine cycles after the last command ``bist_done`` rises and ``bist_fail`` is set
-if any fail bit is set. Both hold, with the fail bits, until the next core
-domain reset, and all three are readable in the ring. While ``bist_en`` is set,
-the line writer is idle and the read side gives no output. After a test,
-functional operation needs a core domain reset with bist_mode low.
+if any fail bit is set. This is the 6,153rd clk edge after the edge that
+releases the core domain reset (52 us), and after a chip reset the 6,157th
+clk edge after rst_n rises (Resets). Both hold, with the fail bits, until the
+next core domain reset, and all three are readable in the ring. While
+``bist_en`` is set, the line writer is idle and the read side gives no
+output. After a test, functional operation needs a core domain reset with
+bist_mode low.
 
 Scan
 ----
@@ -1579,10 +1614,9 @@ port bit, so memory_bist has 62 registers, release 1.1's less
 both of its macros, and carries the read flag and the expected data along
 in ``check_1``, ``check_2``, ``expected_1`` and ``expected_2``. One cycle
 after the macro edge it compares the wrapper's ``read_data`` with
-``expected_2`` and ORs a mismatch into ``fail``. The test has 6,144 commands
-and takes 6,154 clk cycles (52.1 us) from the release of the core domain
-reset, within the bench's 200 us, as the design bench's bist run reports.
-``bist_done`` rises nine cycles after the last command, and
+``expected_2`` and ORs a mismatch into ``fail``. The test keeps its 6,144
+commands and the edge at which ``bist_done`` rises (Memory BIST, Resets), and
+the design bench's bist run reports it done after 52.1 us, within its 200 us.
 ``bist_fail`` and ``bist_macro_fail`` (bit ``3c + i`` for channel ``c``,
 macro ``i``) appear in release 1.1's ring status bits. Every register of a
 stage loads only while ``bist_en`` is high and is cleared by the core domain
