@@ -150,8 +150,8 @@ BIST on the netlist
 -------------------
 
 bist_mode is high through a chip reset of four clk cycles. bist_done must rise
-6,154 to 6,162 clk cycles after rst_n rises (the specification's 6,154 cycles
-from the release of the core domain, plus the release synchronizer), stay high
+6,154 to 6,162 clk cycles after rst_n rises (the specification gives the
+6,157th edge, *Hollow-TBC specification*, Memory BIST and Resets), stay high
 and never be unknown. The bench then reads the status through two ring
 accesses, and ``bist_macro_fail`` must name exactly the faulty macro or none.
 The faulty model is written by ``tests/unit/infra/make_fault_macro.py`` from

@@ -781,7 +781,7 @@ a placed stand-in of the derivative. Writes were worked against reads cycle
 by cycle at a line end, a line start, a frame wrap in 525 and 625, a repeat,
 a skip, a BIST_EN change, a lock loss, a loop restart, each reset alone and
 scan capture. The one-cycle wait, the order of each channel's writes, the
-read-after-write argument, the register counts, the BIST's 6,154 cycles, the
+read-after-write argument, the register counts, the BIST's cycle count, the
 setup figures against the Liberty and the outline's figures were recomputed
 and hold. The faults below remain.
 
