@@ -327,17 +327,17 @@ equiv: equiv-run
 early: build/synth/$(TOP).v
 	$(SIGNOFF) --early build/synth/$(TOP).v
 
-# continuous integration: sources, bench, coverage and mutants, unit benches, the flow through placement with its checks,
-# the constraints on the placed layout, and the placed netlist's equivalence with the RTL
-# The three branches share no files, so make -j runs them side by side. The sign-off run of the bench,
+# continuous integration
+# The branches share no files, so make -j runs them side by side. Release 2.1's sign-off run of the bench,
 # coverage and mutants is the longest, and FUNCTION_CORES sizes it (.ci/run sets it from the machine).
 FUNCTION_CORES ?= 4
 
-.PHONY: test-function test-layout
-test: test-function test-layout unit test-eco1 test-lp test-sp
+.PHONY: test-function test-layout test-sp1-function test-sp1-layout
+test: test-function test-layout unit test-eco1 test-lp test-sp test-sp1-function test-sp1-layout
 
+# release 1.0, whose RTL is locked: its coverage and mutants are judged on release 2.1's copy
 test-function:
-	signoff run -j $(FUNCTION_CORES) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run -j 2 signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_function
 
 # release 1.1 on its patched copy: the lock, design and bench checks of its configuration, the directed
 # tests on both RTL versions, and a patch with a damaged hunk, which must stop the copy
@@ -361,23 +361,26 @@ test-lp: eco1-source
 	signoff run -j 2 signoff/$(TOP)_lp.toml --early $(LP)/scan_stitch/$(TOP).def --out build/signoff/ci_lp_early
 	$(MAKE) lp-equiv
 
-# release 2.0 through placement with its floorplan check, the early sign-off of the stitched layout, the proof
-# of its stitched netlist against the derivative's RTL, and the pin compare with release 1.1 on a short case
+# release 2.0's pin compare with release 1.1 on a short case
+# Its layout is left to test-sp1-layout, which runs the same stages, checks and proof on release 2.0's copy
+# with release 2.1's patch and scan constraints.
 .PHONY: test-sp
 test-sp: sp-source
-	$(MAKE) sp-place
-	python3 scripts/check_floorplan.py $(SP)/place/$(TOP).def
-	signoff run -j 2 signoff/$(TOP)_sp.toml --early $(SP)/scan_stitch/$(TOP).def --out build/signoff/ci_sp_early
-	$(MAKE) sp-equiv
 	$(MAKE) pin-compare-short
-	$(MAKE) test-sp1
 
-# release 2.1 through the scan stitch, the early sign-off of that layout with its own scan constraints, and
-# the unit bench of its single-port wrapper
-.PHONY: test-sp1
-test-sp1:
-	$(MAKE) sp1-scan_stitch
+# release 2.1, the current release: the sign-off checks of its sources, bench, coverage and mutants
+test-sp1-function: sp1-source
+	signoff run -j $(FUNCTION_CORES) signoff/$(TOP)_sp1.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci_sp1_function
+
+# release 2.1 through placement with its floorplan and scan check, the early sign-off of the stitched
+# layout with its own scan constraints, the proof of the placed netlist against its RTL, and the unit bench
+# of its single-port wrapper
+test-sp1-layout: sp1-source
+	$(MAKE) sp1-place
+	python3 scripts/check_floorplan.py $(SP1)/place/$(TOP).def
 	signoff run -j 2 signoff/$(TOP)_sp1.toml --early $(SP1)/scan_stitch/$(TOP).def --out build/signoff/ci_sp1_early
+	$(MAKE) sp1-equiv SP_EQUIV_STAGE=place
 	$(MAKE) unit-sp-wrapper $(SP1_SETTINGS)
 
 test-layout: floorplan-check
@@ -1268,10 +1271,13 @@ sp-mutants-bist: sp-source eco1-source $(MUTANTS_SP)/bist_valid/bist_stage.sv
 	grep -q "macros 0c0 in the status after rst_n in test mode" $(MUTANTS_SP)/bist_valid/mutant.log
 	@echo "sp-mutants-bist: the BIST restarted in test mode finds no fault, and the mutant fails macros 6 and 7"
 
-# proof of release 2.0's stitched netlist against the derivative's RTL, in the jobs that prove release 1.2's
+# proof of release 2.0's stitched netlist (or that of the stage SP_EQUIV_STAGE) against the derivative's RTL,
+# in the jobs that prove release 1.2's
+SP_EQUIV_STAGE ?= scan_stitch
+
 .PHONY: sp-equiv
-sp-equiv: sp-scan_stitch
-	$(MAKE) lp-equiv LP_PART_DIR=$(SP)/synth/parts LP_EQUIV=$(SP)/equiv LP_EQUIV_NETLIST=$(SP)/scan_stitch/$(TOP).v \
+sp-equiv: sp-$(SP_EQUIV_STAGE)
+	$(MAKE) lp-equiv LP_PART_DIR=$(SP)/synth/parts LP_EQUIV=$(SP)/equiv LP_EQUIV_NETLIST=$(SP)/$(SP_EQUIV_STAGE)/$(TOP).v \
 	  LP_EQUIV_RTL="$(SP_RTL)" MACROS=$(SP_MACROS)
 
 # nets that cross the macro array by channel, on the placed and the finished layout of release 2.0, and
@@ -1310,6 +1316,9 @@ endif
 
 sp1-%: FORCE
 	$(MAKE) sp-$* $(SP1_SETTINGS)
+
+# the copy that both of release 2.1's CI branches read, made once before them
+sp1-source: eco1-source
 
 # own checks of release 2.1: those of release 2.0 on its layout, and the checks that release 2.1 adds
 .PHONY: own-checks-sp1

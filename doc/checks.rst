@@ -553,8 +553,8 @@ two of them.
        ``tests/mutants/make_mutant.py``, which must fail with their own
        errors
    * - floorplan check at level sp
-     - ``scripts/check_floorplan.py`` on release 2.0's placed layout, with
-       its plan and chain report, in CI
+     - ``scripts/check_floorplan.py`` on the derivative's placed layout, with
+       its plan and chain report, in CI on release 2.1's
      - none at level sp (see below)
 
 ``make correlation`` measures how the flow's routed timing tracks the
@@ -647,9 +647,9 @@ Results of release 2.0 in the working build of commit 3dc29dc:
        fullest at 52.8%), chains and pads as planned
      - none in a rule
 
-CI adds release 2.0's flow through placement with the floorplan check, its
-early sign-off on the stitched layout, the proof of its stitched netlist
-(``make sp-equiv``) and ``pin-compare-short``.
+CI adds ``pin-compare-short``. The flow of level sp, its floorplan check,
+early sign-off and proof run in CI on release 2.1's layout (below), whose
+stages are release 2.0's.
 
 Release 2.1
 -----------
@@ -699,6 +699,12 @@ generated clock from the pin that creates it, the group's mux, so the scan
 pins' windows in the constraints are wider than the specification's
 (runs record *Release 2.1 scan pins at the pins*, Constraints), and these
 runs check the specification's own window at the pins.
+
+CI runs the sign-off checks ``lock``, ``design``, ``bench``, ``coverage``
+and ``mutants`` of release 2.1's configuration, its flow through placement
+with the floorplan check, the early sign-off of the stitched layout, the
+proof of the placed netlist against release 2.1's RTL (``make sp1-equiv
+SP_EQUIV_STAGE=place``) and ``unit-sp-wrapper``.
 
 Not checked
 -----------

@@ -130,3 +130,107 @@ Not checked
 No run was made on 15 free cores, so CI's own time is not measured here.
 With ``--output-sync=target`` the CI log shows each branch only when it
 ends.
+
+Release 2.1 in CI
+-----------------
+
+Release 2.1 was built in CI through the scan stitch only, with its early
+sign-off and the single-port wrapper's unit bench. Its bench, coverage and
+mutants, the floorplan and scan check of its placement and the proof of its
+netlist ran only in ``make signoff-sp1``. A wrong enable on one of the line
+writer's four clock gates, or a netlist that differs from the RTL, would have
+landed green. Release 1.0's branch ran the bench, coverage and mutants, and
+release 2.0's the flow through placement with its checks and proof.
+
+``make test`` now gives release 2.1 two branches. ``test-sp1-function`` runs
+``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of
+``signoff/tbc_chip_sp1.toml`` with ``FUNCTION_CORES``. ``test-sp1-layout``
+runs the flow through placement, ``scripts/check_floorplan.py`` on the placed
+DEF, the early sign-off of the stitched DEF, the proof of the placed netlist
+(``make sp1-equiv SP_EQUIV_STAGE=place``) and ``unit-sp-wrapper``. Both read
+the copy that ``SP1_SETTINGS`` describes, so a patch added to its list is
+taken up without a change here. To make room, release 1.0's bench branch
+keeps ``lock``, ``design`` and ``bench``, and release 2.0's branch keeps the
+short pin compare. The place stage repairs and buffers the netlist and adds
+the spare cells, and its netlist was proved in 85 s on one core, the join of
+the parts in 18 s.
+
+The run below is a copy of the working tree of b5def85 with this change and
+without a build folder, through ``CI_CORES=5 .ci/run`` held to five cores by
+``taskset``, with other layouts on the machine. With fewer than 14 cores the
+branches run one after another, so each time is that branch alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - branch
+     - before: b5def85 on the CI machine (``CI_CORES=15``)
+     - after: working tree of b5def85, one after another on 5 cores
+   * - ``test-function`` (release 1.0)
+     - bench, coverage and mutants, not timed apart
+     - 71 s (``lock``, ``design``, ``bench``)
+   * - ``test-layout`` (release 1.0)
+     - not timed apart
+     - 249 s
+   * - ``unit``
+     - not timed apart
+     - 366 s
+   * - ``test-eco1`` (release 1.1)
+     - not timed apart
+     - 150 s
+   * - ``test-lp`` (release 1.2)
+     - not timed apart
+     - 333 s
+   * - ``test-sp`` (release 2.0)
+     - layout, checks and proof, then release 2.1 through the scan stitch
+     - 27 s (short pin compare)
+   * - ``test-sp1-function`` (release 2.1)
+     - not run
+     - 1,050 s (bench 356 s, coverage 399 s, mutants 1,044 s, side by side)
+   * - ``test-sp1-layout`` (release 2.1)
+     - not run
+     - 321 s (flow 56 s, early sign-off 204 s, proof 51 s)
+   * - whole ``.ci/run``
+     - 614 s, PASS
+     - 2,571 s (42.9 min), PASS
+
+On the CI machine the branches run side by side and the time is set by
+``test-sp1-function`` with 5 cores. Its sign-off run alone on 4 cores of
+this machine took 1,058 s, and release 2.1's copy about 40 s before it, so CI
+should take about 18 minutes. That figure is an estimate.
+
+Faults
+~~~~~~
+
+A copy of the tree whose ``eco/release-2.1.patch`` gives channel 1's
+assembly gate the inverted enable
+(``.enable ((c == 1) ? ~step : step)``) still applied, and
+``make test-sp1-function`` on it failed in 449 s::
+
+    FAIL  bench        0 of 12 items passed, 384 s
+            fail run/test=workload,cases=cases: %Error: tbc_sram_1p.sv:105: Assertion failed in tbc_tb.dut.u_core.u_line_memory.g_pair[2].g_macro[0].u_sram.no_collision: read and write of one address in one cycle
+            fail run/test=bars525,cases=cases: BENCH FAIL, after: 579.677 us ERROR frame 7 channel 1: line of 720 pairs matches no model line; nearest is line 15 with 708 pairs wrong, first at k=0 (got y=500 c=568, model y=256 c=512)
+    ERROR coverage     1 of 2 items passed, 385 s
+    ERROR mutants      0 of 1 items passed, 403 s
+    SIGNOFF FAIL tbc_chip-sp1 (not signed off): 2 passed; failed: bench, coverage, mutants; ...
+
+Two copies of the tree and its release 2.1 build were given a placed
+netlist that differs from the RTL. With the line writer's NAND gate
+``_1273_`` made a NOR gate, ``make test-sp1-layout`` passed the floorplan
+check and the early sign-off and failed in the proof after 820 s. The
+join of the placed netlist with the parts found neither a difference nor a
+proof, and stopped undecided at its budget after 511 s (exit 2). Only exit
+0 passes, so CI fails, but a fault that shows only deep in the sequence
+costs the branch the job's budget. With the inverter ``rebuffer2908`` that
+the place stage put before the ``ring_dout`` pad made a buffer, the proof
+(``make sp1-equiv SP_EQUIV_STAGE=place``) failed in 5 s with a difference at
+``ring_dout`` (exit 1). The checker's lines are in *Tools*, Equivalence.
+
+Not checked
+~~~~~~~~~~~
+
+No run was made on 15 free cores. CI was run with the two patches that
+``SP1_SETTINGS`` then listed, release 2.0's and release 2.1's.
+The deep netlist fault was caught at the proof's budget, not by a
+counterexample.
