@@ -959,8 +959,11 @@ SP_BENCH = $(SP_SRC)/tb/tbc_tb.sv +cases=$(SP_SRC)/tests/cases
 .PHONY: sp-source sp-patch
 sp-source: $(SP)/design.json
 
+# the cases that the patched model makes for the copy's own tests (release 2.1's repairs)
+SP_CASES ?=
+
 $(SP)/inputs.sha256: FORCE $(ECO1)/design.json
-	$(call hash_inputs,$(SP_PATCHES) scripts/eco_design.py $(ECO1)/inputs.sha256,sp)
+	$(call hash_inputs,$(SP_PATCHES) scripts/eco_design.py $(ECO1)/inputs.sha256,sp $(SP_CASES))
 
 $(SP)/design.json: $(SP)/inputs.sha256
 	rm -rf $(SP_SRC)
@@ -970,6 +973,8 @@ $(SP)/design.json: $(SP)/inputs.sha256
 	for file in $(SP_PATCHES); do \
 	  patch -p1 -E -d $(SP_SRC) --no-backup-if-mismatch < $$file >> $(SP)/patch.log || { cat $(SP)/patch.log; exit 1; }; \
 	done
+	$(if $(SP_CASES),python3 $(SP_SRC)/model/make_cases.py $(SP_CASES) --out $(SP_SRC)/tests/cases > $(SP)/cases.log \
+	  || { tail -5 $(SP)/cases.log; exit 1; })
 	python3 scripts/eco_design.py --source $(SP_SRC) --out $@
 
 sp-patch: eco1-source
@@ -1310,7 +1315,9 @@ SP1_REPAIRS := eco/release-2.1-repairs.patch
 SP1_SCAN_SDC := constraints/release-2.1
 # the measures of level sp, and the scan clock generator's drive for the pins' budgets
 SP1_MEASURES := tree pins
-SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH) $(SP1_REPAIRS)" SCAN_SDC_DIR=$(SP1_SCAN_SDC) SP_RELEASE=2.1 \
+# the cases of the repairs' tests, which the repaired model makes in the copy
+SP1_CASES := fullbars625 fullbars525 field625 readstart625 tilt625
+SP1_SETTINGS = SP=$(SP1) SP_PATCHES="$(SP_PATCH) $(SP1_PATCH) $(SP1_REPAIRS)" SP_CASES="$(SP1_CASES)" SCAN_SDC_DIR=$(SP1_SCAN_SDC) SP_RELEASE=2.1 \
   SP_MEASURES="$(SP1_MEASURES)"
 ifdef SCAN_SDC_DIR
 export SCAN_SDC_DIR
@@ -1356,7 +1363,7 @@ sp1-patch: sp-source
 	mv $(SP1)/diff/patch.new $(SP1_PATCH)
 
 # sp1-repairs-patch writes the repairs' patch again from a working copy (SP1_WORK) of release 2.1's
-# sources, against release 2.1's copy without them in $(SP1)/before
+# sources, against release 2.1's copy without them in $(SP1)/before; the cases that the copy makes stay out
 .PHONY: sp1-repairs-patch
 sp1-repairs-patch:
 	@test -d "$(SP1_WORK)" || { echo "sp1-repairs-patch: SP1_WORK names no folder"; exit 1; }
@@ -1365,7 +1372,7 @@ sp1-repairs-patch:
 	mkdir -p $(SP1)/diff
 	cp -r $(SP1)/before/src $(SP1)/diff/a
 	cp -r $(SP1_WORK) $(SP1)/diff/b
-	cd $(SP1)/diff && diff -ruN -x __pycache__ a b | grep -v '^diff ' | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > patch.new; \
+	cd $(SP1)/diff && diff -ruN -x __pycache__ $(addprefix -x ,$(SP1_CASES)) a b | grep -v '^diff ' | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' > patch.new; \
 	  test -s patch.new
 	mv $(SP1)/diff/patch.new $(SP1_REPAIRS)
 

@@ -1,5 +1,5 @@
 # Release 2.1: release 2.0 with its scan pins timed from the test_clk pin and its open items closed. It is
-# judged on the copy of the design that make sp1-source writes (release 2.0's with release 2.1's patch),
+# judged on the copy of the design that make sp1-source writes (release 2.0's with release 2.1's patches),
 # against the joined netlist of its units, with the shift and capture constraints of release 2.1.
 name = "tbc_chip-sp1"
 include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip_sp1.common.toml", "signoff/tbc_chip_sp1.goals.toml"]
@@ -21,6 +21,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 top = "tbc_tb"
 files = ["build/sp1/src/tb/tbc_tb.sv"]
 plusargs = ["+test=restart +cases=build/sp1/src/tests/cases", "+test=edit525 +cases=build/sp1/src/tests/cases"]
+timescale = "1ns/1ps"
+
+# the tests of the repairs: the standard colour bars of both standards, the field of decks off speed,
+# read_start changed while a line start is pending, and sync tips that tilt
+[[extra_bench]]
+top = "tbc_tb"
+files = ["build/sp1/src/tb/tbc_tb.sv"]
+plusargs = ["+test=fullbars625 +cases=build/sp1/src/tests/cases", "+test=fullbars525 +cases=build/sp1/src/tests/cases",
+  "+test=field625 +cases=build/sp1/src/tests/cases", "+test=read_start_lower +cases=build/sp1/src/tests/cases",
+  "+test=sync_tilt +cases=build/sp1/src/tests/cases"]
 timescale = "1ns/1ps"
 
 # a stuck bit planted in the single-port model of macro 7, which the BIST must report as macro 7
