@@ -1332,7 +1332,7 @@ sp1-source: eco1-source
 # own checks of release 2.1: those of release 2.0 on its layout, and the checks that release 2.1 adds
 .PHONY: own-checks-sp1
 SP1_CHECKS ?= unit-sp-wrapper detour-report pin-compare pin-compare-fault sp-macro-fault sp-mutants sp-assembly-fault \
-  pin-compare-netlist sp-table-proof
+  pin-compare-netlist sp-table-proof sp1-repairs-before sp1-tip-mutant
 own-checks-sp1:
 	$(MAKE) -k own-checks-sp $(SP1_SETTINGS); sp=$$?; \
 	  $(MAKE) -k $(SP1_CHECKS) $(SP1_SETTINGS); added=$$?; \
