@@ -544,10 +544,34 @@ Release 2.1
 -----------
 
 Release 2.1 is a drop-in revision of release 2.0. Its pads, pad order, bond
-pad centres and die are release 2.0's, and it behaves as release 2.0 at its
-pins, cycle for cycle in func mode, so the board, the bond diagram and the
+pad centres and die are release 2.0's, so the board, the bond diagram and the
 package of release 2.0 serve unchanged. Its port budgets in func and bist
-mode and its board loads are those of every release.
+mode and its board loads are those of every release. In func mode it behaves
+as release 2.0 at its pins, cycle for cycle, except where its three repairs
+act (*Hollow-TBC specification*, Sync separator and Read timing and window
+policy):
+
+* A sync edge counts once its eighth sample below the slice has come, so a
+  chroma trough below the slice is no longer taken for sync. Decks that play
+  the standard colour bars of ITU-R BT.471, or other saturated colours whose
+  troughs fall below the slice, now lock and are read. In releases 1.0 to
+  2.0 such a channel never locks. Each edge's effects inside the chip (the
+  lock, its status bit, the line timing and the burst loop) come seven input
+  samples (about 0.26 us) later than in release 2.0, and the stored lines
+  are the same.
+* ``field`` reads 1 after a vertical interval whose broad pulses start at the
+  half line for every deck in the accepted period range. In releases 1.0 to
+  2.0 a deck that runs slightly fast can read 0 after both fields.
+* A ``read_start`` lowered below the cycles already counted from ``H`` gives
+  the line start one cycle after it reaches the core. In releases 1.0 to 2.0
+  that line start comes 4,096 cycles plus the new value after ``H`` and about
+  half of that line is never output. Software for releases 1.0 to 2.0 that
+  lowers ``read_start`` only in the blanking after a line start sees no
+  change.
+
+The fourteen runs of the pin compare give release 1.1's pins on release
+2.1's RTL (*Hollow-TBC verification*, Release 2.1), so none of them meets a
+repair. The repairs' own tests fail on release 2.1's RTL without them.
 
 What changes is scan test. Release 2.1 meets the specification's 8 ns scan
 port budgets counted from each group's test_clk edge at the test_clk pin,
@@ -573,5 +597,5 @@ A user of release 2.0 must, for release 2.1:
 * Generate new scan test patterns on the netlist of release 2.1, with its
   scan description: the line writer's word assembly stands behind four new
   clock gates (589 clock gates in all, on 4,167 flip-flops), and the chains are new.
-* Expect the same BIST, the same function at every pin, and 52.581 mW at
-  the workload against release 2.0's 52.976 mW.
+* Expect the same BIST, the function at every pin with the three repairs
+  above, and 53.448 mW at the workload against release 2.0's 52.976 mW.

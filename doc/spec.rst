@@ -1782,9 +1782,12 @@ review S2).
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0 with its scan pins timed at the pins. Its pins
-behave as release 2.0's in func mode cycle for cycle, and its pads, bond pad
-centres and die are release 2.0's. In shift and capture every scan input's
+Release 2.1 is release 2.0 with its scan pins timed at the pins and three
+repairs of the RTL: the confirming samples of a sync crossing and the field
+threshold of N/4 (Sync separator), and the line start of a ``read_start``
+lowered while ``P`` is pending (Read timing and window policy). Its pins
+behave as release 2.0's in func mode cycle for cycle except where these
+rules act, and its pads, bond pad centres and die are release 2.0's. In shift and capture every scan input's
 0 ns and 8 ns and every scan output's 8 ns count from the test_clk edge at
 the pin that makes the group's edge, so the scan clock generator's and the
 group muxes' insertion counts against the budgets. The tester's timing is
