@@ -137,6 +137,96 @@ capacity on 4 gcell edges in layout 5, and ``make detour-report`` finds no
 net over the detour bound in its route stage (``_0715_``, release 2.0's one,
 runs 1,141.6 um on a 443.8 um span in layout 1).
 
+Repairs
+-------
+
+Simulating release 2.1's RTL at the pins, beside release 1.1's, found three
+faults that every release carries, and release 2.1 repairs them in
+``eco/release-2.1-repairs.patch``, applied after its first patch
+(*Hollow-TBC specification*, Sync separator and Read timing and window
+policy):
+
+* Colour bars of ITU-R BT.471 at their standard saturation: the red and blue
+  bars fall to code 123 at every subcarrier trough, below the slice of 140.
+  The separator took each trough before ``c = 3N/4`` as a split mark and
+  every line was split, so no channel ever locked (0 pairs in 30 lines).
+  A crossing now counts only once it and the seven samples after it are
+  below the slice, and is judged on that eighth sample with the count and
+  ``f6`` of its first. This takes 34 flip-flops a channel for the pending
+  crossing and three for the crossing bit in the pipeline (571 to 710 in
+  the separator's synthesized part).
+* The field bit: field 2's first broad pulse starts at ``N/2``, the old
+  threshold, so a deck 0.2% fast read 0 after both fields. The threshold is
+  now ``N/4``, halfway between the two starts.
+* A read_start lowered below the line clock while ``P`` was pending was never
+  matched by the equality compare, so ``P`` came 4,096 cycles plus the new
+  value after ``H`` (``H`` + 4,268 in the bench for 166) and the next line
+  start cut that frame to 393 pairs. ``P`` now comes once the line clock has
+  reached read_start. No other running count is compared for equality with
+  a configuration value; the limits that follow ``std`` are compared with
+  ``>=`` and ``<``.
+
+The resampler takes the edge at its confirming sample, whose count is that
+of the new line, so its due test at the edge adds that count to the old
+line's length. The model and the RTL follow the same rules, every recorded
+case keeps its expected lines, and the 14 runs of the pin compare give
+release 1.1's pins.
+
+The repairs add registers and logic to the sync separator, so they are laid
+out again on release 2.1's floorplan (layout 6) rather than as an ECO of
+layout 5's database: 139 new flip-flops and 26 new clock gates would need
+placement, a clock tree change and new routing over the separator's area,
+which is what a layout does in seven minutes. The scripts and constraints
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout 5
+     - layout 6 (repairs)
+   * - synthesized cells
+     - 25,214
+     - 25,702
+   * - clock gates in the separator, in all
+     - 72, 577
+     - 98, 603
+   * - clock buffers on clk
+     - 1,315 (5,764 sinks)
+     - 1,587 (5,902 sinks)
+   * - setup, flow (func, shift, capture)
+     - +0.675, +0.594, +0.591 ns
+     - +0.912, +0.898, +0.902 ns
+   * - hold, flow
+     - +0.141 ns
+     - +0.133 ns
+   * - power at the workload, sign-off
+     - 52.581 mW
+     - 53.448 mW
+   * - shift at the duty limits, slow, 49% (own check)
+     - -0.077 ns
+     - +0.255 ns
+
+Layout 5 was rebuilt at this commit from the two earlier patches and gave its
+DEF (1d038028) and netlist byte for byte, so the comparison is between
+layouts of one flow. Global route of layout 6 ended with 4 tracks over
+capacity on 3 gcell edges. Power rose by 0.867 mW, of which the clock tree
+takes 0.786 mW (9.520 mW against 8.734): the separator's new registers sit
+behind 26 small clock gates, and the tree builder gave clk 272 more buffers
+for 138 more sinks. The flip-flops draw 0.051 mW more. This leaves 0.052 mW
+under the goal of 53.5 mW. The scan output paths of layout 6 met the duty
+check with the kit's pad Liberty, which layout 5 missed, and the sign-off's
+extraction joined every spare tie net, so both items left the open list.
+
+The first sign-off of layout 6 (working build, repairs without their tests)
+passed every check but the record, whose setup slack and endpoint counts
+belong to layout 5. Its control mutants left 17 of 20 caught: the separator
+whose ``tip`` takes every sample survived, because the synthetic syncs reach
+their tip level within the seven samples that now precede an edge. The run
+``sync_tilt`` (tips that tilt, as behind a coupling capacitor) catches it, and
+the bench, coverage and mutants of the tests' configuration then caught 29 of
+30 and 19 of 20.
+
 Line writer clock gates
 -----------------------
 
