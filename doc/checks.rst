@@ -692,6 +692,15 @@ shift and capture constraints, and then the checks that release 2.1 adds.
    * - ``sp-table-proof``
      - the burst loop's synthesized part equal to its RTL from reset
      - a copy of the part with one product bit miswired
+   * - ``sp1-repairs-before``
+     - the four tests of the repairs on release 2.1's RTL without them, with
+       the repaired copy's bench and cases, each of which must end in
+       ``BENCH FAIL`` (*Hollow-TBC verification*, Release 2.1, Repairs)
+     - the runs themselves, which the repairs must turn to ``BENCH PASS`` in
+       the sign-off's extra bench
+   * - ``sp1-tip-mutant``
+     - the tilted sync tips on a separator whose ``tip`` takes every sample
+     - the mutant itself, which must end in ``BENCH FAIL``
 
 The timed runs of release 2.1 measure what its constraints time: the scan
 pins from the test_clk pin. The sign-off command counts the budgets of a

@@ -538,3 +538,23 @@ are ideal and parasitics come from placement.
      - 0 antenna markers; 3 of 3 extra rule items passed
      - (as the clean checkout)
      - sp1.rst
+   * - release 2.1, layout 5 rebuilt from its two patches, working build
+     - 0c24ca4
+     - finish
+     - (as layout 5)
+     - 0.00
+     - (as layout 5)
+     - (as layout 5)
+     - (not run)
+     - DEF 1d038028 and netlist 9eecb484, equal to the clean checkout of 1026509
+     - sp1.rst
+   * - release 2.1, layout 6, the repairs, working build
+     - 9172116 (RTL and DEF as ef494a2)
+     - finish, whole sign-off, shift duty
+     - +0.912 (func), +0.898 (shift), +0.902 (capture); sign-off +0.908
+     - 0.00
+     - +0.133 (fast); sign-off +0.132
+     - 4 tracks on 3 gcell edges
+     - 0 (DRC and router); sign-off fails ``record`` only
+     - 0.727, 55.9%; hold cells 6.6%; 53.448 mW
+     - sp1.rst
