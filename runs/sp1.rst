@@ -227,6 +227,23 @@ their tip level within the seven samples that now precede an edge. The run
 the bench, coverage and mutants of the tests' configuration then caught 29 of
 30 and 19 of 20.
 
+``make signoff-sp1 RECORD=--record`` on a clean checkout of ef494a2 built
+layout 6 again (DEF 30ea35db, netlist aca370be). Its targets check failed on
+the chain lengths: the separator's 139 new flip-flops all sit in shift group
+1, whose chains hold 436 flip-flops against 377 in the shortest (15.6%,
+limit 10%), and CI's floorplan check failed on the same count. Layout 7 put
+the 136 pending-crossing flip-flops on a clock port of their own, fed by
+``clk_g3``, and its chains came to 377 to 411. Its sign-off (working build)
+failed three checks: the lock, because the unit constraints that clock the
+new port are a locked file; power, 54.456 mW against 53.5, because synthesis
+takes no clock gate on enables between the unit's two clocks (120 bits left
+ungated, 48 gates in the separator against 98); and one shift output window
+(``yc_y[0]`` to ``yc_y[3]``). Layout 7 was withdrawn and layout 6 stands,
+with the chain lengths listed in ``signoff/pending``. The clean run was
+stopped after 20 sign-off checks had passed, to free the machine for layout
+7, so the record of level tbc_chip-sp1 was not written again. Layout 6
+rebuilt afterwards gave DEF 30ea35db once more.
+
 Line writer clock gates
 -----------------------
 
