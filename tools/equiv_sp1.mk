@@ -6,7 +6,7 @@ SURVIVOR_RTL = $(addprefix $(SURVIVOR_SRC)/,$(shell python3 -c 'import json; pri
 EQUIV_SP1 ?= build/equiv_sp1/$(notdir $(SP))
 SURVIVOR_THREADS ?= 4
 SURVIVOR_BUDGET ?= 900
-SURVIVOR_CLOCKS_sync_separator := clk
+SURVIVOR_CLOCKS_sync_separator := clk result_clk
 SURVIVOR_CLOCKS_line_writer := clk write_clk
 
 # $(call survivor_proof,NAME,UNIT,MUTANT_FILE) synthesizes UNIT with MUTANT_FILE in place of its RTL, as
