@@ -1797,3 +1797,46 @@ channel, 120 flip-flops on write_clk) stands behind one clock gate for each
 channel, which opens for a sample of the channel that starts a line or falls
 inside one, and which scan_en opens in shift.
 
+Scan groups of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending crossings of the sync separator (Sync separator) add 139
+flip-flops to group 1, which would then hold 1,743 scan flip-flops against
+1,508 in group 3, and a chain stays within its group, so no chain order could
+keep the lengths within 10%. The separator's stages 1 and 2 (``s1_*`` and
+``s2_*``, 101 flip-flops), which compute the crossing's fraction and have no
+enable, therefore run on its second clock port, ``result_clk`` (the name
+that the unit constraints clock beside ``clk``), which takes ``clk_g2`` in
+tbc_core, and shift in group 2, whose branch already reaches the south band
+at memory_bist. The rest of the separator stays on ``clk``. No enable of its
+registers comes from stages 1 and 2, and synthesis gates an enable only
+where it comes from the register's own clock, so every clock gate of the
+unit stands. In func mode every group
+clock is clk, so the paths between the two stages and the rest of the
+separator stay single-clock paths; in shift they are cut as every other path
+between groups (Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units and scan flip-flops
+     - total
+   * - 0
+     - adc_capture 250, resampler 946, line_writer 312, test_control 6
+     - 1,514
+   * - 1
+     - burst_loop 765, sync_separator 609, line_timing 262, test_control 6
+     - 1,642
+   * - 2
+     - line_memory 1,279, line_writer 171, sync_separator 101 (stages 1
+       and 2), memory_bist 60
+     - 1,611
+   * - 3
+     - comb 857, read_timing 322, register_ring 301, yc_output 24,
+       memory_bist 2, test_control 2
+     - 1,508
+
+That gives 6,275 scan flip-flops, chains of 377 to 411 (9.0%) and groups of
+24.0% to 26.2%.
+

@@ -517,7 +517,14 @@
  
 --- a/rtl/sync_separator.sv
 +++ b/rtl/sync_separator.sv
-@@ -28,6 +28,7 @@
+@@ -1,5 +1,6 @@
+ module sync_separator (
+   input  logic        clk,
++  input  logic        result_clk,
+   input  logic        rst_n,
+ 
+   input  logic        smp_valid,
+@@ -28,6 +29,7 @@
    localparam logic [11:0] COUNT_MAX = 12'd4095;
    localparam logic [9:0] SLICE_RESET = 10'd136;
    localparam logic [8:0] RUN_BROAD = 9'd256;
@@ -525,7 +532,7 @@
  
    // standard constants
    logic [11:0] candidate_count;
-@@ -40,7 +41,7 @@
+@@ -40,7 +42,7 @@
    assign candidate_count = cfg_std ? 12'd1296 : 12'd1287;
    assign split_count = cfg_std ? 12'd432 : 12'd429;
    assign lost_count = cfg_std ? 12'd2160 : 12'd2145;
@@ -534,7 +541,7 @@
    assign period_min = cfg_std ? 18'd103680 : 18'd102960;
    assign period_max = cfg_std ? 18'd117504 : 18'd116688;
  
-@@ -60,6 +61,15 @@
+@@ -60,6 +62,15 @@
    logic [3:0]       vertical_previous;
    logic [3:0]       field;
  
@@ -550,7 +557,7 @@
    // stage 0: input register
    logic       in_valid;
    logic [1:0] in_chan;
-@@ -95,6 +105,7 @@
+@@ -95,6 +106,7 @@
    logic [9:0]  s1_data;
    logic [11:0] s1_raw;
    logic        s1_below;
@@ -558,7 +565,23 @@
    logic        s1_candidate;
    logic        s1_split;
    logic [9:0]  s1_remainder;
-@@ -108,6 +119,7 @@
+@@ -103,24 +115,34 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       previous <= '0;
++    end else if (in_valid) begin
++      previous[in_chan] <= in_data;
++    end
++  end
++
++  // Stages 1 and 2 run on result_clk, which tbc_core takes from another shift group's branch of the
++  // clk tree, so that the pending-crossing registers leave the scan chains within 10% of each other.
++  // Neither stage has an enable, and no enable of the clk registers comes from them, so every clock
++  // gate of the unit stands.
++  always_ff @(posedge result_clk or negedge rst_n) begin
++    if (!rst_n) begin
+       s1_valid <= 1'b0;
+       s1_chan <= '0;
        s1_data <= '0;
        s1_raw <= '0;
        s1_below <= 1'b0;
@@ -566,7 +589,13 @@
        s1_candidate <= 1'b0;
        s1_split <= 1'b0;
        s1_remainder <= '0;
-@@ -121,6 +133,7 @@
+       s1_divisor <= '0;
+     end else begin
+-      if (in_valid) begin
+-        previous[in_chan] <= in_data;
+-      end
+       s1_valid <= in_valid;
+       s1_chan <= in_chan;
        s1_data <= in_data;
        s1_raw <= raw;
        s1_below <= below;
@@ -574,7 +603,7 @@
        s1_candidate <= crossing & (raw >= candidate_count);
        s1_split <= crossing & (raw >= split_count) & (raw < candidate_count);
        s1_remainder <= last - level;
-@@ -157,6 +170,7 @@
+@@ -157,19 +179,21 @@
    logic [9:0]  s2_data;
    logic [11:0] s2_raw;
    logic        s2_below;
@@ -582,7 +611,14 @@
    logic        s2_candidate;
    logic        s2_split;
    logic [9:0]  s2_remainder;
-@@ -170,6 +184,7 @@
+   logic [9:0]  s2_divisor;
+   logic [2:0]  s2_quotient;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge result_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       s2_valid <= 1'b0;
+       s2_chan <= '0;
        s2_data <= '0;
        s2_raw <= '0;
        s2_below <= 1'b0;
@@ -590,7 +626,7 @@
        s2_candidate <= 1'b0;
        s2_split <= 1'b0;
        s2_remainder <= '0;
-@@ -181,6 +196,7 @@
+@@ -181,6 +205,7 @@
        s2_data <= s1_data;
        s2_raw <= s1_raw;
        s2_below <= s1_below;
@@ -598,7 +634,7 @@
        s2_candidate <= s1_candidate;
        s2_split <= s1_split;
        s2_remainder <= high_step[12:3];
-@@ -196,6 +212,7 @@
+@@ -196,6 +221,7 @@
    logic [9:0]  s3_data;
    logic [11:0] s3_raw;
    logic        s3_below;
@@ -606,7 +642,7 @@
    logic        s3_candidate;
    logic        s3_split;
    logic [5:0]  s3_f6;
-@@ -207,6 +224,7 @@
+@@ -207,6 +233,7 @@
        s3_data <= '0;
        s3_raw <= '0;
        s3_below <= 1'b0;
@@ -614,7 +650,7 @@
        s3_candidate <= 1'b0;
        s3_split <= 1'b0;
        s3_f6 <= '0;
-@@ -216,6 +234,7 @@
+@@ -216,6 +243,7 @@
        s3_data <= s2_data;
        s3_raw <= s2_raw;
        s3_below <= s2_below;
@@ -622,7 +658,7 @@
        s3_candidate <= s2_candidate;
        s3_split <= s2_split;
        s3_f6 <= {s2_quotient, low_quotient};
-@@ -240,16 +259,39 @@
+@@ -240,16 +268,39 @@
    logic [8:0]  run_level;
    logic        broad;
    logic        interval_start;
@@ -665,7 +701,7 @@
  
    assign tip_level = tip[s3_chan];
    assign blank_level = blank[s3_chan];
-@@ -276,26 +318,49 @@
+@@ -276,26 +327,49 @@
        vertical_current <= '0;
        vertical_previous <= '0;
        field <= '0;
@@ -720,7 +756,7 @@
            split[s3_chan] <= 1'b1;
          end
          if (unlock) begin
-@@ -347,11 +412,11 @@
+@@ -347,11 +421,11 @@
        sep_chan <= s3_chan;
        sep_data <= s3_data;
        sep_count <= count_after;
@@ -734,6 +770,20 @@
        sep_period <= period[16:0];
        sep_blank <= blank_level;
        sep_hold <= vertical_current[s3_chan];
+--- a/rtl/tbc_core.sv
++++ b/rtl/tbc_core.sv
+@@ -226,8 +226,11 @@
+   );
+ 
+   // south band
++  // The separator's stages 1 and 2 shift in group 2, whose branch already reaches the south band at
++  // memory_bist, so that group 1 keeps its chains within 10% of the others.
+   sync_separator u_sync_separator (
+     .clk          (clk_g1),
++    .result_clk   (clk_g2),
+     .rst_n        (input_rst_n),
+     .smp_valid    (smp_valid),
+     .smp_chan     (smp_chan),
 --- a/tb/tbc_tb.sv
 +++ b/tb/tbc_tb.sv
 @@ -124,6 +124,11 @@
