@@ -373,15 +373,12 @@ test-sp1-function: sp1-source
 	signoff run -j $(FUNCTION_CORES) signoff/$(TOP)_sp1.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_sp1_function
 
-# release 2.1 through placement with its floorplan and scan check, whose one listed miss (the chain
-# lengths, signoff/pending) may fail and nothing else, the early sign-off of the stitched
+# release 2.1 through placement with its floorplan and scan check, the early sign-off of the stitched
 # layout with its own scan constraints, the proof of the placed netlist against its RTL, and the unit bench
 # of its single-port wrapper
 test-sp1-layout: sp1-source
 	$(MAKE) sp1-place
-	python3 scripts/check_floorplan.py $(SP1)/place/$(TOP).def > $(SP1)/place/floorplan.txt; status=$$?; \
-	  cat $(SP1)/place/floorplan.txt; test $$status -eq 0 || { grep -qx "FLOORPLAN FAIL: scan chains" $(SP1)/place/floorplan.txt \
-	  && grep -q "^scan_chains_sp1 " signoff/pending && echo "test-sp1-layout: the chain lengths fail as signoff/pending lists"; }
+	python3 scripts/check_floorplan.py $(SP1)/place/$(TOP).def
 	signoff run -j 2 signoff/$(TOP)_sp1.toml --early $(SP1)/scan_stitch/$(TOP).def --out build/signoff/ci_sp1_early
 	$(MAKE) sp1-equiv SP_EQUIV_STAGE=place
 	$(MAKE) unit-sp-wrapper $(SP1_SETTINGS)

@@ -244,6 +244,71 @@ stopped after 20 sign-off checks had passed, to free the machine for layout
 7, so the record of level tbc_chip-sp1 was not written again. Layout 6
 rebuilt afterwards gave DEF 30ea35db once more.
 
+Chain balance
+-------------
+
+Layout 6's chains missed the 10% rule only because group 1 took the
+separator's 139 new flip-flops. Moving whole units between groups could not
+mend it (line_timing alone, 262 flip-flops, would overfill the group that
+takes it), so some of the separator's registers move to another group's
+clock by a second clock port, as release 2.0 did for memory_bist. The port
+is ``result_clk``, which the locked unit constraints already clock, so no
+constraint changes; it takes ``clk_g2``, whose branch reaches the south band
+at memory_bist. Layout 7 had shown the trap: synthesis gates an enable only
+where the enable comes from the register's own clock. The registers that
+move must therefore have no enable and feed no enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout 6
+     - layout 8: stage 3 and outputs on result_clk
+     - layout 9: stages 1 and 2 on result_clk
+   * - flip-flops moved to group 2
+     - none
+     - 112
+     - 101
+   * - chains (flops), spread
+     - 377 to 436, 15.6%
+     - 377 to 408, 8.2%
+     - 377 to 411, 9.0%
+   * - clock gates in the separator, in all
+     - 98, 603
+     - 8, 513
+     - 96, 601
+   * - clock buffers on clk
+     - 1,587
+     - 1,330
+     - 1,351
+   * - setup, flow (func, shift, capture)
+     - +0.912, +0.898, +0.902 ns
+     - +0.606, +0.598, +0.595 ns
+     - +0.710, +0.611, +0.613 ns
+   * - hold, flow (fast)
+     - +0.133 ns
+     - +0.141 ns
+     - +0.142 ns
+   * - power at the workload, sign-off ``power``
+     - 53.448 mW
+     - 54.920 mW
+     - 52.658 mW
+
+Layout 8 moved stage 3 (``s3_*``) and the output registers (``sep_*``,
+``ev_sync_lost``). They have no enable themselves, but every enable of the
+channel state is decoded from ``s3_valid``, ``s3_chan`` and ``s3_raw``, so
+synthesis left the state ungated: 8 clock gates for 40 bits in the
+separator in place of 96 for 456, and the flip-flops drew 1.668 mW more.
+Layout 8 was withdrawn at the power check. Layout 9 moves stages 1 and 2
+instead, the two divider stages between the input register and stage 3:
+they have no enable, and nothing but stage 2 and stage 3 reads them, so the
+separator keeps 96 gates for 456 bits. The ``previous`` samples, whose
+enable is ``in_valid``, stay on ``clk`` in a block of their own. The tree
+builder gave clk 1,351 buffers against layout 6's 1,587, and the chip draws
+0.790 mW less than layout 6 at the workload, with setup 0.2 ns lower in the
+flow. Layout 9 (working build of 7193b17) gave finished DEF 08c07ba0 and
+netlist a3d68d6d, and its floorplan check passed.
+
 Line writer clock gates
 -----------------------
 
