@@ -596,6 +596,8 @@ A user of release 2.0 must, for release 2.1:
   strobe ring_dout, bist_done and bist_fail 14 ns after group 3's edge.
 * Generate new scan test patterns on the netlist of release 2.1, with its
   scan description: the line writer's word assembly stands behind four new
-  clock gates (589 clock gates in all, on 4,167 flip-flops), and the chains are new.
+  clock gates (589 clock gates in all, on 4,167 flip-flops), the sync
+  separator's stages 1 and 2 shift in group 2 (*Hollow-TBC specification*,
+  Scan groups of release 2.1), and the chains are new.
 * Expect the same BIST, the function at every pin with the three repairs
   above, and 53.448 mW at the workload against release 2.0's 52.976 mW.

@@ -69,18 +69,18 @@ tbc_chip-sp,timed_endpoints,70629
 tbc_chip-sp,wire_length_um,2.8189e+06
 tbc_chip-sp1,bench_read_to_pin_cycles,10
 tbc_chip-sp1,bench_yc_mpairs_per_s,54.118
-tbc_chip-sp1,cell_area_um2,726636
+tbc_chip-sp1,cell_area_um2,731735
 tbc_chip-sp1,core_area_um2,3.01149e+06
 tbc_chip-sp1,die_area_um2,6.29499e+06
-tbc_chip-sp1,excepted_endpoints,13544
+tbc_chip-sp1,excepted_endpoints,13923
 tbc_chip-sp1,exceptions,38
-tbc_chip-sp1,hold_slack_ns,0.141447
+tbc_chip-sp1,hold_slack_ns,0.140924
 tbc_chip-sp1,max_delays_ns,36.992
 tbc_chip-sp1,multicycles,3
 tbc_chip-sp1,period_ns,8.474
-tbc_chip-sp1,power_mw,52.5809
+tbc_chip-sp1,power_mw,52.6584
 tbc_chip-sp1,read_to_pin_spread_cycles,0
-tbc_chip-sp1,setup_slack_ns,0.617642
-tbc_chip-sp1,synth_cells,25190
-tbc_chip-sp1,timed_endpoints,70645
-tbc_chip-sp1,wire_length_um,2.71145e+06
+tbc_chip-sp1,setup_slack_ns,0.636243
+tbc_chip-sp1,synth_cells,25782
+tbc_chip-sp1,timed_endpoints,72186
+tbc_chip-sp1,wire_length_um,2.72998e+06
