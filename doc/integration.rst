@@ -580,7 +580,7 @@ generator. The tester's timing of release 2.1 is given in *Hollow-TBC
 interface*, Scan test: scan inputs change from 0 to 8 ns after the group's
 edge at the pin and scan outputs are strobed 12 ns after it. The 15 ns strobe
 stays the rule for releases 1.0 to 2.0. In the timed gate-level runs of
-release 2.1's final netlist the latest scan output changes 10.63 ns
+release 2.1's final netlist the latest scan output changes 10.61 ns
 after its group's edge at the slow corner, and inputs that change 0.01 ns
 after the edge are captured correctly at both corners.
 
@@ -596,8 +596,8 @@ A user of release 2.0 must, for release 2.1:
   strobe ring_dout, bist_done and bist_fail 14 ns after group 3's edge.
 * Generate new scan test patterns on the netlist of release 2.1, with its
   scan description: the line writer's word assembly stands behind four new
-  clock gates (589 clock gates in all, on 4,167 flip-flops), the sync
+  clock gates (613 clock gates in all, on 4,287 flip-flops), the sync
   separator's stages 1 and 2 shift in group 2 (*Hollow-TBC specification*,
   Scan groups of release 2.1), and the chains are new.
 * Expect the same BIST, the function at every pin with the three repairs
-  above, and 53.448 mW at the workload against release 2.0's 52.976 mW.
+  above, and 52.658 mW at the workload against release 2.0's 52.976 mW.

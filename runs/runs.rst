@@ -558,3 +558,33 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router); sign-off fails ``record`` only
      - 0.727, 55.9%; hold cells 6.6%; 53.448 mW
      - sp1.rst
+   * - release 2.1, layout 8, separator stage 3 and outputs on group 2's clock, working build
+     - (patch not committed; RTL of 7193b17's parent with that change)
+     - finish, sign-off ``power``
+     - +0.606 (func), +0.598 (shift), +0.595 (capture)
+     - 0.00
+     - +0.141 (fast)
+     - not recorded
+     - (not run)
+     - 0.740; 54.920 mW, withdrawn
+     - sp1.rst
+   * - release 2.1, layout 9, separator stages 1 and 2 on group 2's clock, working build
+     - 7193b17
+     - finish, sign-off ``power``, strict antenna deck, extra DRC rules
+     - +0.710 (func), +0.611 (shift), +0.613 (capture)
+     - 0.00
+     - +0.142 (fast)
+     - 7 tracks on 7 gcell edges
+     - 0 antenna markers; 3 of 3 extra rule items passed
+     - 0.732, 56.1%; 52.658 mW
+     - sp1.rst
+   * - release 2.1, layout 9, clean checkout
+     - 7193b17
+     - GDS of 1.0, 1.1 and 2.1, whole sign-off of 2.1 with the record written, own checks of 2.1
+     - +0.811 (func, bist), +0.636 (shift), +0.639 (capture) (sign-off)
+     - 0.00
+     - +0.141 (fast), +0.393 (slow) (sign-off)
+     - 7 tracks on 7 gcell edges
+     - 0 (DRC and router); sign-off fails ``record`` only, on its stale pending row; own ``detour-report`` fails (3 nets)
+     - 0.732, 55.9%; 52.658 mW
+     - sp1.rst

@@ -438,6 +438,50 @@ The strict antenna deck and ``signoff run signoff/tbc_chip_sp1_extra.toml
 clean run's: the strict deck found 0 markers (about 45 minutes), and the extra
 rules passed 3 of 3 items (49 minutes).
 
+Clean-checkout run of the repaired layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-sp1 RECORD=--record`` on a clean checkout of 7193b17 built
+releases 1.0, 1.1 and 2.1 and judged release 2.1 in 133 minutes. Its
+finished DEF and netlist equal those of the working build of layout 9 (DEF
+08c07ba0, netlist a3d68d6d). The sign-off gave ``SIGNOFF FAIL tbc_chip-sp1:
+28 passed; failed: record``, and the record failed only because its pending
+row (the record of the layout before the repairs) no longer covered a
+failure; it wrote 17 figures to ``runs/signoff.csv``, and the row was
+removed. The clone stood outside the project's usual folder, so ``lock``
+had nothing to compare there (N/A); it passes in the working tree. Every
+goal is met: 52.658 mW at the workload, setup +0.811 ns (func, bist),
++0.636 ns (shift) and +0.639 ns (capture) at the slow corner, hold
++0.141 ns (fast) and +0.393 ns (slow), a die of 6.295 mm2, 25,782
+synthesized cells (25,196 without buffers and ties), static drop 0.130% of
+VDD in func mode, 99.85% of lines and 99.60% of branches covered, and 29 of
+30 and 19 of 20 mutants caught, with the same two survivors as before.
+
+Every own check of release 2.1 passed but ``detour-report`` (What failed,
+below). The targets check gives chains of 377 to 411 flip-flops (9.0%),
+groups of 24.0% to 26.2%, hold cells 6.22% of the standard-cell area, 52.9%
+of the core placed and 55.9% finished, and group clock spacings of 4.40 to
+5.74 ns over three corners. The duty check passes with +0.025 ns of setup at
+the slow corner and 49% duty, and spacings of 4.30 to 5.84 ns at the duty
+ends. The timed runs with the tester's timing give the latest scan output
+change 10.61 ns after its group's edge at the slow corner (chain 0) and
+4.56 ns at the fast corner (chain 2), and an input hold margin of +2.15 ns
+(slow) and +0.96 ns (fast) with inputs 0.01 ns after the edge. Scan_en
+reaches its last scan enable 10.30 ns and the scan clock generator 5.29 ns
+after its pad at the slow corner, within the 30 ns and 10 ns windows. Static
+drop in shift is 0.261% of VDD at 1.25 times shift power (fast corner, VDD).
+613 clock gates clock 4,287 flip-flops and 2 lockup latches. All 14 runs of
+the pin compare on the final netlist give release 1.1's pins; the repairs'
+tests fail on the RTL without the repairs, the tilted tips catch the tip
+mutant, and the wrapper bench, the fault and mutant benches on release
+2.1's RTL, the line writer's gate fault and the burst loop's proof pass.
+
+The strict antenna deck and ``signoff run signoff/tbc_chip_sp1_extra.toml
+--only drc`` ran on the working build of 7193b17, whose finished DEF is the
+clean run's: the strict deck found 0 markers (39 minutes), and the extra
+rules passed 3 of 3 items (51 minutes). A clean checkout of 260666d passed
+``.ci/run`` in 45 minutes with ``CI_CORES=8``.
+
 What failed
 -----------
 
@@ -451,6 +495,16 @@ What failed
   ``--release``, which admits nothing open, was not run.
 * ``make shift-duty`` fails at the slow corner, as above; it stays in the own
   checks as a listed miss.
+* ``make detour-report`` on layout 9 finds 3 of 32,927 routed signal nets of
+  the route stage over the detour bound: ``u_core.u_line_memory._1143_`` and
+  ``_1147_`` (1,336 and 1,334 um on spans of 462 and 463 um) and
+  ``net6197`` (1,320 um on 470 um), all from the south band towards the
+  bottom macro row. Global route ended with 7 tracks over capacity on 7 gcell
+  edges, against 4 on 3 in layout 6. The ECO stage routes such nets again
+  under a length bound, and the same script on the finished DEF finds none,
+  but the check judges the route stage, so it stays failed and is listed in
+  ``signoff/pending`` (``detour_sp1``). A cure would be a new layout and a
+  whole sign-off again.
 * Layout 1's status outputs and layout 2's ``sdc`` check, and layout 3's
   output paths, as described under Layouts.
 * The released levels' run of this session (``make signoff-released`` on a
