@@ -399,6 +399,12 @@ toggle in func mode and now carry hold delay counted from the pin. How much
 of the rise those cells make was not measured. The chip draws 0.395 mW less
 than release 2.0, against a goal of 53.5 mW.
 
+The table is of layout 5, before the repairs. For layout 9, the repaired
+release, the sign-off's power check itself gives by class (clean checkout of
+7193b17): flip-flops 14.653, clock tree 8.811, combinational 5.302, macros
+0.876 and pads 23.017 mW, 52.658 mW in all. The breakdown script was not run
+on it, since the run keeps no workload activity for it to read.
+
 
 Clean-checkout run
 ------------------
@@ -481,6 +487,30 @@ The strict antenna deck and ``signoff run signoff/tbc_chip_sp1_extra.toml
 clean run's: the strict deck found 0 markers (39 minutes), and the extra
 rules passed 3 of 3 items (51 minutes). A clean checkout of 260666d passed
 ``.ci/run`` in 45 minutes with ``CI_CORES=8``.
+
+With the stale record row removed from ``signoff/pending``, ``signoff run
+signoff/tbc_chip_sp1.toml --release`` on the working build of 4fd9af6, whose
+finished DEF and netlist are the clean run's, took 49 minutes (``-j 8``) and
+gave (excerpt, times left out):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  power        5 of 5 items passed
+    PASS  slack        75 of 75 items passed
+    PASS  clocks       50 of 50 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS tbc_chip-sp1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It passed with the own detour check's row (``detour_sp1``) still in
+``signoff/pending``; that row names no check of the sign-off.
 
 What failed
 -----------
