@@ -40,11 +40,14 @@ build/eco1/synth/$(TOP).v: build/eco1/synth/inputs.sha256
 	@grep -E "FLOW-040|PROOF-001" build/eco1/synth/log.txt
 
 # synthesis of release 1.2: every unit apart with its clock gates, and the top with the units as black boxes
-LP_SYNTH = SYNTH_UNITS="$(LP_UNITS)" SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_UNIT_SDC=$(LP_UNIT_SDC) \
+# Release 1.3 (build/lp1) gives its own copy of the two-port design as LP_RTL and LP_DESIGN.
+LP_RTL ?= $(ECO1_RTL)
+LP_DESIGN ?= build/eco1/design.json
+LP_SYNTH = SYNTH_UNITS="$(LP_UNITS)" SYNTH_RTL="$(LP_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_UNIT_SDC=$(LP_UNIT_SDC) \
   SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) SYNTH_MACROS="$(MACROS)"
 
-$(LP)/synth/inputs.sha256: FORCE build/eco1/design.json
-	$(call hash_inputs,tools/synth_lp.tcl $(SYNTH_SDC) $(LP_UNIT_SDC) $(ECO1_RTL),$(TOP) $(MACROS) $(LP_UNITS) $(LP_GATE_MIN_BITS) $(TOOL_VERSIONS))
+$(LP)/synth/inputs.sha256: FORCE $(LP_DESIGN)
+	$(call hash_inputs,tools/synth_lp.tcl $(SYNTH_SDC) $(LP_UNIT_SDC) $(LP_RTL),$(TOP) $(MACROS) $(LP_UNITS) $(LP_GATE_MIN_BITS) $(TOOL_VERSIONS))
 
 $(LP)/synth/parts/%/done: $(LP)/synth/inputs.sha256
 	rm -rf $(@D)
