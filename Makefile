@@ -149,7 +149,7 @@ eco1-picture: eco1-layout
 
 # hand-off views of the finished layouts: GDS, abstract, timing models at three corners, netlists, SDC of
 # every mode, parasitics at the sign-off's three RC corners, pad map and scan description, for release
-# 1.0 in build/views and for release 1.1 beside it in build/views-1.1
+# 1.0 in build/views and for each later release beside it in build/views-RELEASE
 # The maximum and minimum parasitics scale the nominal extraction's capacitance by 1.12 and 0.88, as the
 # sign-off does.
 VIEWS := build/views
@@ -184,7 +184,7 @@ cp $(or $(4),doc/padmap.csv) build/$(2)/$(TOP)_padmap.csv
 endef
 
 .PHONY: views lp-padmap
-views: gds eco1-gds lp-gds sp-gds sp1-gds scan-description padmap lp-padmap sp-padmap
+views: gds eco1-gds lp-gds sp-gds sp1-gds lp1-gds scan-description padmap lp-padmap sp-padmap
 	$(call hand_off_views,finish,views)
 	$(MAKE) scan-description CHECK_STAGE=eco1/layout VIEWS=$(VIEWS_ECO1) OWN=$(ECO1)/owncheck
 	$(call hand_off_views,eco1/layout,views-1.1)
@@ -195,6 +195,8 @@ views: gds eco1-gds lp-gds sp-gds sp1-gds scan-description padmap lp-padmap sp-p
 	$(MAKE) sp1-padmap
 	$(MAKE) scan-description CHECK_BUILD=$(SP1) VIEWS=build/views-2.1 OWN=$(SP1)/owncheck
 	$(call hand_off_views,sp1/finish,views-2.1,FLOW_LEVEL=sp SCAN_SDC_DIR=$(SP1_SCAN_SDC),$(SP1)/padmap/padmap.csv,$(SP1_SCAN_SDC))
+	$(MAKE) scan-description CHECK_BUILD=$(LP1) VIEWS=build/views-1.3 OWN=$(LP1)/owncheck
+	$(call hand_off_views,lp1/finish,views-1.3)
 
 # release 1.2's pad map from its finished layout, which must equal release 1.0's and 1.1's below the line
 # that names its source
@@ -204,7 +206,7 @@ lp-padmap: lp-finish
 	tail -n +2 $(LP)/padmap/padmap.csv > $(LP)/padmap/lp.rows
 	tail -n +2 doc/padmap.csv > $(LP)/padmap/release.rows
 	cmp $(LP)/padmap/lp.rows $(LP)/padmap/release.rows
-	@echo "lp-padmap: the $$(wc -l < $(LP)/padmap/lp.rows) rows of release 1.2's pad map equal release 1.0's and 1.1's"
+	@echo "lp-padmap: the $$(wc -l < $(LP)/padmap/lp.rows) rows of the pad map of $(LP)/finish equal release 1.0's and 1.1's"
 
 # pad map of the finished layout in bonding order, checked against the interface manual's pad tables; a
 # manual with two pads of the west edge swapped must fail
@@ -332,8 +334,9 @@ early: build/synth/$(TOP).v
 # coverage and mutants is the longest, and FUNCTION_CORES sizes it (.ci/run sets it from the machine).
 FUNCTION_CORES ?= 4
 
-.PHONY: test-function test-layout test-sp1-function test-sp1-layout
-test: test-function test-layout unit test-eco1 test-lp test-sp test-sp1-function test-sp1-layout
+.PHONY: test-function test-layout test-sp1-function test-sp1-layout test-lp1-function test-lp1-layout
+test: test-function test-layout unit test-eco1 test-lp test-sp test-sp1-function test-sp1-layout test-lp1-function \
+  test-lp1-layout
 
 # release 1.0, whose RTL is locked: its coverage and mutants are judged on release 2.1's copy
 test-function:
@@ -382,6 +385,20 @@ test-sp1-layout: sp1-source
 	signoff run -j 2 signoff/$(TOP)_sp1.toml --early $(SP1)/scan_stitch/$(TOP).def --out build/signoff/ci_sp1_early
 	$(MAKE) sp1-equiv SP_EQUIV_STAGE=place
 	$(MAKE) unit-sp-wrapper $(SP1_SETTINGS)
+
+# release 1.3, the latest of the two-port design: the sign-off checks of its sources, bench, coverage and
+# mutants
+test-lp1-function: lp1-source
+	signoff run -j $(FUNCTION_CORES) signoff/$(TOP)_lp1.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci_lp1_function
+
+# release 1.3 through placement with its floorplan and scan check, the early sign-off of the stitched layout,
+# and the proof of the placed netlist against its RTL
+test-lp1-layout: lp1-source
+	$(MAKE) lp1-place
+	python3 scripts/check_floorplan.py $(LP1)/place/$(TOP).def
+	signoff run -j 2 signoff/$(TOP)_lp1.toml --early $(LP1)/scan_stitch/$(TOP).def --out build/signoff/ci_lp1_early
+	$(MAKE) lp1-equiv LP_EQUIV_NETLIST=$(LP1)/place/$(TOP).v
 
 test-layout: floorplan-check
 	$(SIGNOFF) --early build/place/$(TOP).def --out build/signoff/ci_early
@@ -719,7 +736,7 @@ SIGNOFF_SP := signoff run -j 4 signoff/$(TOP)_sp.toml
 SIGNOFF_SP1 := signoff run -j 4 signoff/$(TOP)_sp1.toml
 
 .PHONY: signoff-released signoff-sp1
-signoff: signoff-released signoff-sp1
+signoff: signoff-released signoff-sp1 signoff-lp1
 
 # release 2.1's sign-off beside its own checks, which read release 1.0's and 1.1's layouts too
 signoff-sp1: gds eco1-gds eco1-source sp-source sp1-gds sp1-source
@@ -1376,7 +1393,100 @@ sp1-repairs-patch:
 	  test -s patch.new
 	mv $(SP1)/diff/patch.new $(SP1_REPAIRS)
 
-# release 2.1's own checks and benches, a file each
+# release 1.3: release 1.2 with the repairs
+# Its copy of the design is release 1.1's patched copy (release 1.2's RTL) with eco/release-1.3.patch on
+# top, made by the rules of sp-source in build/lp1/design/src, with the cases of the repairs' tests that
+# the repaired model makes. It is synthesized unit by unit and laid out at level lp in build/lp1, as
+# release 1.2 is, on release 1.2's floorplan, pads, macros and power grid. lp1-TARGET makes lp-TARGET so.
+# The copy has a folder of its own, since the rules of sp-source's folder would take over those of the
+# layout's stages in the same folder.
+LP1 := build/lp1
+LP1_COPY := $(LP1)/design
+LP1_PATCH := eco/release-1.3.patch
+LP1_RTL := $(addprefix $(LP1_COPY)/src/,$(RTL))
+LP1_SETTINGS = SP=$(LP1_COPY) SP_PATCHES="$(LP1_PATCH)" SP_CASES="$(SP1_CASES)" SP_RELEASE=1.3 \
+  LP=$(LP1) LP_RTL="$(LP1_RTL)" LP_DESIGN=$(LP1_COPY)/design.json LP_EQUIV_RTL="$(LP1_RTL)"
+
+.PHONY: lp1-source own-checks-lp1 lp1-repairs-before lp1-repairs-after lp1-tip-mutant lp1-picture signoff-lp1
+lp1-source: eco1-source
+	$(MAKE) sp-source $(LP1_SETTINGS)
+
+lp1-%: FORCE
+	$(MAKE) lp-$* $(LP1_SETTINGS)
+
+# The tests of the repairs end in BENCH FAIL on release 1.2's RTL and in BENCH PASS on release 1.3's, each
+# with release 1.3's bench and cases.
+LP1_BENCH = $(LP1_COPY)/src/tb/tbc_tb.sv +cases=$(LP1_COPY)/src/tests/cases
+
+lp1-repairs-before: lp1-source
+	$(MAKE) $(REPAIR_TESTS:%=lp1-repair-before-%)
+	@echo "lp1-repairs-before: $(words $(REPAIR_TESTS)) tests fail on release 1.2's RTL"
+
+lp1-repair-before-%: FORCE
+	$(call simulate_rejected,-f tests/xcheck/rtl.f $(ECO1_RTL) $(LP1_BENCH) +test=$*,tbc_tb,$(LP1)/repairs_before/$*.log)
+	@grep ERROR $(LP1)/repairs_before/$*.log | head -3
+
+lp1-repairs-after: lp1-source
+	$(MAKE) $(REPAIR_TESTS:%=lp1-repair-after-%)
+	@echo "lp1-repairs-after: $(words $(REPAIR_TESTS)) tests pass on release 1.3's RTL"
+
+lp1-repair-after-%: FORCE
+	$(call simulate,-f tests/xcheck/rtl.f $(LP1_RTL) $(LP1_BENCH) +test=$*,tbc_tb,$(LP1)/repairs_after/$*.log)
+
+# the separator whose tip takes every sample must fail the tilted sync tips, as on release 2.1
+lp1-tip-mutant: lp1-source
+	$(MAKE) sp1-tip-mutant-run SP1=$(LP1_COPY)
+
+# own checks of release 1.3: those of release 1.2 on its layout (scan, BIST, unknowns, targets, duty, shift
+# drop, scan_en timing, timed runs, spare cells, clock gates and pad map), the tests of the repairs on both RTL
+# versions, the pin compare against release 1.2's RTL on the RTL and the final netlist with their planted
+# faults, the detour count and the tip mutant. The planted fault of the RTL compare drops the channel tag
+# of the two-port line memory's read pipeline.
+LP1_FAULT_SED := s/channel_1 <= channel_0;/channel_1 <= channel_1;/
+LP1_CHECKS ?= lp1-repairs-before lp1-repairs-after pin-compare pin-compare-fault pin-compare-netlist detour-report \
+  lp1-tip-mutant
+LP1_CHECK_INPUTS = $(LP1)/floorplan/floorplan.json $(LP1)/scan_stitch/chains.json $(LP1)/place/$(TOP).def \
+  $(LP1)/route/$(TOP).def $(LP1)/finish/$(TOP).def $(LP1)/finish/$(TOP).v $(LP1)/finish/$(TOP).spef \
+  $(LP1)/finish/$(TOP).odb $(LP1_COPY)/design.json
+
+LP1_CHECK_SETTINGS = CHECK_BUILD=$(LP1) OWN=$(LP1)/owncheck XCHECK_RTL="$(LP1_RTL)" BENCH_TB=$(LP1_COPY)/src/tb/tbc_tb.sv \
+  BENCH_CASES=$(LP1_COPY)/src/tests/cases SP_FAULT_SED="$(LP1_FAULT_SED)" NETLIST_COMPARE_BUILD=$(LP1) \
+  NETLIST_COMPARE_SRC=$(LP1_COPY)/src DETOUR_BUILD=$(LP1) DETOUR_SETTINGS="FLOW_LEVEL=lp DETOUR_ALLOWED=0"
+
+own-checks-lp1: lp1-source
+	@for file in $(LP1_CHECK_INPUTS); do \
+	  test -s $$file || { echo "own checks of release 1.3: $$file is missing"; exit 1; }; \
+	done
+	$(MAKE) -k own-checks scan-en-timing timed-sim lp-spares lp-gates lp-padmap $(LP1_SETTINGS) $(LP1_CHECK_SETTINGS); \
+	  layout=$$?; \
+	  $(MAKE) -k $(LP1_CHECKS) $(LP1_SETTINGS) $(LP1_CHECK_SETTINGS); added=$$?; \
+	  echo "own checks of release 1.3 exit: those of release 1.2 $$layout, those of the repairs $$added"; \
+	  test $$layout -eq 0 -a $$added -eq 0
+
+# lp1-check-TARGET runs one own check of release 1.3 alone
+lp1-check-%: FORCE
+	$(MAKE) $* $(LP1_SETTINGS) $(LP1_CHECK_SETTINGS)
+
+# release 1.3's sign-off beside its own checks, which read release 1.0's layout too
+SIGNOFF_LP1 := signoff run -j 4 signoff/$(TOP)_lp1.toml
+
+signoff-lp1: gds lp1-source
+	$(MAKE) lp1-gds
+	@mkdir -p build/signoff
+	$(SIGNOFF_LP1) $(RECORD) > build/signoff/$(TOP)-lp1.log 2>&1 & lp1=$$!; \
+	  $(MAKE) -k own-checks-lp1; checks=$$?; \
+	  wait $$lp1; verdict=$$?; \
+	  tail -n 3 build/signoff/$(TOP)-lp1.log; \
+	  echo "sign-off command exit: release 1.3 $$verdict; own checks exit: release 1.3 $$checks"; \
+	  test $$verdict -eq 0 -a $$checks -eq 0
+
+# the picture of release 1.3's finished layout
+lp1-picture:
+	$(MAKE) lp1-finish
+	BUILD_DIR=$(LP1) PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+	convert $(LP1)/finish/$(TOP).png -resize 480x -colors 64 PNG8:doc/layout_1.3.png
+
+# release 2.1's own checks and benches, a file each; release 1.3 reuses some of them
 include $(sort $(wildcard mk/*.mk))
 
 clean:

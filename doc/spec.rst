@@ -255,7 +255,7 @@ interval. The broad pulses of field 1 start at a line start and those of
 field 2 at the half line, so ``N/4`` lies halfway between them for every deck
 within the accepted period range.
 
-Releases 1.0 to 2.0 take a crossing on its sample ``i0`` without the
+Releases 1.0 to 1.2 and 2.0 take a crossing on its sample ``i0`` without the
 confirming samples, and set ``field`` to 0 for a first broad pulse that
 starts before ``N/2``. Their channels do not lock on colour bars whose chroma
 troughs fall below the slice, and take such a trough in the last 2.5 us of a
@@ -669,7 +669,7 @@ after ``H``, with ``read_start`` as it stands in the cycle before that edge and
 a value of 0 taken as 1. With the field unchanged ``P`` follows ``H`` by
 ``read_start`` cycles. A value lowered below the cycles already counted
 while ``P`` is pending gives ``P`` one cycle after it reaches the core, and a
-raised value gives ``H`` plus the new value. Releases 1.0 to 2.0 wait for an
+raised value gives ``H`` plus the new value. Releases 1.0 to 1.2 and 2.0 wait for an
 exact match of a 12-bit count instead, so a value lowered past the count
 gives ``P`` 4,096 cycles plus the new value after ``H``, and the next line
 start ends that frame after about half of it. An ``H`` that comes before the
@@ -1840,3 +1840,53 @@ between groups (Scan).
 That gives 6,275 scan flip-flops, chains of 377 to 411 (9.0%) and groups of
 24.0% to 26.2%.
 
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the three repairs of release 2.1: the
+confirming samples of a sync crossing and the field threshold of N/4 (Sync
+separator), and the line start of a ``read_start`` lowered while ``P`` is
+pending (Read timing and window policy). It is the latest release of the
+two-port design. Its pins behave as release 1.2's in func mode cycle for
+cycle except where these rules act. Die, pads and pad map, macros, power
+grid, clock structure, scan architecture, scan constraints and tester timing
+are those of release 1.2, and so are its goals: at most 62.8 mW at the
+workload, setup slack of at least +0.42 ns and hold slack of at least
++0.10 ns at sign-off.
+
+Scan groups of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending crossings add 139 flip-flops to the separator, which shifts in
+group 1. Group 1 would then hold 1,743 scan flip-flops against 1,564 in
+group 2, and the chains would differ by 11.4%. The separator's stages 1 and
+2 (``s1_*`` and ``s2_*``, 101 flip-flops, no enable) therefore run on its
+``result_clk`` port fed by ``clk_g2`` in tbc_core and shift in group 2, as
+in release 2.1. In func mode every group clock is clk, so the paths between
+the two stages and the rest of the separator stay single-clock paths; in
+shift they are cut as every other path between groups (Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units and scan flip-flops
+     - total
+   * - 0
+     - resampler 946, line_writer 432, adc_capture 250, test_control 6
+     - 1,634
+   * - 1
+     - burst_loop 765, sync_separator 609, line_timing 262, test_control 6
+     - 1,642
+   * - 2
+     - line_memory 1,513, sync_separator 101 (stages 1 and 2),
+       line_writer 51
+     - 1,665
+   * - 3
+     - comb 857, read_timing 322, register_ring 301, memory_bist 63,
+       yc_output 24, test_control 2
+     - 1,569
+
+That gives 6,510 scan flip-flops, chains of 392 to 417 (6.4%) and groups of
+24.1% to 25.6%.
