@@ -12,7 +12,9 @@ ECO1_SCRIPTS := flow/eco1.tcl scripts/eco_spares.py scripts/gds_masks.py scripts
 LP_SCRIPTS := scripts/lp_netlist.py scripts/power_breakdown.py scripts/lp_spares.py scripts/lp_gates.py
 # nor those that only measure release 2.0's layout
 SP_SCRIPTS := scripts/channel_nets.py scripts/densest_window.py
-MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) $(SP_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
+# nor release 1.3's change of its finished layout
+LP1_SCRIPTS := flow/lp1_divider.tcl
+MEASURING := $(ECO1_SCRIPTS) $(LP_SCRIPTS) $(SP_SCRIPTS) $(LP1_SCRIPTS) flow/scan_clocks.tcl flow/shift_duty.tcl flow/clock_report.tcl flow/picture.tcl scripts/check_floorplan.py \
   scripts/scan_report.py flow/views.tcl scripts/scan_description.py scripts/pad_map.py scripts/ir_map.py \
   flow/scan_en_timing.tcl flow/timed_sdf.tcl flow/correlation.tcl scripts/correlation.py flow/detour_report.tcl
 # timing reports and extraction, shared by the stages from the clock tree on
@@ -184,7 +186,7 @@ cp $(or $(4),doc/padmap.csv) build/$(2)/$(TOP)_padmap.csv
 endef
 
 .PHONY: views lp-padmap
-views: gds eco1-gds lp-gds sp-gds sp1-gds lp1-gds scan-description padmap lp-padmap sp-padmap
+views: gds eco1-gds lp-gds sp-gds sp1-gds lp1-divider scan-description padmap lp-padmap sp-padmap
 	$(call hand_off_views,finish,views)
 	$(MAKE) scan-description CHECK_STAGE=eco1/layout VIEWS=$(VIEWS_ECO1) OWN=$(ECO1)/owncheck
 	$(call hand_off_views,eco1/layout,views-1.1)
@@ -195,18 +197,18 @@ views: gds eco1-gds lp-gds sp-gds sp1-gds lp1-gds scan-description padmap lp-pad
 	$(MAKE) sp1-padmap
 	$(MAKE) scan-description CHECK_BUILD=$(SP1) VIEWS=build/views-2.1 OWN=$(SP1)/owncheck
 	$(call hand_off_views,sp1/finish,views-2.1,FLOW_LEVEL=sp SCAN_SDC_DIR=$(SP1_SCAN_SDC),$(SP1)/padmap/padmap.csv,$(SP1_SCAN_SDC))
-	$(MAKE) scan-description CHECK_BUILD=$(LP1) VIEWS=build/views-1.3 OWN=$(LP1)/owncheck
-	$(call hand_off_views,lp1/finish,views-1.3)
+	$(MAKE) scan-description CHECK_BUILD=$(LP1) CHECK_STAGE=divider VIEWS=build/views-1.3 OWN=$(LP1)/owncheck
+	$(call hand_off_views,lp1/divider,views-1.3)
 
 # release 1.2's pad map from its finished layout, which must equal release 1.0's and 1.1's below the line
 # that names its source
 lp-padmap: lp-finish
 	@mkdir -p $(LP)/padmap
-	python3 scripts/pad_map.py --def $(LP)/finish/$(TOP).def --manual doc/interface.rst --out $(LP)/padmap/padmap.csv
+	python3 scripts/pad_map.py --def $(LP)/$(LP_FINAL)/$(TOP).def --manual doc/interface.rst --out $(LP)/padmap/padmap.csv
 	tail -n +2 $(LP)/padmap/padmap.csv > $(LP)/padmap/lp.rows
 	tail -n +2 doc/padmap.csv > $(LP)/padmap/release.rows
 	cmp $(LP)/padmap/lp.rows $(LP)/padmap/release.rows
-	@echo "lp-padmap: the $$(wc -l < $(LP)/padmap/lp.rows) rows of the pad map of $(LP)/finish equal release 1.0's and 1.1's"
+	@echo "lp-padmap: the $$(wc -l < $(LP)/padmap/lp.rows) rows of the pad map of $(LP)/$(LP_FINAL) equal release 1.0's and 1.1's"
 
 # pad map of the finished layout in bonding order, checked against the interface manual's pad tables; a
 # manual with two pads of the west edge swapped must fail
@@ -845,6 +847,8 @@ $(ECO1_BENCH_RUNS): eco1-bench-%: eco1-source
 LP_UNITS := adc_capture resampler line_writer sync_separator line_timing burst_loop memory_bist line_memory \
   register_ring read_timing comb yc_output
 LP_UNIT_SDC := constraints/release-1.2/unit.sdc
+# the stage that holds the finished layout: release 1.3 changes its finish stage in the stage divider
+LP_FINAL ?= finish
 
 include tools/equiv_lp.mk
 # the measures beyond the clock gates: the tree built for power (tree) is taken; gates from two bits up
@@ -906,8 +910,8 @@ own-checks-lp: lp-finish eco1-source
 .PHONY: lp-gates
 lp-gates: lp-finish
 	@mkdir -p $(LP)/gates
-	python3 scripts/lp_gates.py $(LP)/finish/$(TOP).v > $(LP)/gates/gates.txt; status=$$?; cat $(LP)/gates/gates.txt; exit $$status
-	perl -0pe 's/(sg13g2_slgcp_1[^;]*?\.SCE\()[^)]*\)/$${1}rst_n)/' $(LP)/finish/$(TOP).v > $(LP)/gates/rst_n.v
+	python3 scripts/lp_gates.py $(LP)/$(LP_FINAL)/$(TOP).v > $(LP)/gates/gates.txt; status=$$?; cat $(LP)/gates/gates.txt; exit $$status
+	perl -0pe 's/(sg13g2_slgcp_1[^;]*?\.SCE\()[^)]*\)/$${1}rst_n)/' $(LP)/$(LP_FINAL)/$(TOP).v > $(LP)/gates/rst_n.v
 	! python3 scripts/lp_gates.py $(LP)/gates/rst_n.v > $(LP)/gates/rst_n.txt
 	grep -q "test enable comes from rst_n" $(LP)/gates/rst_n.txt
 
@@ -915,9 +919,9 @@ lp-gates: lp-finish
 # without one spare inverter must fail
 lp-spares: finish lp-finish
 	@mkdir -p $(LP)/spares
-	python3 scripts/lp_spares.py --release build/finish/$(TOP).def --def $(LP)/finish/$(TOP).def \
+	python3 scripts/lp_spares.py --release build/finish/$(TOP).def --def $(LP)/$(LP_FINAL)/$(TOP).def \
 	  --chains $(LP)/scan_stitch/chains.json > $(LP)/spares/spares.txt; status=$$?; tail -3 $(LP)/spares/spares.txt; exit $$status
-	sed '0,/^ *- spare_inv_/{/^ *- spare_inv_/d}' $(LP)/finish/$(TOP).def > $(LP)/spares/one_less.def
+	sed '0,/^ *- spare_inv_/{/^ *- spare_inv_/d}' $(LP)/$(LP_FINAL)/$(TOP).def > $(LP)/spares/one_less.def
 	! python3 scripts/lp_spares.py --release build/finish/$(TOP).def --def $(LP)/spares/one_less.def \
 	  --chains $(LP)/scan_stitch/chains.json > $(LP)/spares/one_less.txt
 	grep -q "^FAIL inv" $(LP)/spares/one_less.txt
@@ -1414,6 +1418,30 @@ lp1-source: eco1-source
 lp1-%: FORCE
 	$(MAKE) lp-$* $(LP1_SETTINGS)
 
+# release 1.3's change of its finished layout in the metal and via layers (flow/lp1_divider.tcl): two
+# spare inverters delay the yc_clk divider's clock, which the finished layout put 0.655 ns ahead of group
+# 3's port registers in capture, over the sign-off's 0.6 ns. Its stage divider holds the release's
+# layout, netlist, parasitics and GDS.
+.PHONY: lp1-divider
+lp1-divider: lp1-source
+	$(MAKE) lp1-gds
+	$(MAKE) $(LP1)/divider/$(TOP).gds
+
+$(LP1)/divider/inputs.sha256: FORCE
+	$(call hash_inputs,flow/lp1_divider.tcl $(FLOW_SHARED) $(BACK_END) $(LP1)/finish/$(TOP).def $(LP1)/finish/$(TOP).spef,$(TOOL_VERSIONS) lp)
+
+$(LP1)/divider/$(TOP).odb: $(LP1)/divider/inputs.sha256
+	FLOW_LEVEL=lp FLOW_MEASURES="$(LP_MEASURES)" BUILD_DIR=$(LP1) NETLIST=$(LP1)/synth/$(TOP).v SDC_FILE=$(SYNTH_SDC) \
+	  THREADS=4 $(ROUTER) -exit flow/lp1_divider.tcl > $(LP1)/divider/log.txt 2>&1 || { tail -20 $(LP1)/divider/log.txt; exit 1; }
+	@grep "^spare inverter" $(LP1)/divider/log.txt
+
+$(LP1)/divider/gds.sha256: FORCE $(LP1)/divider/$(TOP).odb
+	$(call hash_inputs,$(LP1)/divider/$(TOP).def flow/gds_merge.py flow/gds_fill.py $(GDS_LEFS) $(GDS_CELLS),gds)
+
+$(LP1)/divider/$(TOP).gds: DIE_PLAN = $(LP1)/floorplan/floorplan.json
+$(LP1)/divider/$(TOP).gds: $(LP1)/divider/gds.sha256
+	$(call layout_gds,$(LP1)/divider)
+
 # The tests of the repairs end in BENCH FAIL on release 1.2's RTL and in BENCH PASS on release 1.3's, each
 # with release 1.3's bench and cases.
 LP1_BENCH = $(LP1_COPY)/src/tb/tbc_tb.sv +cases=$(LP1_COPY)/src/tests/cases
@@ -1446,10 +1474,11 @@ LP1_FAULT_SED := s/channel_1 <= channel_0;/channel_1 <= channel_1;/
 LP1_CHECKS ?= lp1-repairs-before lp1-repairs-after pin-compare pin-compare-fault pin-compare-netlist detour-report \
   lp1-tip-mutant
 LP1_CHECK_INPUTS = $(LP1)/floorplan/floorplan.json $(LP1)/scan_stitch/chains.json $(LP1)/place/$(TOP).def \
-  $(LP1)/route/$(TOP).def $(LP1)/finish/$(TOP).def $(LP1)/finish/$(TOP).v $(LP1)/finish/$(TOP).spef \
-  $(LP1)/finish/$(TOP).odb $(LP1_COPY)/design.json
+  $(LP1)/route/$(TOP).def $(LP1)/divider/$(TOP).def $(LP1)/divider/$(TOP).v $(LP1)/divider/$(TOP).spef \
+  $(LP1)/divider/$(TOP).odb $(LP1)/divider/$(TOP).gds $(LP1_COPY)/design.json
 
-LP1_CHECK_SETTINGS = CHECK_BUILD=$(LP1) OWN=$(LP1)/owncheck XCHECK_RTL="$(LP1_RTL)" BENCH_TB=$(LP1_COPY)/src/tb/tbc_tb.sv \
+LP1_CHECK_SETTINGS = CHECK_BUILD=$(LP1) CHECK_STAGE=divider LP_FINAL=divider NETLIST_COMPARE_NETLIST=$(LP1)/divider/$(TOP).v \
+  OWN=$(LP1)/owncheck XCHECK_RTL="$(LP1_RTL)" BENCH_TB=$(LP1_COPY)/src/tb/tbc_tb.sv \
   BENCH_CASES=$(LP1_COPY)/src/tests/cases SP_FAULT_SED="$(LP1_FAULT_SED)" NETLIST_COMPARE_BUILD=$(LP1) \
   NETLIST_COMPARE_SRC=$(LP1_COPY)/src DETOUR_BUILD=$(LP1) DETOUR_SETTINGS="FLOW_LEVEL=lp DETOUR_ALLOWED=0"
 
@@ -1471,7 +1500,7 @@ lp1-check-%: FORCE
 SIGNOFF_LP1 := signoff run -j 4 signoff/$(TOP)_lp1.toml
 
 signoff-lp1: gds lp1-source
-	$(MAKE) lp1-gds
+	$(MAKE) lp1-divider
 	@mkdir -p build/signoff
 	$(SIGNOFF_LP1) $(RECORD) > build/signoff/$(TOP)-lp1.log 2>&1 & lp1=$$!; \
 	  $(MAKE) -k own-checks-lp1; checks=$$?; \
@@ -1481,10 +1510,9 @@ signoff-lp1: gds lp1-source
 	  test $$verdict -eq 0 -a $$checks -eq 0
 
 # the picture of release 1.3's finished layout
-lp1-picture:
-	$(MAKE) lp1-finish
-	BUILD_DIR=$(LP1) PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
-	convert $(LP1)/finish/$(TOP).png -resize 480x -colors 64 PNG8:doc/layout_1.3.png
+lp1-picture: lp1-divider
+	BUILD_DIR=$(LP1) PICTURE_STAGE=divider QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+	convert $(LP1)/divider/$(TOP).png -resize 480x -colors 64 PNG8:doc/layout_1.3.png
 
 # release 2.1's own checks and benches, a file each; release 1.3 reuses some of them
 include $(sort $(wildcard mk/*.mk))

@@ -2,7 +2,8 @@
 # sample below the slice, the field threshold at N/4, a lowered read_start in force at once), laid out
 # again on release 1.2's floorplan, pads, macros and power grid. It is judged on the copy of the design
 # that make lp1-source writes (release 1.1's patched copy with release 1.3's patch), against the joined
-# netlist of its units, with release 1.2's goals.
+# netlist of its units, with release 1.2's goals. Its layout is the stage divider, the finished layout with
+# the yc_clk divider's clock delayed by two spare inverters (make lp1-divider).
 name = "tbc_chip-lp1"
 include = ["signoff/tbc_chip.limits.toml", "signoff/tbc_chip.common.toml", "signoff/tbc_chip.two_port.toml", "signoff/tbc_chip_lp.goals.toml"]
 design = "build/lp1/design/design.json"
@@ -12,8 +13,8 @@ extra_rules = false
 
 [files]
 synth = "$build/lp1/synth/tbc_chip.v"
-def = "$build/lp1/finish/tbc_chip.def"
-gds = "$build/lp1/finish/tbc_chip.gds"
+def = "$build/lp1/divider/tbc_chip.def"
+gds = "$build/lp1/divider/tbc_chip.gds"
 
 # the directed tests of release 1.1, beside the twelve runs of the design's bench
 [[extra_bench]]

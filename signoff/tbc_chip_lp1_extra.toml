@@ -10,5 +10,5 @@ extra_rules = true
 
 [files]
 synth = "$build/lp1/synth/tbc_chip.v"
-def = "$build/lp1/finish/tbc_chip.def"
-gds = "$build/lp1/finish/tbc_chip.gds"
+def = "$build/lp1/divider/tbc_chip.def"
+gds = "$build/lp1/divider/tbc_chip.gds"
