@@ -389,10 +389,11 @@ test-sp1-layout: sp1-source
 	$(MAKE) unit-sp-wrapper $(SP1_SETTINGS)
 
 # release 1.3, the latest of the two-port design: the sign-off checks of its sources, bench, coverage and
-# mutants
+# mutants, and the separator's unit bench that catches the survivor of its draw
 test-lp1-function: lp1-source
 	signoff run -j $(FUNCTION_CORES) signoff/$(TOP)_lp1.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_lp1_function
+	$(MAKE) lp1-unlock-edge
 
 # release 1.3 through placement with its floorplan and scan check, the early sign-off of the stitched layout,
 # and the proof of the placed netlist against its RTL
@@ -1465,6 +1466,23 @@ lp1-repair-after-%: FORCE
 lp1-tip-mutant: lp1-source
 	$(MAKE) sp1-tip-mutant-run SP1=$(LP1_COPY)
 
+# The sync separator alone (tests/unit/separator/unlock_edge_tb.sv): a sync edge whose first sample below
+# the slice unlocks its channel and lowers the slice is taken with that sample's count. A copy whose
+# pending crossing starts again at a crossing while it waits (the survivor of release 1.3's mutant draw in
+# the start rule) takes the edge one sample late and must fail.
+LP1_UNLOCK := $(LP1)/unlock_edge
+LP1_UNLOCK_SED := s/assign start = s3_crossing & ~waiting;/assign start = s3_crossing;/
+
+.PHONY: lp1-unlock-edge
+lp1-unlock-edge: lp1-source
+	$(call simulate,$(LP1_COPY)/src/rtl/sync_separator.sv tests/unit/separator/unlock_edge_tb.sv,unlock_edge_tb,$(LP1_UNLOCK)/pass.log)
+	@mkdir -p $(LP1_UNLOCK)/mutant
+	sed -e '$(LP1_UNLOCK_SED)' $(LP1_COPY)/src/rtl/sync_separator.sv > $(LP1_UNLOCK)/mutant/sync_separator.sv
+	! cmp -s $(LP1_COPY)/src/rtl/sync_separator.sv $(LP1_UNLOCK)/mutant/sync_separator.sv
+	$(call simulate_rejected,$(LP1_UNLOCK)/mutant/sync_separator.sv tests/unit/separator/unlock_edge_tb.sv,unlock_edge_tb,$(LP1_UNLOCK)/mutant.log)
+	grep -q "line length of 114, not 113" $(LP1_UNLOCK)/mutant.log
+	@echo "lp1-unlock-edge: the edge at the unlock is taken with its first sample's count; the separator that restarts it fails"
+
 # own checks of release 1.3: those of release 1.2 on its layout (scan, BIST, unknowns, targets, duty, shift
 # drop, scan_en timing, timed runs, spare cells, clock gates and pad map), the tests of the repairs on both RTL
 # versions, the pin compare against release 1.2's RTL on the RTL and the final netlist with their planted
@@ -1472,7 +1490,7 @@ lp1-tip-mutant: lp1-source
 # of the two-port line memory's read pipeline.
 LP1_FAULT_SED := s/channel_1 <= channel_0;/channel_1 <= channel_1;/
 LP1_CHECKS ?= lp1-repairs-before lp1-repairs-after pin-compare pin-compare-fault pin-compare-netlist detour-report \
-  lp1-tip-mutant
+  lp1-tip-mutant lp1-unlock-edge
 LP1_CHECK_INPUTS = $(LP1)/floorplan/floorplan.json $(LP1)/scan_stitch/chains.json $(LP1)/place/$(TOP).def \
   $(LP1)/route/$(TOP).def $(LP1)/divider/$(TOP).def $(LP1)/divider/$(TOP).v $(LP1)/divider/$(TOP).spef \
   $(LP1)/divider/$(TOP).odb $(LP1)/divider/$(TOP).gds $(LP1_COPY)/design.json
