@@ -50,6 +50,23 @@ tbc_chip-lp,setup_slack_ns,0.576289
 tbc_chip-lp,synth_cells,24443
 tbc_chip-lp,timed_endpoints,73922
 tbc_chip-lp,wire_length_um,3.16107e+06
+tbc_chip-lp1,bench_read_to_pin_cycles,10
+tbc_chip-lp1,bench_yc_mpairs_per_s,54.118
+tbc_chip-lp1,cell_area_um2,759257
+tbc_chip-lp1,core_area_um2,4.59354e+06
+tbc_chip-lp1,die_area_um2,8.50563e+06
+tbc_chip-lp1,excepted_endpoints,13811
+tbc_chip-lp1,exceptions,38
+tbc_chip-lp1,hold_slack_ns,0.137853
+tbc_chip-lp1,max_delays_ns,36.992
+tbc_chip-lp1,multicycles,3
+tbc_chip-lp1,period_ns,8.474
+tbc_chip-lp1,power_mw,60.6287
+tbc_chip-lp1,read_to_pin_spread_cycles,0
+tbc_chip-lp1,setup_slack_ns,0.581259
+tbc_chip-lp1,synth_cells,25035
+tbc_chip-lp1,timed_endpoints,75463
+tbc_chip-lp1,wire_length_um,3.05946e+06
 tbc_chip-sp,bench_read_to_pin_cycles,10
 tbc_chip-sp,bench_yc_mpairs_per_s,54.118
 tbc_chip-sp,cell_area_um2,711599
