@@ -715,6 +715,46 @@ with the floorplan check, the early sign-off of the stitched layout, the
 proof of the placed netlist against release 2.1's RTL (``make sp1-equiv
 SP_EQUIV_STAGE=place``) and ``unit-sp-wrapper``.
 
+Release 1.3
+-----------
+
+``make own-checks-lp1`` runs every check of release 1.2 on release 1.3's
+layout (``CHECK_BUILD=build/lp1``, ``CHECK_STAGE=divider``, outputs in
+``build/lp1/owncheck``), with release 1.3's RTL in ``xcheck`` and its bench
+and cases in ``scan-exit``, and then the checks that release 1.3 adds.
+``make lp1-check-TARGET`` runs one of them alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - input that must fail
+   * - ``lp1-repairs-before``, ``lp1-repairs-after``
+     - the four tests of the repairs with release 1.3's bench and cases:
+       ``BENCH FAIL`` on release 1.2's RTL, ``BENCH PASS`` on release 1.3's
+     - the runs on release 1.2's RTL themselves
+   * - ``pin-compare``, ``pin-compare-fault``
+     - the 14 runs of the pin compare between release 1.2's RTL and release
+       1.3's
+     - release 1.3's RTL with ``channel_1`` of the two-port line memory's
+       read pipeline held
+   * - ``pin-compare-netlist``
+     - the 14 runs on release 1.3's final netlist against release 1.2's RTL
+     - a netlist with one macro write-data bit inverted
+   * - ``detour-report``
+     - the detour bound on the route stage's DEF, at level lp
+     - a copy of the DEF with a 2 mm loop on one net
+   * - ``lp1-tip-mutant``
+     - the tilted sync tips on a separator whose ``tip`` takes every sample
+     - the mutant itself, which must end in ``BENCH FAIL``
+
+CI runs the sign-off checks ``lock``, ``design``, ``bench``, ``coverage``
+and ``mutants`` of release 1.3's configuration, its flow through placement
+with the floorplan check, the early sign-off of the stitched layout and the
+proof of the placed netlist against release 1.3's RTL (``make lp1-equiv
+LP_EQUIV_NETLIST=build/lp1/place/tbc_chip.v``).
+
 Not checked
 -----------
 

@@ -68,6 +68,12 @@ hold. In the sign-off of commit ba9ebca (``make signoff``) the Y/C bus keeps
 4.71 ns of setup and 1.36 ns of hold at its pins at the slow corner, and 4.88
 ns and 2.75 ns at the fast corner.
 
+In release 1.3 that feed put the divider 0.655 ns ahead of the mean of group
+3's port registers in capture, over the sign-off's 0.6 ns, so two spare
+inverters in series between the clock inverter and the divider delay its
+clock (``flow/lp1_divider.tcl``, a change of the finished layout in its metal
+and via layers); it is then 0.558 ns ahead.
+
 Scan clocks
 -----------
 

@@ -233,7 +233,9 @@ prefix ``spare_``. The 296 spare cells and 111 tie cells take about 5,500 um2
 apart from the synthesized cells, and the utilization target is judged
 without them. Release 1.1 uses 16 of them, 12 inverters and 4 NOR2 gates in
 the south-west and west bands, and leaves 280 (*Hollow-TBC integration
-notes*, Release 1.1).
+notes*, Release 1.1). Release 1.3, laid out anew with the same spare cells,
+uses two inverters of the east band to delay the yc_clk divider's clock
+and leaves 294 (*Hollow-TBC integration notes*, Release 1.3).
 
 Power grid
 ----------

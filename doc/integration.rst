@@ -555,17 +555,17 @@ policy):
   chroma trough below the slice is no longer taken for sync. Decks that play
   the standard colour bars of ITU-R BT.471, or other saturated colours whose
   troughs fall below the slice, now lock and are read. In releases 1.0 to
-  2.0 such a channel never locks. Each edge's effects inside the chip (the
+  1.2 and 2.0 such a channel never locks. Each edge's effects inside the chip (the
   lock, its status bit, the line timing and the burst loop) come seven input
   samples (about 0.26 us) later than in release 2.0, and the stored lines
   are the same.
 * ``field`` reads 1 after a vertical interval whose broad pulses start at the
   half line for every deck in the accepted period range. In releases 1.0 to
-  2.0 a deck that runs slightly fast can read 0 after both fields.
+  1.2 and 2.0 a deck that runs slightly fast can read 0 after both fields.
 * A ``read_start`` lowered below the cycles already counted from ``H`` gives
-  the line start one cycle after it reaches the core. In releases 1.0 to 2.0
-  that line start comes 4,096 cycles plus the new value after ``H`` and about
-  half of that line is never output. Software for releases 1.0 to 2.0 that
+  the line start one cycle after it reaches the core. In releases 1.0 to 1.2
+  and 2.0 that line start comes 4,096 cycles plus the new value after ``H``
+  and about half of that line is never output. Software for those releases that
   lowers ``read_start`` only in the blanking after a line start sees no
   change.
 
@@ -575,11 +575,11 @@ repair. The repairs' own tests fail on release 2.1's RTL without them.
 
 What changes is scan test. Release 2.1 meets the specification's 8 ns scan
 port budgets counted from each group's test_clk edge at the test_clk pin,
-where releases 1.0 to 2.0 count them from the group clock at the scan clock
-generator. The tester's timing of release 2.1 is given in *Hollow-TBC
+where releases 1.0 to 2.0 and 1.3 count them from the group clock at the scan
+clock generator. The tester's timing of release 2.1 is given in *Hollow-TBC
 interface*, Scan test: scan inputs change from 0 to 8 ns after the group's
 edge at the pin and scan outputs are strobed 12 ns after it. The 15 ns strobe
-stays the rule for releases 1.0 to 2.0. In the timed gate-level runs of
+stays the rule for releases 1.0 to 2.0 and 1.3. In the timed gate-level runs of
 release 2.1's final netlist the latest scan output changes 10.61 ns
 after its group's edge at the slow corner, and inputs that change 0.01 ns
 after the edge are captured correctly at both corners.
@@ -601,3 +601,61 @@ A user of release 2.0 must, for release 2.1:
   Scan groups of release 2.1), and the chains are new.
 * Expect the same BIST, the function at every pin with the three repairs
   above, and 52.658 mW at the workload against release 2.0's 52.976 mW.
+
+Release 1.3
+-----------
+
+Release 1.3 is the latest release of the two-port design: release 1.2 with
+the three repairs of release 2.1, a drop-in replacement for releases 1.0 to
+1.2 on the same die, pads, pad map, SRAM places and power grid
+(*Hollow-TBC specification*, Release 1.3). ``make lp1-gds`` builds it in
+``build/lp1`` from the units' netlists with their clock gates, as release 1.2
+is built, ``make lp1-divider`` adds its change of the finished layout (stage
+``build/lp1/divider``, the release's layout), and ``make views`` writes its
+views to ``build/views-1.3``. It is
+signed off by ``signoff/tbc_chip_lp1.toml`` against its own copy of the
+design, with release 1.2's goals.
+
+In func mode it behaves as release 1.2 at its pins, cycle for cycle, except
+where the repairs act (*Hollow-TBC specification*, Sync separator and Read
+timing and window policy):
+
+* A sync edge counts once its eighth sample below the slice has come, so
+  decks that play the standard colour bars of ITU-R BT.471, or other
+  saturated colours whose chroma troughs fall below the slice, now lock and
+  are read; in releases 1.0 to 1.2 such a channel never locks. Each edge's
+  effects inside the chip (the lock, its status bit, the line timing and the
+  burst loop) come seven input samples (about 0.26 us) later, and the stored
+  lines are the same.
+* ``field`` reads 1 after a vertical interval whose broad pulses start at the
+  half line for every deck in the accepted period range; in releases 1.0 to
+  1.2 a deck that runs slightly fast can read 0 after both fields.
+* A ``read_start`` lowered below the cycles already counted from ``H`` gives
+  the line start one cycle after it reaches the core; in releases 1.0 to 1.2
+  that line start comes 4,096 cycles plus the new value after ``H`` and about
+  half of that line is never output. Software that lowers ``read_start`` only
+  in the blanking after a line start sees no change.
+
+The fourteen runs of the pin compare give release 1.2's pins on release
+1.3's RTL and on its final netlist (*Hollow-TBC verification*, Release 1.3),
+so none of them meets a repair, and the repairs' own tests fail on release
+1.2's RTL. Scan constraints, scan pins, chain count, groups and the tester's
+timing, with its 15 ns strobe, are release 1.2's.
+
+A user of release 1.0, 1.1 or 1.2 must, for release 1.3:
+
+* Order a new mask set of every layer: the layout is new on release 1.2's
+  floorplan. The pad map equals that of releases 1.0 to 1.2 row for row.
+* Take the views of ``build/views-1.3`` and time the board again with its
+  timing models. The port budgets and board loads are unchanged.
+* Generate new scan test patterns on the netlist of release 1.3, with its
+  scan description: the sync separator's stages 1 and 2 shift in group 2
+  (*Hollow-TBC specification*, Scan groups of release 1.3), the separator
+  holds 139 more flip-flops, and the chains are new.
+* Expect the same BIST, release 1.2's function at every pin with the three
+  repairs above (users of release 1.0 also get release 1.1's change, Release
+  1.1), and 60.629 mW at the workload against release 1.2's 60.02 mW.
+* Know that the finished layout is changed in its metal and via layers
+  (``flow/lp1_divider.tcl``): two spare inverters of the east band,
+  ``spare_inv_east_band_12`` and ``_13``, delay the yc_clk divider's clock,
+  and 294 spare cells stay free for later metal changes.

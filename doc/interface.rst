@@ -631,7 +631,7 @@ count from the group's test_clk edge at the test_clk pin.
    :header-rows: 1
 
    * - pins
-     - releases 1.0 to 2.0
+     - releases 1.0 to 2.0 and 1.3
      - release 2.1
    * - scan inputs (``adc_a_data``, ``adc_b_data``)
      - change 8 ns after the edge
@@ -646,7 +646,7 @@ count from the group's test_clk edge at the test_clk pin.
      - strobed 15 ns after the edge
      - strobed 14 ns after the edge
 
-The 15 ns strobe of releases 1.0 to 2.0 is a rule of their own, not the
+The 15 ns strobe of releases 1.0 to 2.0 and 1.3 is a rule of their own, not the
 specification's. Their constraints count the 8 ns budgets of the scan pins
 from the group clock at the scan clock generator, which comes up to 2.7 ns
 after the test_clk pin at the slow corner, and the timed gate-level run of
@@ -806,8 +806,21 @@ Release 2.1
 -----------
 
 Release 2.1 has the ports, pad map, bond pad centres and die of release 2.0
-and behaves as release 2.0 at its pins, cycle for cycle in func mode. It
-differs in scan test only, where the tester's timing is the specification's
-(Scan test above). Its line writer gates the clock of its word assembly, so
+and behaves as release 2.0 at its pins, cycle for cycle in func mode, except
+where its three repairs act (*Hollow-TBC specification*, Sync separator and
+Read timing and window policy). In scan test the tester's timing is the
+specification's (Scan test above). Its line writer gates the clock of its word assembly, so
 the scan description of release 2.1 names chains of its own. Its hand-off
 views are written by ``make views`` to ``build/views-2.1``.
+
+Release 1.3
+-----------
+
+Release 1.3 has the ports, pad map, die, register ring and scan timing of
+releases 1.0 to 1.2 and behaves as release 1.2 at its pins, cycle for cycle
+in func mode, except where the three repairs of release 2.1 act
+(*Hollow-TBC specification*, Sync separator and Read timing and window
+policy; *Hollow-TBC integration notes*, Release 1.3). The sync separator's
+stages 1 and 2 shift in group 2 and its chains are new, so the scan
+description of release 1.3 names chains of its own. Its hand-off views are
+written by ``make views`` to ``build/views-1.3``.

@@ -192,7 +192,7 @@ until its next edge, which follows from the 8 ns budget of each scan port.
 
 In release 2.1 the times count from the test_clk edge at the test_clk pin,
 and its constraints time every scan pin from there (*Hollow-TBC interface*,
-Scan test). The constraints of releases 1.0 to 2.0 count them from the group
+Scan test). The constraints of releases 1.0 to 2.0 and 1.3 count them from the group
 clock at the scan clock generator's mux, which comes up to 2.7 ns after the
 pin at the slow corner, so for those releases the tester strobes the outputs
 15 ns after the group's edge at the pin and changes the inputs at 8 ns.

@@ -588,3 +588,53 @@ are ideal and parasitics come from placement.
      - 0 (DRC and router); sign-off fails ``record`` only, on its stale pending row; own ``detour-report`` fails (3 nets)
      - 0.732, 55.9%; 52.658 mW
      - sp1.rst
+   * - release 1.2, rebuilt on this machine for comparison, working build
+     - 9a130e7 (release 1.2's sources)
+     - finish, GDS, detour count
+     - +0.710 (func), +0.884 (shift), +0.686 (capture)
+     - 0.00
+     - +0.165 (fast)
+     - 2,843 tracks on 2,125 gcell edges (route stage)
+     - 0 (router); DEF edee2b96, equal to the release's; detour count 180 nets
+     - 0.745, 55.6%; hold cells 6.1%
+     - lp1.rst
+   * - release 1.3, layout 1, ``result_clk`` on group 3's clock, working build
+     - (patch not committed; 9a130e7's patch with ``clk_g3``)
+     - finish, GDS, own checks
+     - +0.216 (func), +0.701 (shift), +0.700 (capture)
+     - 0.00
+     - +0.126 (fast)
+     - 2,241 tracks on 1,608 gcell edges (route stage)
+     - 0 (router)
+     - 0.767, 56.1%; hold cells 6.5%; withdrawn
+     - lp1.rst
+   * - release 1.3, layout 2, ``result_clk`` on group 2's clock, working build
+     - 9a130e7
+     - finish, GDS, whole sign-off, own checks
+     - +0.707 (func), +0.742 (shift), +0.741 (capture); sign-off +0.596
+     - 0.00
+     - +0.151 (fast); sign-off +0.141
+     - 1,564 tracks on 1,097 gcell edges (route stage)
+     - 0 (DRC and router); sign-off fails ``clocks`` (yc_clk divider 0.655 ns ahead in capture) and ``record``; own ``detour-report`` fails (137 nets)
+     - 0.759, 55.9%; hold cells 6.2%; 60.63 mW
+     - lp1.rst
+   * - release 1.3, layout 2 with the yc_clk divider's clock delayed (stage divider), working build
+     - 3ebb51a
+     - divider, GDS, sign-off ``clocks`` and ``slack``, own checks, strict antenna deck, extra DRC rules
+     - +0.688 (func), +0.727 (shift), +0.726 (capture); sign-off +0.581
+     - 0.00
+     - +0.151 (fast); sign-off +0.138
+     - (metal change of 3 nets)
+     - 0 (router); sign-off ``clocks`` passes (0.558 ns); strict antenna 0 markers; extra rules 3 of 3
+     - 0.759, 55.9%
+     - lp1.rst
+   * - release 1.3, stage divider, clean checkout
+     - 3ebb51a
+     - GDS of 1.0 and 1.3, own checks of 1.3, whole sign-off of 1.3 with the record written
+     - +0.582 (func, bist), +0.581 (shift), +0.581 (capture) (sign-off)
+     - 0.00
+     - +0.138 (fast), +0.371 (slow) (sign-off)
+     - (as the working build)
+     - 0 (DRC and router); ``SIGNOFF PASS``; own ``detour-report`` fails (137 nets)
+     - 0.759, 55.8%; hold cells 6.18%; 60.629 mW
+     - lp1.rst
