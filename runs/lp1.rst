@@ -198,7 +198,49 @@ covered, and 28 of 30 and 19 of 20 mutants caught (27 and 16 by the design's
 bench alone). The survivors are ``previous_good`` without its reset and the
 inverted ``accept`` of the line writer's header store, both open since
 release 2.0 (*Hollow-TBC verification*, Release 2.1, Survivors and proofs),
-and a new one in the repaired start rule (below).
+and a new one in the repaired start rule (below). ``signoff run
+signoff/tbc_chip_lp1.toml --release`` on the working build of 0c25e03, whose
+DEF and netlist equal the clean run's, then gave ``SIGNOFF PASS
+tbc_chip-lp1: 30 passed``, with ``lock`` and the record compared (64
+minutes, ``-j 4``). Its verdicts, with the times left out:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  crossings    16 of 16 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  grid         11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  corners      18 of 18 items passed
+   PASS  slack        75 of 75 items passed
+   PASS  lvs          25 of 25 items passed
+   PASS  constrained  33 of 33 items passed
+   PASS  clocks       50 of 50 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          41 of 41 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS tbc_chip-lp1: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The strict antenna deck found 0 markers (29 minutes) and ``signoff run
 signoff/tbc_chip_lp1_extra.toml --only drc`` passed 3 of 3 items
