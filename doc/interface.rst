@@ -588,14 +588,14 @@ Concurrent requests
    * - shifts or loads while the ring is in reset
      - ignored
    * - a write and a read of one macro address in one clk cycle
-     - releases 1.0 to 1.2: the read data is not defined; the window policy
+     - releases 1.0 to 1.3: the read data is not defined; the window policy
        keeps them apart (*Hollow-TBC specification*, Read timing and window
        policy). Release 2.0 is given below.
    * - a BIST_EN change and a functional or BIST access
      - never meet: BIST_EN changes only in the core domain reset, when no
        macro is accessed, and while it is set the line writer and the read
        side are idle
-   * - BIST commands on ports A and B (releases 1.0 to 1.2)
+   * - BIST commands on ports A and B (releases 1.0 to 1.3)
      - one command a cycle, never both
    * - a capture or core domain reset and ADC words in the FIFO
      - the entries are lost; words at the pads are dropped until the write

@@ -293,7 +293,7 @@ deck that runs fast.
      - 1 each
      - 0
    * - pending crossing: flag, samples below, its ``c``, ``f6`` and smallest
-       sample, candidate and split (release 2.1)
+       sample, candidate and split (releases 2.1 and 1.3)
      - 1, 3, 12, 6, 10, 1, 1
      - 0
 
