@@ -31,8 +31,8 @@ proc read_kit_lef {} {
   read_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
 }
 
-# Levels lp and sp time as sign-off does, with the platform's cell and pad libraries and at its RC
-# corners. Release 1.0 is built without it, so that it rebuilds unchanged.
+# Levels lp and sp time with the platform's cell libraries and at the sign-off's RC corners. Release 1.0
+# is built without it, so that it rebuilds unchanged.
 set signoff_timing [expr { $flow_level in {lp sp} }]
 
 # power measures of level lp, which FLOW_MEASURES names
@@ -58,8 +58,11 @@ proc read_kit_liberty {} {
   read_liberty -corner fast $kit_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
   read_liberty -corner fast $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
 
-  # Sign-off reads the platform's pad library after the kit's, and the one read last times the pads.
-  # The falling delay of the clk pad is then 0.46 ns instead of 0.71 ns.
+  # Levels lp and sp also read the platform's pad libraries for a 1.35 V and a 1.65 V core after the
+  # kit's, so that each pad cell is defined twice in a corner and the one read last times the pads: the
+  # clk pad's falling delay is 0.46 ns instead of the 0.71 ns of the 1.08 V library at the slow corner.
+  # Their layouts were made so, and this keeps them rebuilding unchanged. Sign-off and the own timing
+  # checks read the pad library of each corner's own supply alone.
   if { $signoff_timing } {
     read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p35V_3p0V_125C.lib
     read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p65V_3p6V_m40C.lib

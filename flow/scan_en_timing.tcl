@@ -6,13 +6,13 @@ set out $::env(SCAN_EN_OUT)
 file mkdir $out
 read_db $::env(BUILD_DIR)/$stage/$design.odb
 
-# One corner a session, with the libraries that sign-off times the chip with. The platform's pad
-# library is read last, so that it gives the pad delays.
+# One corner a session, with the libraries that sign-off times the chip with: the platform's cells, and
+# the kit's pads and SRAM of the corner's supply.
 set libraries [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p35V_3p0V_125C.lib] \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib $platform/lib/sg13g2_io_fast_1p65V_3p6V_m40C.lib]]
+    $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
 define_corners $corner
 foreach library [dict get $libraries $corner] {
   read_liberty -corner $corner $library

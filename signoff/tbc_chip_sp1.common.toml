@@ -2,27 +2,20 @@
 [vars]
 build = "build"
 
-# the pad ring: I/O cells, corners and fillers, and a bond pad on every pad
+# the pad ring: I/O cells, corners and fillers, and a bond pad on every pad. The pads are timed with the
+# kit's pad library of each corner's core supply alone (1.08, 1.2 and 1.32 V, with 3.0, 3.3 and 3.6 V at
+# the pads); the libraries for a 1.35, 1.5 or 1.65 V core define the same cells and are not read.
 [[macro]]
 name = "sg13g2_io"
+[macro.lib]
+slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
+fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"
 
 [[macro]]
 name = "bondpad_70x70"
 lib = { slow = "tests/models/bondpad_70x70.lib", typical = "tests/models/bondpad_70x70.lib", fast = "tests/models/bondpad_70x70.lib" }
 model = ["tests/models/bondpad_70x70.v"]
-
-# pad cells at each corner
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 
 # modes
