@@ -276,14 +276,16 @@ the flip-flops and gates 0.5 ns shorter than their latest arrival. It must
 report a failing flip-flop.
 
 The check runs in ``own-checks-lp`` and ``own-checks-sp``, on releases 1.2
-and 2.0. Releases 1.0 and 1.1 miss the generator's window by 2.2 ns at the
+and 2.0. Releases 1.0 and 1.1 miss the generator's window by 2.6 ns at the
 slow corner, and their frozen layouts stay as they are, so neither
-``own-checks`` nor ``own-checks-eco1`` runs it. With at least 12.3 ns from a
+``own-checks`` nor ``own-checks-eco1`` runs it. With at least 12.6 ns from a
 change of scan_en to the first test_clk edge their generators would take
-the new mode in time. The figures below come from the working build of
-commit 3dc29dc: releases 1.0, 1.1 and 1.2 from ``make scan-en-timing``
-with its outputs in ``build/owncheck-se``, and release 2.0 from ``make
-own-checks-sp``.
+the new mode in time. The script reads the libraries that the sign-off
+reads, one pad library a corner. The figures below come from the working
+build of commit 9b6c56a (runs record *Pads timed with one library a
+corner*): releases 1.0 and 1.1 from ``make scan-en-timing`` with its outputs
+in ``build/owncheck-se``, releases 1.2 and 2.0 from ``make
+signoff-released``.
 
 .. list-table:: Latest arrival and margin (ns)
    :header-rows: 1
@@ -295,43 +297,43 @@ own-checks-sp``.
      - generator
    * - 1.0
      - slow
-     - 6,370 pins, 13.03, margin 16.56
-     - 8 pins, 12.13, margin 17.58
-     - 11.82, margin -2.24 (fails)
+     - 6,370 pins, 13.36, margin 16.23
+     - 8 pins, 12.46, margin 17.26
+     - 12.15, margin -2.56 (fails)
    * - 1.0
      - fast
-     - 5.26, margin 24.59
-     - 4.88, margin 25.03
-     - 4.78, margin 5.09
+     - 5.38, margin 24.47
+     - 5.00, margin 24.90
+     - 4.90, margin 4.96
    * - 1.1
      - slow
-     - 13.03, margin 16.56
-     - 12.13, margin 17.58
-     - 11.82, margin -2.24 (fails)
+     - 13.36, margin 16.23
+     - 12.46, margin 17.26
+     - 12.15, margin -2.57 (fails)
    * - 1.2
      - slow
-     - 6,370 pins, 13.38, margin 16.00
-     - 470 pins, 13.38, margin 16.13
-     - 7.82, margin 1.75
+     - 6,370 pins, 13.56, margin 15.84
+     - 470 pins, 13.56, margin 15.99
+     - 8.15, margin 1.41
    * - 1.2
      - fast
-     - 4.61, margin 25.18
-     - 4.61, margin 25.23
-     - 2.87, margin 7.00
+     - 4.68, margin 25.12
+     - 4.68, margin 25.18
+     - 2.99, margin 6.88
    * - 2.0
      - slow
-     - 6,135 pins, 9.51, margin 19.92
-     - 585 pins, 9.51, margin 20.07
-     - 5.15, margin 4.45
+     - 6,135 pins, 9.90, margin 19.53
+     - 585 pins, 9.90, margin 19.69
+     - 5.53, margin 4.06
    * - 2.0
      - fast
-     - 3.46, margin 26.37
-     - 3.48, margin 26.41
-     - 1.96, margin 7.92
+     - 3.61, margin 26.22
+     - 3.62, margin 26.26
+     - 2.09, margin 7.79
 
 In releases 1.0 and 1.1 all five generator registers miss, the worst being
-``capture_mode``. The short window fails as required in release 1.2 (12.88 ns,
-16 flip-flops and gates outside it) and in release 2.0 (9.01 ns, 86).
+``capture_mode``. The short window fails as required in release 1.2 (13.06 ns,
+16 flip-flops and gates outside it) and in release 2.0 (9.40 ns, 51).
 
 Timed gate-level simulation
 ---------------------------
@@ -373,10 +375,11 @@ violations. Those before the bench releases the chip reset at power-up (41 ns
 in the scan bench, 40 ns in the BIST bench) and those on the first stage of
 a synchronizer are listed, and any other fails.
 
-Like ``scan-en-timing`` it runs in ``own-checks-lp`` and ``own-checks-sp``.
-The figures below come from the working build of commit 3dc29dc: release
-1.2 from ``make timed-sim`` with its outputs in ``build/owncheck-se/lp``, and
-release 2.0 from ``make own-checks-sp``. Every run took under a minute at four threads.
+Like ``scan-en-timing`` it runs in ``own-checks-lp`` and ``own-checks-sp``,
+and its SDF comes from the libraries that the sign-off reads, one pad
+library a corner. The figures below come from ``make signoff-released`` on
+the working build of commit 9b6c56a (runs record *Pads timed with one library
+a corner*).
 
 .. list-table::
    :header-rows: 1
@@ -385,16 +388,16 @@ release 2.0 from ``make own-checks-sp``. Every run took under a minute at four t
      - release 1.2
      - release 2.0
    * - scan, slow
-     - latest scan output change 12.22 ns after its group's edge (chain 0),
+     - latest scan output change 12.66 ns after its group's edge (chain 0),
        no violation, every bit as untimed
-     - 11.98 ns (chain 1), no violation, every bit as untimed
+     - 12.43 ns (chain 1), no violation, every bit as untimed
    * - scan, fast
-     - 4.90 ns (chain 0), no violation
-     - 4.92 ns (chain 1), no violation
+     - 4.95 ns (chain 0), no violation
+     - 4.96 ns (chain 1), no violation
    * - BIST, slow
-     - bist_done 6,158 clk cycles after rst_n, no fail; 207 violations
+     - bist_done 6,158 clk cycles after rst_n, no fail; 155 violations
        before the reset ends, 1 on a synchronizer
-     - 6,159 cycles, no fail; 48 before the reset ends, 1 on a synchronizer
+     - 6,159 cycles, no fail; 114 before the reset ends, 1 on a synchronizer
    * - BIST, fast
      - 6,158 cycles, no fail; 1 on a synchronizer
      - 6,158 cycles, no fail; 1 on a synchronizer

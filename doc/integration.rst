@@ -418,7 +418,7 @@ finished layout. All 72 rows agree, and all 72 centres differ.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The whole sign-off of a clean checkout of commit adaba24 gives 52.976 mW at the workload (typical corner) against the goal of 60.0 mW and release 1.2's 60.019 mW. ``make power-report`` on that build breaks it down by class:
+The whole sign-off on the working build of commit 9b6c56a, with one pad library a corner, gives 52.921 mW at the workload (typical corner) against the goal of 60.0 mW and release 1.2's 59.961 mW (runs record *Pads timed with one library a corner*). By class, as ``make power-report`` divides it on a clean checkout of adaba24, with the pads and totals of the later run:
 
 .. list-table:: Functional power at the workload (mW)
    :header-rows: 1
@@ -439,11 +439,11 @@ The whole sign-off of a clean checkout of commit adaba24 gives 52.976 mW at the 
      - 0.876
      - 1.282
    * - pads
-     - 23.006
-     - 23.011
+     - 22.952
+     - 22.953
    * - total
-     - 52.976
-     - 60.019
+     - 52.921
+     - 59.961
 
 The line memories fall from 11.303 to 5.060 mW, 7.301 to 2.001 mW of it in their flip-flops, since 830 of their 1,279 registers are now gated.
 
@@ -464,7 +464,7 @@ clock edges and the pin sequences of releases 1.0 to 1.2 (*Hollow-TBC
 interface*, Scan test). The tester drives a group's scan inputs 8 ns after
 the group's test_clk edge at the pin and strobes its scan outputs 15 ns
 after it, which holds for every release. In the timed runs of release 2.0's
-final netlist the latest scan output settles 11.98 ns after its group's edge
+final netlist the latest scan output settles 12.43 ns after its group's edge
 at the slow corner.
 
 The chains are new. The line memories lose 234 scan flip-flops, so to keep
@@ -580,7 +580,7 @@ clock generator. The tester's timing of release 2.1 is given in *Hollow-TBC
 interface*, Scan test: scan inputs change from 0 to 8 ns after the group's
 edge at the pin and scan outputs are strobed 12 ns after it. The 15 ns strobe
 stays the rule for releases 1.0 to 2.0 and 1.3. In the timed gate-level runs of
-release 2.1's final netlist the latest scan output changes 10.61 ns
+release 2.1's final netlist the latest scan output changes 11.22 ns
 after its group's edge at the slow corner, and inputs that change 0.01 ns
 after the edge are captured correctly at both corners.
 
@@ -600,7 +600,7 @@ A user of release 2.0 must, for release 2.1:
   separator's stages 1 and 2 shift in group 2 (*Hollow-TBC specification*,
   Scan groups of release 2.1), and the chains are new.
 * Expect the same BIST, the function at every pin with the three repairs
-  above, and 52.658 mW at the workload against release 2.0's 52.976 mW.
+  above, and 52.599 mW at the workload against release 2.0's 52.921 mW.
 
 Release 1.3
 -----------
@@ -654,7 +654,7 @@ A user of release 1.0, 1.1 or 1.2 must, for release 1.3:
   holds 139 more flip-flops, and the chains are new.
 * Expect the same BIST, release 1.2's function at every pin with the three
   repairs above (users of release 1.0 also get release 1.1's change, Release
-  1.1), and 60.629 mW at the workload against release 1.2's 60.02 mW.
+  1.1), and 60.571 mW at the workload against release 1.2's 59.961 mW.
 * Know that the finished layout is changed in its metal and via layers
   (``flow/lp1_divider.tcl``): two spare inverters of the east band,
   ``spare_inv_east_band_12`` and ``_13``, delay the yc_clk divider's clock,

@@ -650,7 +650,7 @@ The 15 ns strobe of releases 1.0 to 2.0 and 1.3 is a rule of their own, not the
 specification's. Their constraints count the 8 ns budgets of the scan pins
 from the group clock at the scan clock generator, which comes up to 2.7 ns
 after the test_clk pin at the slow corner, and the timed gate-level run of
-release 2.0 has its latest scan output change 11.98 ns after the pin's edge.
+release 2.0 has its latest scan output change 12.43 ns after the pin's edge.
 Their scan inputs were not timed for hold from the pin's edge either, so the
 tester must not change them before 8 ns. Release 2.1 counts every budget
 from the pin and meets the specification's 8 ns budgets there. The ring and
@@ -696,7 +696,7 @@ otherwise only while test_clk is stopped.
        the change give no rising edge of a group clock, and the tester counts
        its shift or capture cycles from the third rising edge. The first
        test_clk edge comes at least 10 ns after the change, and scan_en
-       reaches the last scan enable of the core some 13.5 ns after its pad
+       reaches the last scan enable of the core some 13.6 ns after its pad
        at the slow corner, so every scan enable has settled before the first
        group clock edge of the new mode.
    * - leave

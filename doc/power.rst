@@ -12,7 +12,7 @@ from clock gates on the enables of the registers.
 Where the power goes
 --------------------
 
-The sign-off's power check of release 1.1 gives 69.8 mW. Its classes are
+The sign-off's power check of release 1.1 gives 69.75 mW. Its classes are
 reproduced by ``scripts/power_breakdown.py`` from the check's per-instance
 figures: the clock class is the tree's buffers and inverters, the clock gates
 and muxes and the feeds, with the switching of the clock nets that they drive,
@@ -25,7 +25,7 @@ clock pin.
    * - class
      - release 1.1 (mW)
    * - pads
-     - 23.00
+     - 22.95
    * - flip-flops
      - 28.02
    * - clock tree
@@ -35,9 +35,11 @@ clock pin.
    * - SRAM macros
      - 1.28
    * - total
-     - 69.80
+     - 69.75
 
-The pads are fixed by the board's loads. Of the rest, the flip-flops and the
+The pads' figures come from the kit's pad library of the typical corner's
+supply (runs record *Pads timed with one library a corner*). The pads are
+fixed by the board's loads. Of the rest, the flip-flops and the
 tree that clocks them take 40 mW, and most of that is drawn whether or not a
 register loads. A workload run of the patched RTL shows that 3,906 of the 6,419
 registers change in fewer than 1% of their clock cycles, and 2,063 never do.
@@ -180,11 +182,11 @@ Result
      - 1.28
      - 1.28
    * - pads
-     - 23.00
-     - 23.01
+     - 22.95
+     - 22.95
    * - total
-     - 69.80
-     - 60.02
+     - 69.75
+     - 59.96
 
 The ECO stage of release 1.2 routes again every net that the detailed route
 took far round the congested spine, and repairs hold to 0.15 ns, for the
