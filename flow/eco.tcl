@@ -94,7 +94,8 @@ proc strengthen_divider_paths {} {
   }
 
   # buffers ahead of the reset pin
-  # Level lp times this path as sign-off does (flow/kit.tcl), so its repair works from its own figure.
+  # Level lp times this path with the sign-off's cell libraries and RC corners (flow/kit.tcl), so its
+  # repair works from its own figure.
   if { $::signoff_timing } {
     puts "divider paths: $count cells made stronger"
     return
