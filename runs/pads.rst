@@ -35,7 +35,11 @@ folder, rebuilt every release from committed files with ``make synth
 eco1-source sp-source sp1-source lp1-source``, ``make gds eco1-gds
 eco1-synth``, ``make lp-gds``, ``make sp-gds``, ``make sp1-gds`` and ``make
 lp1-divider`` (4 threads a layout, 8 at level sp). The finished DEF and
-netlist of each equal those of its release:
+netlist of releases 1.0, 1.1, 1.2, 2.1 and 1.3 equal those that their run
+records give; release 2.0's record gives no hash, so this run's are listed
+for later runs to compare with. A comment of the ECO stage changed at
+5525044, and the eco stage of every level, run again, wrote the same
+database, so no finished layout changed:
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +52,13 @@ netlist of each equal those of its release:
      - df26b0f9
    * - 1.1
      - b4c1c860
-     - (resynthesised reference, not compared)
+     - fb44a0e6
    * - 1.2
      - edee2b96
      - 3a588916
    * - 2.0
      - 2fb0d968
-     - (not compared)
+     - 98b961eb
    * - 2.1
      - 08c07ba0
      - a3d68d6d
