@@ -573,12 +573,14 @@ The fourteen runs of the pin compare give release 1.1's pins on release
 2.1's RTL (*Hollow-TBC verification*, Release 2.1), so none of them meets a
 repair. The repairs' own tests fail on release 2.1's RTL without them.
 
-What changes is scan test. Release 2.1 meets the specification's 8 ns scan
-port budgets counted from each group's test_clk edge at the test_clk pin,
-where releases 1.0 to 2.0 and 1.3 count them from the group clock at the scan
-clock generator. The tester's timing of release 2.1 is given in *Hollow-TBC
-interface*, Scan test: scan inputs change from 0 to 8 ns after the group's
-edge at the pin and scan outputs are strobed 12 ns after it. The 15 ns strobe
+What changes is scan test. Release 2.1 counts the specification's 8 ns scan
+port budgets from each group's test_clk edge at the test_clk pin, where
+releases 1.0 to 2.0 and 1.3 count them from the group clock at the scan clock
+generator, and meets them there but for yc_valid, yc_c[8] and yc_c[6], which
+miss the output budget in shift at the slow corner (*Hollow-TBC interface*,
+Scan test, gives the figures). The tester's timing of release 2.1 is given
+in *Hollow-TBC interface*, Scan test: scan inputs change from 0 to 8 ns
+after the group's edge at the pin and scan outputs are strobed 12 ns after it. The 15 ns strobe
 stays the rule for releases 1.0 to 2.0 and 1.3. In the timed gate-level runs of
 release 2.1's final netlist the latest scan output changes 11.22 ns
 after its group's edge at the slow corner, and inputs that change 0.01 ns

@@ -653,9 +653,13 @@ after the test_clk pin at the slow corner, and the timed gate-level run of
 release 2.0 has its latest scan output change 12.43 ns after the pin's edge.
 Their scan inputs were not timed for hold from the pin's edge either, so the
 tester must not change them before 8 ns. Release 2.1 counts every budget
-from the pin and meets the specification's 8 ns budgets there. The ring and
-status pins are no scan pins, and the 4 mA pads of the status outputs take
-6.5 ns into the 7 pF load at the slow corner, so they are strobed at 14 ns.
+from the pin and meets the specification's 8 ns budgets there but for
+yc_valid, yc_c[8] and yc_c[6] in shift at the slow corner, which miss the
+output budget by 0.029, 0.009 and 0.004 ns. The ring and status pins are no
+scan pins, and the 4 mA pads of the status outputs take 7.05 to 7.27 ns into
+the 7 pF load at the slow corner, so they are strobed at 14 ns (both
+figures: runs record *Pads timed with one library a corner*, release 2.1's
+sign-off of commit 9b6c56a).
 
 Groups 0 and 2 shift on the rising edge of test_clk and groups 1 and 3 on its
 falling edge, so a high time ``H`` spaces the group clocks by ``H`` from group

@@ -138,6 +138,30 @@ test modes is an output pad at the slow corner in every level:
   into 7 pF.
 * Releases 1.0 and 1.1, shift and capture: yc_y[5] +0.690 ns and +0.689 ns.
 
+Release 2.1's status outputs are not among the paths that its sign-off
+reports. A timing query read the same slow-corner libraries, release 2.1's
+finished database (``build/sp1/finish/tbc_chip.odb``, the DEF 08c07ba0), the
+sign-off's effective shift SDC and slow-corner SPEF of this run
+(``build/signoff/tbc_chip-sp1/timing/shift/slow_1p08V_125C/effective.sdc``,
+``build/signoff/tbc_chip-sp1/parasitics/slow_1p08V_125C.spef``), took
+on-chip variation and reported the setup path to each port::
+
+    set_cmd_units -time ns -capacitance fF -resistance kohm
+    read_sdc $sdc
+    read_spef $spef
+    set_operating_conditions -analysis_type on_chip_variation
+    report_checks -path_delay max -to [get_ports $port] -fields {slew cap}
+
+Its 4 mA pads take 7.27 ns (ring_dout), 7.11 ns (bist_done) and 7.05 ns
+(bist_fail) into 7 pF at the slow corner, with slacks of +0.955, +0.723 and
++1.245 ns against the 6 ns budget from the test_clk pin; the sign-off's own
+slacks of these ports are +0.934, +0.721 and +1.243 ns, and the query's
+yc_valid slack is -0.028 ns against the sign-off's -0.029 ns (60 nets of the
+database have no parasitics in the SPEF). The same query on the sign-off's
+own database, run with the open timer, since the router does not read that
+file's schema, gave the sign-off's four slacks and the same pad delays to
+0.01 ns.
+
 Releases 1.2, 1.3 and 2.1 fall under the goal of +0.42 ns, and release 2.1
 misses the slack check in its shift mode. These stand in ``signoff/pending``
 with their figures; meeting them needs a change of each finished layout and

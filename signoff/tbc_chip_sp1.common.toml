@@ -48,8 +48,8 @@ modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
 
 # ring and status pins in test modes, which are no scan pins: the constraints give the ring inputs 8 ns
-# and the outputs, whose 4 mA pads take 6.5 ns, 6 ns from the test_clk pin. Counted from group 3's clock
-# at its mux, as the sign-off counts, up to 2.1 ns later, the inputs keep 5.5 ns.
+# and the outputs, whose 4 mA pads take 7.05 to 7.27 ns at the slow corner, 6 ns from the test_clk pin.
+# Counted from group 3's clock at its mux, as the sign-off counts, up to 2.1 ns later, the inputs keep 5.5 ns.
 [[timing.port]]
 name = ["ring_*", "bist_*"]
 modes = ["shift", "capture"]

@@ -99,8 +99,8 @@ set_output_delay {*}$edge3 -min $scan_output_held $outputs3
 set ring_inputs [get_ports {ring_din ring_load}]
 set_input_delay {*}$edge3 -max 8.0 $ring_inputs
 set_input_delay {*}$edge3 -min 0.0 $ring_inputs
-# The ring and BIST status pins are no scan pins, and their 4 mA pads take 6.5 ns into 7 pF at the
-# slow corner, so from the test_clk pin they get 6 ns: the tester strobes them 14 ns after the edge.
+# The ring and BIST status pins are no scan pins, and their 4 mA pads take 7.05 to 7.27 ns into 7 pF
+# at the slow corner, so from the test_clk pin they get 6 ns: the tester strobes them 14 ns after the edge.
 set status_outputs [get_ports {ring_dout bist_done bist_fail}]
 set_output_delay {*}$edge3 -max 6.0 $status_outputs
 set_output_delay {*}$edge3 -min $scan_output_held $status_outputs
